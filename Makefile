@@ -1,0 +1,35 @@
+# Mehsana-L2P build and checks
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+BUILD := build
+
+export THREADS
+
+help:
+	@echo "make test      checks run in CI (bench, constraints, slice through placement)"
+	@echo "make model     Murphi models of the ordering rules (outside CI)"
+	@echo "make signoff   every level from RTL to GDS, then the sign-off runs (hours)"
+
+include flow/slice/rules.mk
+include flow/top/rules.mk
+include model/model.mk
+
+# Function checks at both levels
+signoff-function:
+	signoff run signoff/l2p_slice.toml --only lock,design,bench
+	signoff run signoff/mehsana_l2p.toml --only lock,design,bench
+
+# Constraints and taps before routing
+signoff-early: slice-place top-synth
+	signoff run signoff/l2p_slice.toml --early $(BUILD)/slice/3_place.odb
+	signoff run signoff/mehsana_l2p.toml --early $(BUILD)/top/synth.v
+
+reset-xcheck:
+	scripts/xcheck_reset.sh
+
+test: signoff-function reset-xcheck slice-check signoff-early
+
+.PHONY: help signoff-function signoff-early reset-xcheck test

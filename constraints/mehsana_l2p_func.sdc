@@ -1,0 +1,79 @@
+# Mehsana-L2P top level, functional mode (ps, fF)
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# Test inputs held off
+set_case_analysis 0 [get_ports test_mode] ;# scan and clock-gate override off
+set_case_analysis 0 [get_ports scan_en] ;# scan flops capture functional data
+
+# The PLL's REFCLK to CLKOUT arc exists only in bypass, which is timed in shift
+set_case_analysis 0 [get_pins u_pll/BYPASS]
+
+# Core clock from the PLL output pin
+create_clock -name clk -period 1000 [get_pins u_pll/CLKOUT]
+create_generated_clock -name clk_out -source [get_pins u_pll/CLKOUT] -divide_by 1 [get_ports clk_out]
+
+# Pad reference and APB clock
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source [file join $constraints_dir mehsana_l2p_common.tcl]
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set reference [at_mean_arrival ref_clk]
+
+# Update and delta ports
+constrain_ports $core {upd_*} 400 400
+constrain_ports $core {dlt_*} 500 500
+
+# AXI4 master, and the core reset that leaves beside it for the DRAM controller
+constrain_ports $core {m_axi_* rst_out_n} 350 350
+
+# APB and its interrupt
+constrain_ports $apb {apb_* irq} 5000 5000
+
+# Scan ports still reach flops in this mode. Chains 20 and 21 belong to pclk and ref_clk, every other one to clk.
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+constrain_ports $core $core_chains 350 350
+constrain_ports $apb {scan_in[20] scan_out[20]} 3000 3000
+constrain_ports $reference {scan_in[21] scan_out[21]} 3000 3000
+
+# Asynchronous resets are released through a synchronizer in their own domain, so each needs only a bound
+# on its skew to the first stage, and no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {presetn ref_rst_n}]
+set_false_path -hold -from [get_ports {presetn ref_rst_n}] ;# asynchronous assertion
+
+# The PLL's lock output has no timing arc. We launch it from ref_clk, whose edges its detector counts, so that
+# its paths have a start point, and bound it as an asynchronous signal into the synchronizers in clk and pclk.
+set_input_delay 0 -clock ref_clk [get_pins u_pll/LOCK]
+set_max_delay -ignore_clock_latency 1000 -from [get_pins u_pll/LOCK] ;# one core period to each first stage
+set_false_path -hold -from [get_pins u_pll/LOCK] ;# no phase relation to the capturing clocks
+
+# Every crossing between clk and pclk is a two-flop synchronizer or data held under a request-acknowledge
+# handshake. We bound each to one core period so that held data settles before its request is sampled,
+# and drop hold because the clocks have no phase relation.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk] ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk] ;# as above, towards clk
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] ;# asynchronous clocks
+
+# PLL configuration crosses from pclk to ref_clk by handshake, and its acknowledge returns. Both clocks
+# run at 10 ns, so the bound is one of their periods.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks ref_clk] ;# asynchronous clocks
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ref_clk] -to [get_clocks pclk] ;# acknowledge back
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks pclk] ;# asynchronous clocks
+
+# The PLL control reset reaches the core reset through a synchronizer in clk.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ref_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk] ;# asynchronous clocks

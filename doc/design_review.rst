@@ -1,0 +1,172 @@
+Design review
+=============
+
+The architecture of Mehsana-L2P was reviewed against its requirements before
+design work began. The review worked concrete cases through the plan and
+recomputed its budgets, and kept only faults that it could show with a
+failing case. Each is listed below with the fix now in the design and the run
+or check that covers it. Bench runs are named by their plusargs, and the
+Murphi models are described in *Protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-01
+     - Three updates to one cold line arrive in consecutive cycles. The first
+       misses in cycle 2, but the second was looked up before that miss
+       existed and becomes a second miss to the same line. The line is
+       installed twice and the older update can win. Freeing a tracker entry
+       at the fill, before its held updates replay, opens the same gap.
+     - high
+     - The tracker lookup also compares against the misses decided in the two
+       cycles ahead. An entry lives until its last held update has replayed,
+       and new updates to its line are held until then.
+     - Pipeline model, ``+test=same_lba``
+   * - DR-02
+     - The tracker is nearly full and several misses to new lines arrive
+       back to back, or a third line misses in a set whose ways are both
+       reserved. The shortage is seen in cycle 2, after more updates have
+       been accepted that have nowhere to go. A coalescer that fills while
+       credits are withheld fails the same way.
+     - high
+     - Space in the tracker, the held buffer and the coalescer is reserved at
+       acceptance, and ``upd_ready`` falls when it runs short. A miss to a
+       fully reserved set waits in a tracker entry for a way.
+     - Pipeline model, ``+test=full_tables``, slice bench at
+       ``COALESCE_DEPTH`` 16
+   * - DR-03
+     - Three updates in a row each add one to chunk Z. The second pair probes
+       before the first pair's entry exists and allocates a second entry for
+       Z. An entry that leaves in the cycle of a matching probe also loses
+       that probe's delta.
+     - high
+     - The probe also compares against the pair being merged, and a matched
+       entry cannot leave until its merge is done. An assertion holds that no
+       chunk has two open entries.
+     - Pipeline model, RTL assertion, ``+test=same_lba``
+   * - DR-04
+     - The kit's model of ``fakeram_256x64`` ORs the write data into the
+       stored word. Remapping an entry from chunk 0x1 to 0x2 stores 0x3 with
+       mixed check bits, so every simulation would run on a wrong memory.
+     - high
+     - The project's own model overwrites, reads before it writes, and gives
+       an unknown output after a cycle without ``ce_in``. It is the macro's
+       model at both levels. Read-before-write is a stated requirement on any
+       replacement memory.
+     - Every bench run on RTL and netlists, ``+test=same_lba`` (one entry
+       remapped twice)
+   * - DR-05
+     - Nine 16.72 x 42 um macros do not fit a 110 x 165 um slice with their
+       pins facing logic, and rotated macros lose their M4 pins. About 6,600
+       flip-flops leave no room for the rest of the logic at 53% in that
+       outline.
+     - high
+     - Nine upright macros in three columns of three, one column at the outer
+       edge and two back to back in the middle. The slice is sized from its
+       cell area, first estimated at 116 x 174 um.
+     - Floorplan check script (orientation, channels), slice utilization
+       script at placement
+   * - DR-06
+     - The DRAM controller, dedup index and refcount engine leave reset
+       before the core, which also waits for PLL lock. Credits return while
+       the credit counter is still in reset, and no delta can ever leave.
+       A PLL reprogram in mid-traffic resets the core alone with AXI
+       responses outstanding.
+     - high
+     - The core reset as released leaves on ``rst_out_n`` and resets the
+       partners. PLL configuration writes are accepted only while
+       CTRL.CORE_RESET holds the core in reset.
+     - ``+test=reset_core`` (power-up with early credits),
+       ``+test=pll_program``
+   * - DR-07
+     - ``rst_n`` pulses alone. The core's copy of the configuration returns to
+       its reset value while the register file still reads enabled, and
+       nothing sends it again, so ``upd_ready`` stays low. A counter read
+       during a core reset waits on a handshake that cannot finish.
+     - high
+     - The core takes no update until its configuration-valid bit is set,
+       and the register file sends the whole configuration each time the
+       core leaves reset. Counters are read from ``pclk``-side copies.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_ref``,
+       ``+test=reset_min``
+   * - DR-08
+     - A tag bit flips in a dirty way. At eviction the line is written over
+       another line in DRAM with valid check bits, nothing is reported, and
+       live chunks are freed later. Two 30-bit tags under SEC-DED do not fit
+       64 bits.
+     - medium
+     - The slice hash lets slice, set and tag give back the line address,
+       so tags need 28 bits and both fit one (64,57) SEC-DED word. Single
+       errors are corrected, and an uncorrectable word invalidates the set
+       and is logged.
+     - ``+test=ecc_errors``
+   * - DR-09
+     - A write-back returns SLVERR and is taken as done, so the next miss
+       reads a stale line. A fill with SLVERR installs random data, which
+       often decodes as a corrected but wrong chunk that is then decremented.
+     - medium
+     - Error responses are never success. A failed fill installs nothing, a
+       failed write-back keeps its buffer, and both are retried up to a
+       programmed count, then logged. Updates that depended on them are
+       dropped and counted.
+     - Message model, ``+test=axi_errors``
+   * - DR-10
+     - Fill F evicts dirty line V, and an update to V right behind F misses
+       before V's words are in a write-back buffer. The guard does not see V,
+       the read of V can reach DRAM ahead of its write, and the fill returns
+       the old line.
+     - medium
+     - The fill claims a write-back buffer with the victim's line address at
+       its tag write, and waits for one if none is free.
+     - Message model, ``+test=miss_fill``
+   * - DR-11
+     - With the probe in cycle 7 and the merge in cycle 8, the deltas arrive
+       in the ninth cycle counting the handshake. The spare cycle that the
+       stage table claimed did not exist.
+     - medium
+     - The end point is the merge or allocation in the coalescer. Syndrome,
+       correction and delta formation share cycle 5, the probe is cycle 6 and
+       the merge cycle 7, with no spare cycle.
+     - RTL assertion on the bound, latency measured in the slice bench
+   * - DR-12
+     - With equal branches to the slice pins and the spine registers, slice
+       flip-flops see the clock at about 550 ps and spine registers at about
+       300 ps, a skew of 250 ps. Branching the AXI registers near the PLL
+       would add about 55 ps of OCV to every AXI-to-slice path.
+     - medium
+     - Spine register groups branch from the centre point and are balanced to
+       the slice pin latency plus the slice's internal latency. Skew is split
+       50 ps in a slice and 50 ps at the top.
+     - Flat insertion delay and skew script on both levels
+   * - DR-13
+     - Bumps of one rail 50 um apart in a mixed 50 um array end up 71 to 100
+       um apart, for 2.6 to 5.2% drop against the top's 1.5%. The second
+       VDDPLL bump falls over the PLL ring, which was blocked on every layer.
+     - medium
+     - Each rail's bumps 50 um apart in a 35 um checkerboard. The ring blocks
+       signal routing only, and VDDPLL and VSS straps cross it on M8 and M9.
+       The top's drop is checked at the SRAM columns.
+     - ``signoff`` IR check at both levels with the bump sources, keep-out
+       check script
+
+Rules added after the review
+----------------------------
+
+Three rules were added while the specification was written. They change the
+architecture and have not yet had the same review:
+
+* A coalescer merge that passes the 12-bit range is split into a closed
+  entry with the limit value and the open remainder, so that a chunk merged
+  in every cycle cannot overflow while probes keep it from leaving.
+* Coalescer entries also leave while the free entries do not cover the
+  slice's reservation, so that a HIGH_WATER near the depth does not hold
+  ``upd_ready`` low.
+* The PLL settings are sent to the ``ref_clk`` domain again each time the APB
+  or PLL control domain leaves reset, so that the PLL pins never disagree
+  with PLL_CTRL and PLL_DIV.

@@ -1,0 +1,229 @@
+Models of the ordering and replay rules
+=======================================
+
+The slice keeps a map line in exactly one place at a time (a way, a write-back
+buffer or DRAM), holds updates behind a pending miss and replays them after the
+fill, and merges deltas in the coalescer one cycle after probing them. These
+rules were checked in two Murphi models before the slice RTL was written. The
+first covers the messages between a slice and DRAM. The second follows the slice
+pipeline cycle by cycle with all of its tables. Both are run with ``make model``
+(rumur, then ``cc -O2 -mcx16``, 4 threads) and must finish within five minutes.
+``make model-fault`` runs a copy of each model with one rule removed and passes
+only if the copy fails.
+
+Message model
+-------------
+
+The message model contains one slice, two lines that compete for one way, one
+fill buffer, one write-back buffer and a workload of three updates. Each update
+writes its own sequence number, so a stale value can never look current. DRAM
+serves reads and writes on separate channels in either order, because AXI4 does
+not order a read after a write. Every response can be OKAY, SLVERR or DECERR. A
+read with an error returns garbage, and a write that ends in SLVERR may or may
+not have reached the array. A response that the buffer's state does not expect
+stops the run as an error.
+
+The checks are:
+
+* a line is never both installed and held in the write-back buffer, and is never
+  installed twice;
+* the copy that owns a line (way, write-back buffer or DRAM) holds the value of
+  the last update applied to it, and a fill returns that value;
+* no read request is outstanding for a line held in the write-back buffer;
+* every update is applied or dropped before the workload ends, and no state
+  other than the end of the workload is without a move (deadlock).
+
+Pipeline model
+--------------
+
+The pipeline model steps the slice one clock cycle per transition. It keeps the
+stages where state is read or written (tracker lookup in cycle 0, tag compare and
+decision in cycle 2, map write in cycle 3, delta formation in cycle 5, probe in
+cycle 6, merge in cycle 7) and carries every operation through all eight cycles,
+so the distances between operations are exact. In each cycle the environment
+chooses whether an update is pushed (while ``upd_ready`` permits), whether an
+idle slot takes a fill or a replay, the DRAM responses, and which coalescer
+entry, if any, leaves on a lane with a credit. The model contains:
+
+* two lines in one set, line X with two LBAs and line Y with one, and one way
+  open to them (the other way is held by a line the model never touches), so
+  the lines evict each other;
+* a tracker of two entries, a held-update buffer of two slots, one fill buffer
+  and one write-back buffer, and a retry limit of one;
+* the way's valid, dirty and tag state and its entries, and the DRAM image;
+* a coalescer of four entries, chunk values C0, C1 and C2 and the UNMAP opcode,
+  with every map entry at C0 after reset;
+* ``upd_ready`` with a lag of one cycle and the reservations below.
+
+A reference map is advanced at every map write. The checks are:
+
+* the old entry returned by every map write is the last value written to that
+  LBA, and updates to one line are written in arrival order;
+* a replay always finds its line installed, and a fill returns current data;
+* one tracker entry per line, one copy of a line, and the owning copy holds the
+  reference value;
+* for every chunk, the deltas emitted plus those held in the coalescer plus
+  those still in the pipeline equal the sum expected from the reference map;
+* no chunk has two coalescer entries, no table overflows, and no merge or
+  allocation lands on the wrong entry;
+* every accepted update completes or is dropped after the last retry, and no
+  state other than the end of the workload is without a move.
+
+Sizes and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - States
+     - Rules fired
+     - Time (4 threads)
+   * - Message
+     - 2 lines, 1 way, 1 fill and 1 write-back buffer, 3 updates, retry limit 1
+     - 1,945
+     - 3,288
+     - under 1 s
+   * - Pipeline
+     - 3 LBAs on 2 lines, 1 way, tracker 2, held 2, coalescer 4, 3 updates,
+       3 chunks, retry limit 1, lag 1
+     - 1,777,460
+     - 7,147,879
+     - 68 s
+
+Both models pass with the rules as decided below.
+
+What the models leave out
+-------------------------
+
+* SEC-DED on entries and tags, the uncorrectable cases and their logs.
+* The second way and its LRU choice. The tag word is treated as current at the
+  decision, which is what the fill's two slots and the tag bypass provide, so a
+  stale tag read is not modeled.
+* The coalescer's reasons for sending an entry (hold time, high-water mark,
+  saturation, flush). Any entry that no probe or merge touches may leave in any
+  cycle, one per cycle, which covers every policy.
+* Two fill and two write-back buffers and the AXI IDs, which only matter with
+  more than one buffer. The pipeline model also merges SLVERR and DECERR and
+  writes DRAM at the acknowledgement.
+* ``UPD_LAG`` is 1 instead of 4, because at the model's table sizes a lag of 4
+  would keep ``upd_ready`` low. The reservation formulas are the same.
+* Starvation. Only deadlock is checked. An update that could wait forever while
+  other work goes on is not reported.
+
+Counterexamples and decisions
+-----------------------------
+
+The first run of each model used the rules as the architecture plan states them.
+Where the plan says nothing, it took the narrowest reading: the way is reserved
+only until the fill's tag write, an entry is freed when its last held update is
+decided on replay, a failed write-back keeps its buffer, and a zero count frees
+its entry. Every counterexample was then fixed in the model and the run repeated.
+The pipeline model ran at two coalescer entries until the reservation fix, after
+which two entries admit only one update at a time, so it was enlarged to four.
+
+**CE-1, entry freed between lookup and decision** (pipeline model, deadlock after
+10,163 states). Updates to X and Y miss, and Y's entry waits for the way. X's
+fill fails twice, its updates are dropped and Y's entry gets the way. A third
+update, to Y, is accepted while Y's entry is live, and Y's fill fails for the
+last time in the cycle when that update is decided. The update is held into the freed entry and never
+replays. Decision: the registered match counts only if that entry is still
+allocated to the same line, checked in cycle 2 against the one entry the match
+names. The comparison against misses decided in the two cycles ahead is
+qualified in the same way.
+
+**CE-2, way released at the tag write** (pipeline model, assertion "replay missed
+its line" after 46,688 states). Update U1 misses on X and U2 misses on Y, which
+waits for the way. X's fill writes its tag and releases the way. Y's fill gets it
+and evicts X before U1 has replayed. Decision: the tracker entry keeps its way
+until its last held update has been decided on replay, and only then are the
+entry and the way freed.
+
+**CE-3, coalescer overflow on replay** (pipeline model, two entries, after 51,674
+states). U1 (x1 to C2) misses and U2 (x0 to C1) is held behind it. After the fill
+both replay back to back and bring C0, C2 and C1 to a two-entry coalescer. The
+reservation counted one entry per update, and replays entered without any check.
+Decision: the coalescer reservation counts two entries for every update that has
+not yet been probed and for every update that can still arrive. A replay enters
+only in a cycle without a push and only when that reservation also holds for it.
+
+**CE-4, write-back buffer lost after the last retry** (message model, deadlock
+after 128 states, and pipeline model, deadlock after 131,169 states). Updates to
+A and B miss, A's fill evicts dirty B, and B's write-back ends in SLVERR on both
+attempts. The buffer stays claimed, so nothing can free it, and a later miss to B
+would wait for an acknowledgement that never comes. Decision: after its last
+failed attempt the write-back buffer is freed, the failure is logged with the
+line address (log code 4), and the line's dirty entries are counted as dropped.
+A miss waiting on the line then reads the DRAM image, which is taken as the
+line's content from then on.
+
+**Zero count under a probe** (no counterexample). A count that merges to zero
+frees its entry unless the probe in the same cycle matched that entry. At four
+entries the reservation never lets two updates to one chunk come close enough to
+reach this case, so no run shows it. The rule is kept because freeing the entry
+would send the probed delta into an empty entry.
+
+Other rules that the passing model relies on:
+
+* The held buffer replays the oldest held update whose entry has been filled, so
+  a filled line never waits behind a line that is still waiting for a way.
+* A fill enters the pipeline behind an empty slot (its tag read) and only while
+  a write-back buffer is free for its victim. It claims that buffer with the
+  victim's line address at its tag write in cycle 2.
+* A DRAM response is acted on before the decision of the same cycle, so a
+  decision sees an entry that the response frees, and an acknowledgement in the
+  cycle of a miss decision releases that miss.
+
+Reservations at full size
+-------------------------
+
+With the decided rules, ``upd_ready`` is high only while there are at least
+``2 + UPD_LAG`` = 6 free tracker entries of 8 and 6 free held slots of 16. For
+the coalescer, six updates in cycles 0 to 5 and four that can still arrive need
+2 x (6 + 4) = 20 free entries. A slice with ``COALESCE_DEPTH`` = 16 therefore
+never sustains one update per cycle. At 32 entries it does so only while at most
+12 entries are occupied, which is below the reset value of the high-water mark
+(24). This depth and the high-water mark have to be settled in the specification
+before the coalescer is frozen.
+
+Seeded faults
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Rule removed
+     - Result
+   * - Message
+     - A miss ignores a write-back buffer that is claimed but not yet loaded
+       (the gap of DR-10)
+     - invariant "read waits for the write to its line" failed after 366 states
+   * - Pipeline
+     - The decision ignores misses decided in the two cycles ahead (DR-01)
+     - invariant "one tracker entry per line" failed after 149 states
+
+Bench scenarios
+---------------
+
+Each counterexample becomes a directed test in the top testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Scenario
+   * - ``model_ce1_lookup_after_free``
+     - Fill of a line fails on every attempt while a second update to that line
+       is between acceptance and decision. It becomes a new miss and completes.
+   * - ``model_ce2_way_held_for_replay``
+     - Misses to three lines of one set back to back, fills returned at once.
+       Every held update is applied before its line is evicted.
+   * - ``model_ce3_replay_coalescer_full``
+     - Credits withheld, one cold miss with held updates that each bring two new
+       chunks. Replays wait for coalescer space and no delta is lost.
+   * - ``model_ce4_write_back_retry_exhausted``
+     - Dirty line evicted, its write-back answered with SLVERR on every attempt,
+       then a miss to that line. The buffer is freed, the drop is counted and
+       logged, and the miss completes from DRAM.

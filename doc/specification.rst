@@ -1,0 +1,822 @@
+Mehsana-L2P specification
+=========================
+
+Mehsana-L2P is the chunk-map remapper of the inline-dedup flash array
+controller. When the dedup index has resolved a 4 KiB write, it sends us the
+LBA and the chunk that now holds the data. We swap the LBA's map entry for the
+new chunk ID and report a reference-count decrement for the old chunk and an
+increment for the new one. The block runs at 1.0 GHz in ASAP7 and takes one
+update per cycle as long as updates hit in the map cache, which is the rate
+that journal replay at mount needs.
+
+The map is in DRAM and is cached in four identical slices, each owning a
+quarter of the LBA space by hash. A spine between the slices dispatches
+updates, merges the slices' deltas onto the output, arbitrates their DRAM
+traffic onto one AXI4 master, and holds the APB registers and the control of
+the PLL that makes the core clock. Ports, registers, formats and the outcome
+of every request are specified in *Mehsana-L2P interface*, and this document
+does not repeat them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - SRAMs
+   * - Slice (hardened)
+     - ``l2p_slice``
+     - ``u_slice0`` NW, ``u_slice1`` SW, ``u_slice2`` NE, ``u_slice3`` SE
+     - 23,000 each
+     - 9 each (``fakeram_256x64``)
+   * - Top
+     - ``mehsana_l2p`` (spine and PLL)
+     - 1
+     - 16,000
+     - none
+   * - PLL (black box)
+     - ``clk_pll``
+     - ``u_pll``
+     - none
+     - none
+
+The cell counts are plan estimates and will be replaced by synthesis
+figures. The sign-off configurations are named after the two modules, and
+the modes are ``func`` and ``shift``.
+
+Data flow
+---------
+
+An update enters at the north edge and is registered by the spine's dispatch,
+which checks the opcode and the line address against MAP_LINES, hashes the
+line address to a slice and carries the update over two register stages to
+that slice. The slice looks up the line in its map cache. On a hit it writes
+the new entry and gets the old one back from the same SRAM access, forms the
+two deltas and merges them into its refcount coalescer. The coalescer sends
+deltas to the spine when they have waited long enough or when it runs short
+of room, and the spine merges the four slices' deltas onto the two lanes of
+the delta output at the north edge.
+
+On a miss the slice's ordering tracker holds the update and any later ones
+to the same line, and a fill is requested. The spine's spill arbiter turns
+fills into AXI4 reads and write-backs into AXI4 writes, and routes each
+response back by its ID. When the fill data arrives the line is installed,
+the victim line goes to a write-back buffer if it was dirty, and the held
+updates replay in order.
+
+The slice is chosen by LBA[3:2] XOR a two-bit fold of LBA[39:4], so that
+consecutive lines go to different slices. Inside a slice the set is
+LBA[11:4] and the tag LBA[39:12]. Because the slice index, set and tag
+together give back the full line address, a tag needs only 28 bits and the
+two tags of a set fit one SEC-DED word.
+
+Slice
+-----
+
+A slice has five units, each in its own files: the map cache, the
+read-modify-write (RMW) pipeline, the ordering tracker, the refcount
+coalescer and the line buffers. Every slice port is registered, and no
+combinational path runs from an input port to an output port.
+
+Map cache
+~~~~~~~~~
+
+The map cache has 256 sets of two ways, and each way of a set holds one map
+line. One tag macro holds the tag word of each set, with both ways' tags under
+one code. Eight entry macros hold the entries. Entry macro ``4*way + offset``
+holds entry ``offset`` of every line of that way, so a hit touches exactly one
+entry macro and a fill touches the four macros of one way in the same cycle.
+Valid, dirty and LRU state (256 sets x 5 bits) is kept in flip-flops, so a
+hit never writes the tag macro.
+
+Every macro is reached through ``map_sram``. The map write is one access that
+writes the new word and returns the word it overwrote (read-before-write), so
+back-to-back updates to one entry see each other in the macro and need no
+bypass. The kit's simulation model of ``fakeram_256x64`` ORs the write data
+into the stored word, so we use our own model (plain overwrite,
+read-before-write, unknown output after a cycle without ``ce_in``) at both
+levels.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Cycle 0 is the handshake at the slice's update port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - Update registered. Set, offset and tag split. New entry encoded.
+       Tracker lookup starts.
+   * - 1
+     - Tag macro read. Tracker match registered.
+   * - 2
+     - Tag word corrected and compared for both ways. Hit, miss or hold
+       decided. LRU and dirty state updated.
+   * - 3
+     - Map write. The entry macro is written and returns the old word.
+   * - 4
+     - Old word registered at the macro output.
+   * - 5
+     - Syndrome, correction and the delta pair. Equal chunks cancel.
+   * - 6
+     - Coalescer probe.
+   * - 7
+     - Deltas merged or allocated.
+
+A hit is complete when its deltas are merged or allocated in cycle 7, the
+eighth cycle counting the handshake. The bound of 8 cycles is met with no
+spare cycle, so no stage can be added behind the map write. An assertion in
+the slice checks the bound.
+
+The forwarding paths are few because the macro orders same-entry accesses by
+itself. They are the tag and state bypass from fill operations to the
+operations behind them, the in-flight miss bypass into the tracker, and the
+merge-stage bypass in the coalescer.
+
+Fills and write-backs
+~~~~~~~~~~~~~~~~~~~~~
+
+A miss allocates a tracker entry and reserves a way of its set, chosen by LRU
+among the ways that are not already reserved. Once a fill buffer is free the
+fill is requested with the line address and the buffer number. The slice has
+two fill buffers and two write-back buffers, each 256 bits wide.
+
+When the data arrives, the fill runs through the same pipeline as an update
+and takes two slots, a tag read and a tag write. The tag write puts the new
+tag into its way and the other way's current tag into the same word, so the
+other tag is never stale. If the victim is dirty the fill claims a write-back
+buffer with the victim's line address at its tag write, and it waits for a
+free one if both are busy. In its map-write cycle the fill writes the four
+entries of the victim way and receives the victim's four words, one access
+per macro. Operations ahead of the fill finish on the old line before the
+victim is read, and operations behind it see the new tag.
+
+The write-back buffer then issues the write and stays busy until the write is
+acknowledged. A miss to a line that is still in a write-back buffer waits for
+that acknowledgement before its fill is requested, because AXI4 does not
+order a read behind a write. Claiming the buffer at the tag write, and not
+at the map write, closes the window in which an update right behind the fill
+could miss on the victim before its write-back is visible.
+
+A fill or a replay needs a free pipeline slot, but the slice must take every
+push that its ``upd_ready`` has allowed. When a fill or replay is waiting, the
+slice therefore lowers ``upd_ready``, and the fill or replay takes the first
+cycle after the lag window in which nothing is pushed.
+
+Ordering tracker
+~~~~~~~~~~~~~~~~
+
+The tracker has eight pending-miss entries keyed by line address and a buffer
+of sixteen held updates. Its rules are these:
+
+#. An update to a line with a pending miss is held in arrival order and
+   replayed after the fill. The update that missed is the first one held.
+   Every other update, hit or miss, passes.
+#. The lookup compares against the valid entries and also against the misses
+   decided in the two cycles ahead of it. An update accepted one or two cycles
+   behind a miss to its line is therefore held, not turned into a second miss.
+#. An entry stays allocated until its last held update has replayed, and new
+   updates to its line are held until then.
+#. A miss to a set whose two ways are both reserved takes an entry that waits
+   for a way, and holds its followers like any other entry.
+#. Held updates of one line replay in arrival order. Replays of different
+   lines may interleave in any order.
+
+Rule 2 and rule 3 close the two ways in which one line could be filled twice
+and an older update could overwrite a newer one.
+
+Refcount coalescer
+~~~~~~~~~~~~~~~~~~
+
+The coalescer has ``COALESCE_DEPTH`` entries, a parameter of ``l2p_slice``
+that is 32 in the plan and may be set from 16 to 48 after trial synthesis.
+Each entry holds a chunk ID, a 12-bit signed
+count and an age. The rules are:
+
+#. In cycle 6 both deltas are compared against every entry, against each
+   other, and against the pair being merged in that cycle. In cycle 7 each
+   delta is merged into its match or allocates a free entry. The pipeline
+   never offers two deltas of one chunk in a cycle, because equal chunks
+   cancel in cycle 5.
+#. An entry matched by a probe cannot leave until that merge is done, so no
+   chunk ever has two open entries. An assertion checks this.
+#. A count that merges to zero frees its entry without output.
+#. A merge whose sum passes the 12-bit range is split. The limit value
+   (+2047 or -2048) goes into a new closed entry and the rest stays in the
+   open entry, so the chunk keeps its one open entry. An entry that is to
+   leave is closed in place, matches no probe, and waits there for a lane.
+#. An entry leaves, up to two per cycle, when it is closed, when occupancy is
+   above HIGH_WATER (oldest first), when its age passes COAL_HOLD (0 sends it
+   at once), or on a flush. The age is counted in ticks of about COAL_HOLD / 8
+   cycles, so four bits suffice, and an entry leaves after more than
+   COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles.
+#. The oldest entries also leave while the free entries do not cover the
+   slice's reservation (see below). Without this rule a HIGH_WATER near the
+   depth would hold ``upd_ready`` low until entries age out.
+
+There are 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits (68 at depth
+32), and they get all of cycle 6.
+
+Reservation and the update port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice cannot stall its pipeline, because the hit bound has no spare
+cycle. Space in the tracker, the held-update buffer and the coalescer is
+therefore reserved when an update is accepted. Each accepted update holds a
+tracker entry and a held slot until its hit, miss or hold decision in cycle 2,
+keeps the held slot while it is held, and holds two coalescer entries until
+its deltas are merged.
+
+``upd_ready`` is a register. When it is high in cycle *r*, the slice accepts a
+push in each of cycles *r* + 1 to *r* + ``UPD_LAG`` on top of all that it has
+accepted, with ``UPD_LAG`` = 4. The slice raises it only when each table has
+room for the reservations already held plus ``UPD_LAG`` + 2 more updates,
+which covers the push in the current cycle, the cycle in which the new value
+of the register takes effect, and the lag window. The lag
+covers the spine's registers between the slice's ``upd_ready`` and its
+``upd_valid``. The dispatch holds a checked update at its head until its
+slice allows a push, so a slice that is short of space stops the update port
+once the skid buffer behind the head is full.
+
+The reserved coalescer space is 2 x (``UPD_LAG`` + 2) = 12 entries for the
+lag window, plus two for each update in cycles 0 to 6 (up to 14 more). At
+depth 32 this leaves a working occupancy of 6 to 20 entries, which is why
+rule 6 of the coalescer is needed, since the reset value of HIGH_WATER is 24.
+Throughput therefore does not depend on the depth as long as it covers the
+26 entries of a full pipeline. At depth 16 a stream that keeps one slice's
+pipeline full is slowed in that slice to about 2 updates in 7 cycles (at a
+rate of *u* updates per cycle the reservation is 2 x (6 + 7\ *u*), which must
+fit in 16 entries), while a stream spread over the four slices still runs at
+full rate.
+
+The tracker count is as conservative, because every update may miss until
+cycle 2 shows otherwise. Up to eight tracker entries (six for the lag window
+and two for cycles 0 and 1) can be reserved at once, so a slice with a
+pending miss can close the update port during a burst to it. Only
+miss-heavy traffic sees this.
+
+Errors in a slice
+~~~~~~~~~~~~~~~~~
+
+A tag word with a single error is corrected before the compare result is
+used. An uncorrectable tag word invalidates both ways of its set, drops their
+dirty lines (counted) and is logged with the set. An old entry with an
+uncorrectable error gives no decrement and is logged with its LBA. A fill or
+write-back error response is never taken as success. A failed fill installs
+nothing and a failed write-back keeps its buffer. Both are retried up to the
+programmed count, then logged with the line address, and the updates that
+waited for a failed fill are dropped, counted and logged. A write-back that
+fails for the last time frees its buffer, and a miss that was waiting for it
+fails in the same way, because a read would return the stale line. The
+outcomes and
+counters are listed in *Mehsana-L2P interface*, section Errors.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's ports and their budgets are below. Budgets are given as input or
+output delay relative to the 1.0 ns period, and are derived under Timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 15 52
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - in 0.60
+     - Synchronous reset from the spine, registered once in the slice
+   * - ``upd_valid``, ``upd_data``
+     - in
+     - 1, 80
+     - in 0.60
+     - Push of one update (cycle 0), opcode MAP or UNMAP only
+   * - ``upd_ready``
+     - out
+     - 1
+     - out 0.60
+     - Registered permission for ``UPD_LAG`` more pushes
+   * - ``dlt_valid``, ``dlt_data``
+     - out
+     - 2, 96
+     - out 0.60
+     - Two delta lanes, lane 0 in bits 47:0
+   * - ``dlt_ready``
+     - in
+     - 2
+     - in 0.50
+     - A lane transfers when valid and ready
+   * - ``fill_req_valid``, ``fill_req_line``, ``fill_req_buffer``
+     - out
+     - 1, 38, 1
+     - out 0.60
+     - Read one line into a fill buffer
+   * - ``fill_req_ready``
+     - in
+     - 1
+     - in 0.50
+     -
+   * - ``fill_rsp_valid``, ``fill_rsp_buffer``, ``fill_rsp_data``,
+       ``fill_rsp_error``
+     - in
+     - 1, 1, 256, 1
+     - in 0.60
+     - Fill data or error for one buffer, always accepted
+   * - ``wb_req_valid``, ``wb_req_line``, ``wb_req_buffer``, ``wb_req_data``
+     - out
+     - 1, 38, 1, 256
+     - out 0.60
+     - Write one line from a write-back buffer
+   * - ``wb_req_ready``
+     - in
+     - 1
+     - in 0.50
+     -
+   * - ``wb_rsp_valid``, ``wb_rsp_buffer``, ``wb_rsp_error``
+     - in
+     - 1, 1, 1
+     - in 0.60
+     - Write acknowledgement or error, always accepted
+   * - ``cfg_valid``, ``cfg_hold_cycles``, ``cfg_high_water``,
+       ``cfg_retry_limit``, ``cfg_flush``, ``cfg_inject``
+     - in
+     - 1, 16, 6, 4, 1, 3
+     - in 0.60
+     - Configuration and one-cycle commands from the spine
+   * - ``sts_event``, ``sts_log_valid``, ``sts_log_code``,
+       ``sts_log_address``, ``sts_idle``
+     - out
+     - 8, 1, 3, 40, 1
+     - out 0.60
+     - Counter events, error records and the idle flag
+   * - ``test_mode``
+     - in
+     - 1
+     - constant
+     - Forces the clock gates on, 0 by case analysis in ``func``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - 5.0 ns
+     - Four scan chains, used in ``shift`` only
+
+The slice accepts ``upd_valid`` only while ``cfg_valid`` is high, which the
+spine guarantees through ``upd_ready``.
+
+Spine
+-----
+
+The spine holds these units:
+
+* **Dispatch** (north). The ``upd_*`` input register with a skid buffer, the
+  opcode and range check, the hash to a slice and two register stages to the
+  slices.
+* **Delta merge** (north). Round-robin over the four slices' delta outputs
+  onto the two lanes, with the credit counter of the ``dlt_*`` output. It
+  fills both lanes whenever two deltas are waiting and two credits are
+  available, and it uses lane 1 only together with lane 0.
+* **Spill arbiter** (centre). Round-robin over the slices' fill requests (AR)
+  and write-backs (AW and W), single-beat 256-bit transfers, with responses
+  routed back by ID.
+* **AXI4 pipeline** (south). Register slices at the ``m_axi_*`` pins, split
+  around the PLL keep-out with the write channels on its west side and the
+  read channels on its east side.
+* **Register file** (``pclk``). The registers of the interface, the error log,
+  the interrupt, and ``pclk``-side copies of the counters.
+* **PLL control** (``ref_clk``). Registers that drive the PLL's configuration
+  pins, loaded from the register file by a handshake.
+* **Reset and clock control**. A reset synchronizer per domain, lock
+  synchronizers into ``clk`` and ``pclk``, the core reset logic and the test
+  forcing of the PLL bypass.
+
+Configuration crosses from ``pclk`` to ``clk`` by a request and acknowledge
+handshake. The whole configuration is sent again each time the core leaves
+reset, and the core accepts no update until its configuration-valid bit is
+set. Counters are copied into ``pclk`` registers continuously, so an APB
+access never waits for another clock domain. PLL configuration writes are
+accepted only while the core is held in reset by CTRL.CORE_RESET, and the
+PLL settings are sent to ``ref_clk`` again each time the APB domain or the PLL
+control domain leaves reset.
+
+PLL
+---
+
+The PLL is a black box of 40 x 40 um with its pins on the north edge, facing
+the spine logic. Its views are written from the PLL's specified figures: a LEF,
+Liberty for each corner and a behavioural model that gives the multiplied
+clock after lock and the reference clock in bypass. The pins are ``REFCLK``,
+``CLKOUT``, ``LOCK``, ``BYPASS``, ``PD``, the divider inputs and the supplies
+``VDDPLL`` and ``VSS``. Every configuration input is sampled on ``REFCLK``
+with 150 ps setup and 80 ps hold, which is why the PLL control registers sit
+in the ``ref_clk`` domain. ``LOCK`` is asynchronous and is synchronized into
+``clk`` and ``pclk``. The Liberty has a bypass arc from ``REFCLK`` to
+``CLKOUT``, which case analysis disables in ``func``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Source
+     - Period
+   * - ``clk``
+     - ``func``
+     - ``u_pll/CLKOUT``
+     - 1.000 ns
+   * - ``ref_clk``
+     - both
+     - port ``ref_clk`` (pad reference)
+     - 10 ns
+   * - ``pclk``
+     - both
+     - port ``pclk``
+     - 10 ns
+   * - core clock
+     - ``shift``
+     - ``ref_clk`` through the PLL bypass
+     - 10 ns
+
+The three functional clocks are asynchronous to each other. Every crossing
+goes through ``sync_cell`` or a handshake built on it, and each is bounded by
+``set_max_delay`` in the constraints, with the reason written beside it.
+The core clock is the 1:2 controller clock of the DDR5-4000 map DRAM, so
+spill traffic crosses no domain. It also leaves on ``clk_out``, one buffer
+after the PLL, for the DRAM controller and flash datapath.
+
+In ``shift`` mode ``test_mode`` is 1, which forces the PLL bypass, bypasses
+the reset synchronizers and enables every clock gate, and ``scan_en`` is 1.
+Every clock then runs at 100 MHz. Chains never cross a clock domain. Each
+slice has four chains, and the spine has four chains in ``clk``, one in
+``pclk`` and one in ``ref_clk``. Scan flip-flops are swapped in and stitched
+by our own OpenROAD script, because the flow's scan replacement does not work
+on ASAP7.
+
+Clock gates, synchronizers and SRAMs are used only through ``clock_gate``,
+``sync_cell``, ``reset_sync`` and ``map_sram``.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through a two-flop
+``reset_sync`` in its own domain. The logic behind the synchronizers uses
+synchronous reset, so every functional flip-flop has a scan equivalent, and
+its clock must run for the reset to act. The core reset is the OR of
+``rst_n``, CTRL.CORE_RESET, the PLL control domain's reset and the loss of
+PLL lock, synchronized into ``clk``. In bypass the PLL holds its lock
+output high. As released
+it leaves on ``rst_out_n``, which chip integration uses to reset the DRAM
+controller, the dedup index and the refcount engine. The partners therefore
+leave reset together with the core, and the credit counter is out of reset
+before the first credit comes back. While a domain is in reset its ports
+accept nothing.
+
+What each reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the core. It clears the map cache state, the tracker and its
+held updates, the coalescers with their pending counts, the line buffers, the
+counters and REJECT_COUNT, and the credit counter. Updates that were accepted
+but not yet applied are lost, dirty lines that were not written back are
+lost, and held deltas are never sent. The AXI transactions that are
+outstanding are abandoned, and it is the DRAM controller's job to drop them,
+which it does because ``rst_out_n`` resets it too. The register file keeps
+its values, and it sends the configuration again when the core leaves reset.
+The PLL keeps running. Because the map cache and the coalescers lose state,
+software must reload or rebuild the map state and reference counts that it
+needs after a core reset.
+
+``presetn`` resets the register file, the interrupt and the error log. The
+reset value of CTRL sets CORE_RESET, so the core is reset as above. The reset
+values of PLL_CTRL and PLL_DIV are then sent to the PLL control domain, which
+powers the PLL down. ``rst_out_n`` falls first, because the PLL settings
+reach the PLL only through the handshake. Software must repeat the whole
+bring-up.
+
+``ref_rst_n`` resets the PLL control registers to their reset values, which
+powers the PLL down, and it resets the core directly. When it is released the
+register file sends the programmed PLL settings again, the PLL locks, and the
+core leaves reset without software action if CTRL.CORE_RESET is 0. The core
+has lost its state as for ``rst_n``. The APB side sees the lock fall (IRQ
+bit 6) and STATUS.CORE_IN_RESET.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last long enough to be seen by every clock domain that holds
+state about it. A two-flop synchronizer is certain to capture a level that
+spans two periods of its clock whatever the phase, and one more period lets
+the first stage settle, so a reset must last three periods of the slowest
+clock that has to see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Reset
+     - Domains that must see it
+     - Slowest clock
+     - Minimum
+   * - ``rst_n``
+     - ``clk``, and ``pclk`` to restart the configuration and counter
+       handshakes
+     - ``pclk``, 10 ns
+     - 30 ns
+   * - ``presetn``
+     - ``pclk``. The core and PLL follow through CTRL and PLL_CTRL.
+     - ``pclk``, 10 ns
+     - 30 ns
+   * - ``ref_rst_n``
+     - ``ref_clk``, ``clk`` through the core reset, and ``pclk`` to resend
+       the PLL settings
+     - ``ref_clk`` and ``pclk``, 10 ns
+     - 30 ns
+
+In bypass the core clock is ``ref_clk``, so ``clk`` too needs 30 ns, and the
+figure is the same in both cases. At 1 GHz the core alone would need 3 ns,
+but the ``pclk`` side would miss such a pulse and never resend the
+configuration. A core reset is also held until PLL lock is seen, so after the
+first power-up the core leaves reset only once the PLL has locked.
+
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is sized from its area at 53% utilization with an aspect ratio of
+1.5:1, long edge vertical. The plan estimate is 6,600 flip-flops and
+4,300 um\ :sup:`2` of standard cells beside nine macros of 16.72 x 42 um
+(702 um\ :sup:`2` each, 6,320 um\ :sup:`2` in all):
+
+* total area (4,300 + 6,320) / 0.53 = 20,040 um\ :sup:`2`,
+* width sqrt(20,040 / 1.5) = 116 um, height 1.5 x 116 = 174 um.
+
+The outline will be recomputed from the synthesized cell area. A macro has
+its pins on M4 along one long side, and a rotated macro would lose access to
+them, so the macros stand upright in R0 or MY only. They form three
+columns of three, 3 x 42 = 126 um tall, which leaves 48 um of the height for
+logic. One column stands at the slice's outer edge facing inward, and the
+other two stand back to back in the middle and face logic on both sides. No
+macro's pins face another macro, and every plain channel is at most 12 um
+wide. The three columns take 3 x 16.72 = 50.2 um of the 116 um width, which
+leaves two logic strips of about 33 um each.
+
+All slice pins are on the spine-facing long edge, in the half nearest the
+die's centre line, with the clock pin in the middle of that group. Signals use
+M1 to M5, power straps M5 and M6, and the power pins are on M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The spine runs north to south between two columns of slices. Its width of
+100 um is set at the south end, where the PLL keep-out (40 um plus a 10 um
+ring on each side, 60 um) sits between the two AXI corridors of about 20 um
+each. A 20 um corridor offers 416 vertical tracks on M5 (48 nm pitch) and 312
+on M7 (64 nm), and the wider half of the AXI interface (the write channels)
+needs about 360 signals, so it fits in about half of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Position
+     - Orientation
+     - Pin edge
+   * - ``u_slice0``
+     - NW
+     - R0
+     - east
+   * - ``u_slice1``
+     - SW
+     - MX
+     - east
+   * - ``u_slice2``
+     - NE
+     - MY
+     - west
+   * - ``u_slice3``
+     - SE
+     - R180
+     - west
+
+With these orientations the four pin groups meet at the die's centre line,
+where the spill arbiter and the register file sit. NW and SW are separated by
+a plain channel of at most 12 um, through which APB enters from the west
+edge. The die is about 350 x 370 um. Across, two slices and the spine take
+2 x 116 + 100 = 332 um, and down, two slices and the channel take
+2 x 174 + 12 = 360 um. The rest is left at the edges for the pin rows. The
+top routes signals on M1 to M7 and power on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - North
+     - ``upd_*``, ``dlt_*``
+   * - South
+     - ``m_axi_*`` (writes west of the PLL, reads east), ``ref_clk``,
+       ``ref_rst_n``, ``rst_n``, ``clk_out``, ``rst_out_n``
+   * - West
+     - ``apb_*``, ``pclk``, ``presetn``, ``irq``
+
+The PLL sits at the south end of the spine. Its 10 um ring is a placement
+blockage and a signal routing blockage on every layer. Only the PLL's own pin
+nets enter it, straight and perpendicular to the PLL's north edge where its
+pins are. The VDDPLL and VSS straps cross it on M8 and M9.
+
+Clock tree
+----------
+
+The insertion delay from ``u_pll/CLKOUT`` to every core flip-flop and SRAM
+clock pin must be at most 595 ps, with skew within 100 ps, because the DRAM
+controller and the flash datapath are balanced to the same figure. The tree
+is built as a buffered trunk on M6 and M7 from ``u_pll/CLKOUT`` north to the
+die's centre line, then equal branches to the four slice clock pins, which
+sit next to each other at the centre line. The north slices are the farthest
+from the PLL and set the trunk length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - PLL pin to slice clock pin
+     - 300 ps
+   * - Slice clock pin to flip-flop or SRAM
+     - 250 ps
+   * - Total against the 595 ps limit
+     - 550 ps, 45 ps spare
+   * - Skew inside a slice
+     - 50 ps
+   * - Skew between the top's branches
+     - 50 ps
+
+The spine's register groups branch from the same centre point and are
+balanced to the slice pin latency plus the slice's measured internal latency,
+so every register sees the clock at the same time. Equal branches alone would
+leave spine registers at about 300 ps against 550 ps in the slices. SRAM
+clock pins are taken off the macro tree and put on the register tree.
+
+Power
+-----
+
+Bumps are on M9, with each rail's bumps 50 um apart, which makes a 35 um
+checkerboard of VDD and VSS. A mesh on M8 and M9 feeds M7 straps down to the
+slices' M6 pins and to the spine's grid. The VDD mesh stops at the PLL's
+ring. VDDPLL is a separate net at core voltage, fed by two dedicated bumps at
+the PLL and joined by M8 and M9 straps across the ring. The PLL draws 6 mW.
+VSS is shared.
+
+The static drop must stay within 2% on VDD and on VDDPLL. The drops of the two
+levels add, so the budget is split into 1.5% at the top and 0.5% in a slice.
+The SRAM columns are the densest load on the die (3 mW per 702 um\ :sup:`2`,
+27 mW per slice), so the top's share is checked there.
+
+Timing
+------
+
+Timing is signed off at SS 0.63 V 100 C with 5% OCV, and hold also at FF. The
+core clock has 30 ps setup and 8 ps hold uncertainty. At the top the external
+delays are 400 ps for the update port, 500 ps for the delta port, 350 ps for
+AXI4 and 5 ns for APB, measured from the mean clock arrival at the registers,
+and every such port has a register at the pin. SLVT cells are used only where
+repair needs them, at most 28% of cells.
+
+The SRAM views are typical only, so we derate them by 10%. The macro's
+clock-to-output of 218 ps becomes 240 ps, and a macro read leaves about 700 ps
+of the period (1,000 - 240 - 30 ps less OCV) before the register that takes it
+at once. The tag correction and compare get a cycle of their own, and the
+coalescer comparators get a full cycle before the merge.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is hardened once and placed four times, so one set of budgets must
+hold in every placement. The orientations put every slice's pins at the
+centre line next to the spine registers that face them, so the distance from
+a slice pin to its spine register is the same in all four placements, at most
+half the spine's width (50 um) plus the pin group's spread. Because the spine
+registers are balanced to the slice's internal latency, both ends of every
+boundary path see the clock at the same time and the budgets need no latency
+term.
+
+Every slice output comes from a register at the pin, and every input goes to
+a register, except the ready inputs, which steer the output stage. We give
+the outside the larger share, because the spine side carries the wire and
+some logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice ports
+     - Budget outside
+     - Left inside
+     - Used inside for
+   * - Inputs into a register
+     - 0.60 ns input delay
+     - 0.40 ns
+     - buffering to the first register
+   * - Ready inputs (``dlt_ready``, ``fill_req_ready``, ``wb_req_ready``)
+     - 0.50 ns input delay
+     - 0.50 ns
+     - output stage select
+   * - Outputs
+     - 0.60 ns output delay
+     - 0.40 ns
+     - clock-to-output and buffering
+   * - Scan ports (``shift``)
+     - 5.0 ns
+     - 5.0 ns
+     - half of the 10 ns period
+
+Flat timing across both levels on extracted parasitics confirms the budgets.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The
+self-checking top-level testbench is written from *Mehsana-L2P interface* and
+this document, independently of the RTL, and checks every delta,
+map entry, AXI transfer and register against its reference model. Its runs
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - A warm, hit-only stream with credits always available. Prints ``FIGURE
+       hit_updates_per_kcycle N`` over at least 2,000 steady cycles (target
+       1,000) and gives the activity for power.
+   * - ``same_lba``
+     - Back-to-back updates to one LBA and one line on a cold cache, repeated
+       chunks, and one entry remapped twice.
+   * - ``miss_fill``
+     - Misses, evictions, misses on a line in the cycles after its eviction,
+       and the DRAM image after write-back.
+   * - ``full_tables``
+     - Fills the tracker, the held buffer and the coalescer, and withholds
+       credits.
+   * - ``ecc_errors``
+     - Single and double errors injected in entry and tag words.
+   * - ``axi_errors``
+     - SLVERR and DECERR on fills and write-backs, retries, drops and the log.
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic, power-up with early credits, an access
+       in the first cycle after the reset.
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic, an access in the first cycle after.
+   * - ``reset_ref``
+     - ``ref_rst_n`` alone in mid-traffic, an access in the first cycle after.
+   * - ``reset_min``
+     - Each reset at its minimum length, alone and together, from a random
+       state and in each cycle of a transfer between clocks.
+   * - ``pll_program``
+     - PLL writes with and without CTRL.CORE_RESET, bring-up and bypass.
+
+The bench cannot change parameters, so it runs at the default
+``COALESCE_DEPTH`` of 32. A slice bench repeats the table-filling case at
+depth 16. Our own scripts cover what sign-off does not measure: a scan shift
+simulation through every chain, a four-state reset simulation in Icarus in
+which no control output is unknown after reset, insertion delay and skew flat
+across both levels, flat timing on extracted parasitics, the SLVT share, slice
+utilization and channel widths, the PLL keep-out and the placement targets.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering and replay rules of the tracker and the fill path are
+model-checked in Murphi before the slice RTL is written, in a model of the
+messages between a slice and DRAM and a cycle-by-cycle model of the slice
+pipeline with its tables, reservations and bypasses. The models, what they
+leave out and what they found are described in *Protocol models*. They are
+run by ``make model``, outside CI.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is not frozen yet. At freeze the outline joins the locked limits and
+coverage joins CI, and from then on every change is made as an ECO on the
+frozen database.

@@ -1,0 +1,155 @@
+# l2p_slice: ORFS synthesis, then the own OpenROAD stages through placement and the abstract
+
+SLICE_BUILD := $(BUILD)/slice
+SLICE_ORFS := $(CURDIR)/$(SLICE_BUILD)/orfs
+SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/asap7/l2p_slice/base
+SLICE_ORFS_REPORTS := $(SLICE_ORFS)/reports/asap7/l2p_slice/base
+SLICE_ASAP7 = $(FLOW_HOME)/platforms/asap7
+SLICE_NLDM = $(SLICE_ASAP7)/lib/NLDM
+
+SLICE_RTL_FILES := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
+SLICE_SDC := constraints/l2p_slice_func.sdc constraints/l2p_slice_shift.sdc constraints/l2p_slice_common.tcl
+SLICE_LOAD := flow/common/load.tcl
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it goes on make's command line.
+# DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Cell libraries of the Vt flavours that synthesis uses, at each corner
+SLICE_VTS := $(patsubst %VT,%,$(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/slice/config.mk))
+slice_libs = $(foreach vt,$(SLICE_VTS),\
+  $(SLICE_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(SLICE_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(SLICE_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(SLICE_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(SLICE_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+  $(SLICE_NLDM)/fakeram_256x64.lib
+
+# Stage settings
+SLICE_SETTINGS = \
+  DESIGN=l2p_slice \
+  SDC_FILE=constraints/l2p_slice_func.sdc \
+  LEF_FILES="$(SLICE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_ASAP7)/lef/fakeram_256x64.lef" \
+  LIB_FILES_SS="$(strip $(call slice_libs,SS))" \
+  LIB_FILES_FF="$(strip $(call slice_libs,FF))" \
+  SET_RC_TCL=$(SLICE_ASAP7)/setRC.tcl \
+  MAKE_TRACKS=$(SLICE_ASAP7)/openRoad/make_tracks.tcl \
+  DONT_USE="$(SLICE_DONT_USE)" \
+  FREE_TEST_PINS="scan_en test_mode" \
+  TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  TIE_PORTS="TIEHIx1_ASAP7_75t_$(firstword $(SLICE_VTS))/H TIELOx1_ASAP7_75t_$(firstword $(SLICE_VTS))/L" \
+  CORE_UTILIZATION=53 \
+  CORE_ASPECT_RATIO=1.5 \
+  PLACE_GROWTH=1.06 \
+  PLACE_DENSITY=0.60 \
+  SIGNAL_LAYERS=M2-M5 \
+  CLOCK_LAYERS=M4-M5 \
+  SCAN_CHAINS="clk:0 clk:1 clk:2 clk:3" \
+  REPORT_DIR=$(SLICE_BUILD)/reports
+
+# A stamp changes only when the content of its inputs or the settings change, so a stage
+# whose inputs were rebuilt unchanged does not run again.
+define slice_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS))'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# One OpenROAD stage: $(1) name, $(2) script, $(3) inputs and outputs
+define slice_stage
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(@D)
+	@echo "slice $(1)"
+	@$(SLICE_SETTINGS) $(3) /usr/bin/time -f '$(1): %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/$(1).time \
+	  openroad -no_init -threads $(THREADS) -exit $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
+	  || { grep -v 'STA-1111\|STA-1212' $(SLICE_BUILD)/logs/$(1).log | tail -20; exit 1; }
+	@! grep -q '^Error' $(SLICE_BUILD)/logs/$(1).log
+	@cat $(SLICE_BUILD)/logs/$(1).time
+endef
+
+# Synthesis
+$(SLICE_BUILD)/stamps/synth: $(SLICE_RTL_FILES) $(SLICE_SDC) flow/slice/config.mk slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/stamps/synth
+	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME does not name the ORFS flow folder"; exit 1; }
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) clean_synth > /dev/null
+	/usr/bin/time -f 'synth: %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/1_synth.time \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) \
+	  DONT_USE_CELLS="$(SLICE_DONT_USE)" synth > $(SLICE_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
+	@grep -m1 ' cells$$' $(SLICE_BUILD)/reports/synth_stat.txt
+	@cat $(SLICE_BUILD)/logs/1_synth.time
+
+# Floorplan and power grid
+$(SLICE_BUILD)/stamps/floorplan: $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_LOAD) $(SLICE_SDC) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan
+	$(call slice_stage,2_1_floorplan,flow/slice/floorplan.tcl,INPUT_NETLIST=$(SLICE_BUILD)/1_synth.v OUTPUT_DB=$@)
+
+$(SLICE_BUILD)/stamps/pdn: $(SLICE_BUILD)/2_1_floorplan.odb flow/slice/pdn.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/2_2_pdn.odb: $(SLICE_BUILD)/stamps/pdn
+	$(call slice_stage,2_2_pdn,flow/slice/pdn.tcl,INPUT_DB=$(SLICE_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@)
+
+# Outline and pins for the top level, before the slice is placed
+$(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef: $(SLICE_BUILD)/stamps/pdn $(SLICE_BUILD)/2_2_pdn.odb flow/common/abstract.tcl
+	$(call slice_stage,abstract_floorplan,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb ABSTRACT_LEF=$@)
+
+# Scan swap and placement
+$(SLICE_BUILD)/stamps/scan: $(SLICE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/2_3_scan.odb: $(SLICE_BUILD)/stamps/scan
+	$(call slice_stage,2_3_scan,flow/common/scan_swap.tcl,INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb OUTPUT_DB=$@)
+
+$(SLICE_BUILD)/stamps/gplace: $(SLICE_BUILD)/2_3_scan.odb flow/common/global_place.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/3_1_gplace.odb: $(SLICE_BUILD)/stamps/gplace
+	$(call slice_stage,3_1_gplace,flow/common/global_place.tcl,INPUT_DB=$(SLICE_BUILD)/2_3_scan.odb OUTPUT_DB=$@)
+
+$(SLICE_BUILD)/stamps/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/3_2_stitch.odb: $(SLICE_BUILD)/stamps/stitch
+	$(call slice_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(SLICE_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
+
+$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/place
+	$(call slice_stage,3_3_place,flow/common/detail_place.tcl,INPUT_DB=$(SLICE_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
+	@cat $(SLICE_BUILD)/reports/place_summary.txt
+
+# Abstract of the placed slice, one session a corner
+$(SLICE_BUILD)/stamps/abstract: $(SLICE_BUILD)/3_place.odb flow/common/abstract.tcl $(SLICE_LOAD) slice-always
+	$(slice_stamp)
+
+$(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_BUILD)/stamps/abstract
+	$(call slice_stage,abstract_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(SLICE_BUILD)/3_place.odb ABSTRACT_LEF=$@)
+
+$(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_BUILD)/stamps/abstract
+	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(SLICE_BUILD)/3_place.odb ABSTRACT_LIB=$@)
+
+$(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_BUILD)/stamps/abstract
+	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(SLICE_BUILD)/3_place.odb ABSTRACT_LIB=$@)
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef
+slice-place: $(SLICE_BUILD)/3_place.odb
+slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib
+
+# Floorplan and scan targets on the placed slice
+SLICE_CHECK_DB ?= $(SLICE_BUILD)/3_place.odb
+slice-check: $(SLICE_BUILD)/3_place.odb
+	@$(SLICE_SETTINGS) PLACED_DB=$(SLICE_CHECK_DB) \
+	  openroad -no_init -exit scripts/check_slice_floorplan.tcl
+
+slice-always:
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-check slice-always

@@ -1,0 +1,181 @@
+# Top-level floorplan: die, slices, PLL keep-out, rows, pins and taps
+source flow/common/load.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Synthesis buffer chains go now, and placement repair buffers the placed nets afresh
+remove_buffers
+
+# The core clock leaves through its own buffer, so the clock net carries no port
+set clock_port [$block findBTerm clk_out]
+set core_clock [$clock_port getNet]
+set clock_out_net [odb::dbNet_create $block clk_out_port]
+set clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_out_buffer]
+$clock_port disconnect
+$clock_port connect $clock_out_net
+[$clock_buffer findITerm A] connect $core_clock
+[$clock_buffer findITerm Y] connect $clock_out_net
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# Die
+set die_width 350.0
+set die_height 370.0
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
+source $::env(MAKE_TRACKS)
+
+# Slices in two columns beside a 100 um spine, with a 10 um channel between north and south
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "l2p_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 4} {
+  error "expected four l2p_slice instances, found [llength $slices]"
+}
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+
+set spine_width 100.0
+set channel 10.0
+set spine_west [expr {($die_width - $spine_width) / 2}]
+set spine_east [expr {$spine_west + $spine_width}]
+set edge_x [expr {$spine_west - $slice_width}]
+set edge_y [expr {($die_height - 2 * $slice_height - $channel) / 2}]
+if {$edge_x < 0 || $edge_y < 0} {
+  error "slices of $slice_width x $slice_height um do not fit the $die_width x $die_height um die"
+}
+set north_y [expr {$edge_y + $slice_height + $channel}]
+
+# Mirroring puts every slice's pin group on the spine edge next to the die's centre line
+set placements [list \
+  [list $edge_x $north_y R0] \
+  [list $edge_x $edge_y MX] \
+  [list $spine_east $north_y MY] \
+  [list $spine_east $edge_y R180]]
+foreach name $slices placement $placements {
+  lassign $placement x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# PLL at the south end of the spine inside its keep-out ring
+set ring 10.0
+set pll [$block findInst u_pll]
+set pll_width [ord::dbu_to_microns [[$pll getMaster] getWidth]]
+set pll_height [ord::dbu_to_microns [[$pll getMaster] getHeight]]
+set pll_x [expr {$die_width / 2 - $pll_width / 2}]
+place_macro -macro_name u_pll -location [list $pll_x $ring] -orientation R0
+set pll_box [$pll getBBox]
+set keepout [list [expr {[ord::dbu_to_microns [$pll_box xMin]] - $ring}] 0.0 \
+  [expr {[ord::dbu_to_microns [$pll_box xMax]] + $ring}] [expr {[ord::dbu_to_microns [$pll_box yMax]] + $ring}]]
+lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep-out ring: no cells, and no signal wires on any routing layer
+odb::dbBlockage_create $block [um $keepout_x1] [um $keepout_y1] [um $keepout_x2] [um $keepout_y2]
+foreach layer {M1 M2 M3 M4 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [um $keepout_x1] [um $keepout_y1] [um $keepout_x2] [um $keepout_y2]
+}
+
+# On M5 the north band keeps one slot for each PLL signal pin, so those nets enter straight and nothing else does
+set pll_top [ord::dbu_to_microns [$pll_box yMax]]
+set m5 [$tech findLayer M5]
+foreach band [list \
+  [list $keepout_x1 $keepout_y1 [ord::dbu_to_microns [$pll_box xMin]] $pll_top] \
+  [list [ord::dbu_to_microns [$pll_box xMax]] $keepout_y1 $keepout_x2 $pll_top] \
+  [list $keepout_x1 $keepout_y1 $keepout_x2 $ring]] {
+  lassign $band x1 y1 x2 y2
+  odb::dbObstruction_create $block $m5 [um $x1] [um $y1] [um $x2] [um $y2]
+}
+set slot_edges {}
+foreach iterm [$pll getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  lappend slot_edges [list [expr {$center - [um 0.06]}] [expr {$center + [um 0.06]}]]
+}
+set slot_edges [lsort -integer -index 0 $slot_edges]
+set west [um $keepout_x1]
+foreach slot $slot_edges {
+  odb::dbObstruction_create $block $m5 $west [um $pll_top] [lindex $slot 0] [um $keepout_y2]
+  set west [lindex $slot 1]
+}
+odb::dbObstruction_create $block $m5 $west [um $pll_top] [um $keepout_x2] [um $keepout_y2]
+
+# Rows only in the spine, split around the keep-out
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set halo 2.0
+set row_x1 [expr {int(ceil([um [expr {$spine_west + $halo}]] / double($site_width))) * $site_width}]
+set row_x2 [expr {int(floor([um [expr {$spine_east - $halo}]] / double($site_width))) * $site_width}]
+set gap_x1 [expr {int(floor([um $keepout_x1] / double($site_width))) * $site_width}]
+set gap_x2 [expr {int(ceil([um $keepout_x2] / double($site_width))) * $site_width}]
+set row_count [expr {([um $die_height] - 2 * $row_height) / $row_height}]
+for {set index 0} {$index < $row_count} {incr index} {
+  set y [expr {$row_height * ($index + 1)}]
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  if {$y < [um $keepout_y2]} {
+    set spans [list [list $row_x1 $gap_x1] [list $gap_x2 $row_x2]]
+  } else {
+    set spans [list [list $row_x1 $row_x2]]
+  }
+  foreach span $spans {
+    lassign $span x1 x2
+    set sites [expr {($x2 - $x1) / $site_width}]
+    odb::dbRow_create $block "ROW_${index}_$x1" $site $x1 $y $orientation HORIZONTAL $sites $site_width
+  }
+}
+
+# Well taps and end caps
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
+
+# Power grid
+source flow/top/pdn.tcl
+
+# Pins by interface and edge
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+set centre_x [expr {$die_width / 2}]
+set channel_y1 [expr {$edge_y + $slice_height + 0.5}]
+set channel_y2 [expr {$north_y - 0.5}]
+set_io_pin_constraint -pin_names [port_names {upd_*}] -region top:[expr {$spine_west + 2}]-[expr {$centre_x - 1}]
+set_io_pin_constraint -pin_names [port_names {dlt_*}] -region top:[expr {$centre_x + 1}]-[expr {$spine_east - 2}]
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn irq}] -region left:$channel_y1-$channel_y2
+set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region right:$channel_y1-$channel_y2
+
+# The AXI4 write channels pass west of the keep-out and the read channels east of it
+set_io_pin_constraint -pin_names [port_names {ref_clk clk_out rst_out_n rst_n ref_rst_n}] \
+  -region bottom:[expr {$keepout_x1 - 6}]-[expr {$keepout_x1 - 1}]
+set_io_pin_constraint -pin_names [port_names {m_axi_aw* m_axi_w* m_axi_b*}] \
+  -region bottom:[expr {$spine_west - 20}]-[expr {$keepout_x1 - 7}]
+set_io_pin_constraint -pin_names [port_names {m_axi_ar* m_axi_r*}] \
+  -region bottom:[expr {$keepout_x2 + 1}]-[expr {$spine_east + 20}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# Signals on M2 to M7, so M8 and M9 carry power only
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,457 @@
+// Refcount coalescer
+// Each open entry holds the running count of one chunk, and repeated deltas to that chunk leave as one.
+// Both deltas of a cycle are compared against every open entry and against the pair being merged,
+// and the registered one-hot matches drive the merge or allocation in the next cycle.
+// An entry that leaves is closed in place until one of the two delta lanes takes it.
+module slice_coalescer #(
+  parameter int DEPTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       delta_valid,
+  input  logic [1:0][35:0] delta_chunk,
+  input  logic [1:0][11:0] delta_count,
+  output logic [1:0]       dlt_valid,
+  output logic [95:0]      dlt_data,
+  input  logic [1:0]       dlt_ready,
+  input  logic [15:0]      cfg_hold_cycles,
+  input  logic [5:0]       cfg_high_water,
+  input  logic             cfg_flush,
+  output logic [6:0]       free_entries,
+  output logic             empty
+);
+
+  localparam int AGE_W = 4;
+  localparam logic [11:0] COUNT_MAX = 12'h7ff;
+  localparam logic [11:0] COUNT_MIN = 12'h800;
+
+  function automatic logic [DEPTH-1:0] lowest_one(input logic [DEPTH-1:0] vector);
+    logic [DEPTH-1:0] below;
+    below = vector << 1;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [DEPTH-1:0] highest_one(input logic [DEPTH-1:0] vector);
+    logic [DEPTH-1:0] above;
+    above = vector >> 1;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      above = above | (above >> span);
+    end
+    return vector & ~above;
+  endfunction
+
+  function automatic logic [6:0] population(input logic [DEPTH-1:0] vector);
+    logic [6:0] total;
+    total = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      total = total + 7'(vector[i]);
+    end
+    return total;
+  endfunction
+
+  // Table
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_open;
+  logic [35:0]      entry_chunk [DEPTH];
+  logic [11:0]      entry_count [DEPTH];
+  logic [AGE_W-1:0] entry_remaining [DEPTH];
+
+  // Merge stage
+  logic [1:0]       merge_valid;
+  logic [1:0][35:0] merge_chunk;
+  logic [1:0][11:0] merge_delta;
+  logic [DEPTH-1:0] merge_match [2];
+  logic [1:0]       merge_hit;
+  logic [DEPTH-1:0] alloc_pick [2];
+
+  // Eviction picks
+  logic [DEPTH-1:0] evict_pick [2];
+  logic [1:0]       evict_active;
+
+  // Configuration
+  logic        flush_request;
+  logic [12:0] tick_period;
+  logic [AGE_W-1:0] age_limit;
+  logic [12:0] tick_count;
+  logic        age_tick;
+
+  // Hold times up to 8 are counted in cycles. A longer hold is counted in ticks of ceil(hold / 8)
+  // cycles with a limit of nine ticks, which keeps the age at four bits. Such an entry closes after
+  // more than hold and at most hold + ceil(hold / 8) + 7 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_request <= 1'b0;
+      tick_period <= '0;
+      age_limit <= '0;
+    end else begin
+      flush_request <= cfg_flush;
+      if (cfg_hold_cycles > 16'd8) begin
+        tick_period <= 13'((cfg_hold_cycles - 16'd1) >> 3);
+        age_limit <= 4'd9;
+      end else begin
+        tick_period <= '0;
+        age_limit <= cfg_hold_cycles[AGE_W-1:0];
+      end
+    end
+  end
+
+  // Age tick
+  assign age_tick = tick_count >= tick_period;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else if (age_tick) begin
+      tick_count <= '0;
+    end else begin
+      tick_count <= tick_count + 13'd1;
+    end
+  end
+
+  // Closing decisions
+  logic [DEPTH-1:0] count_zero;
+  logic [DEPTH-1:0] count_full;
+  logic [DEPTH-1:0] expired;
+  logic [DEPTH-1:0] merge_target;
+  logic [DEPTH-1:0] evicting;
+  logic [DEPTH-1:0] close_now;
+  logic [DEPTH-1:0] matchable;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      count_zero[i] = entry_count[i] == 12'd0;
+      count_full[i] = entry_count[i] == COUNT_MAX || entry_count[i] == COUNT_MIN;
+      expired[i] = entry_remaining[i] == '0;
+    end
+  end
+
+  assign merge_target = merge_match[0] | merge_match[1];
+  assign evicting = (evict_pick[0] & {DEPTH{evict_active[0]}}) | (evict_pick[1] & {DEPTH{evict_active[1]}});
+
+  // Every close is decided from registered state, because the probe must mask it in the same
+  // cycle. An entry merged in this cycle still closes, with the merged count, except that a zero
+  // count being merged stays open.
+  assign close_now = entry_valid & entry_open & ({DEPTH{flush_request}} | expired | count_full | evicting | (count_zero & ~merge_target));
+  assign matchable = entry_valid & entry_open & ~close_now;
+
+  // Probe
+  logic [1:0]       probe_valid;
+  logic [DEPTH-1:0] probe_match [2];
+  logic [1:0]       probe_hit;
+  logic [DEPTH-1:0] merge_destination [2];
+  logic [1:0]       destination_closes;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      merge_destination[l] = merge_hit[l] ? merge_match[l] : alloc_pick[l];
+      destination_closes[l] = |(merge_match[l] & close_now);
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      probe_valid[k] = delta_valid[k] && delta_count[k] != 12'd0;
+      for (int i = 0; i < DEPTH; i++) begin
+        probe_match[k][i] = matchable[i] && entry_chunk[i] == delta_chunk[k];
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (merge_valid[l] && !destination_closes[l] && merge_chunk[l] == delta_chunk[k]) begin
+          probe_match[k] = probe_match[k] | merge_destination[l];
+        end
+      end
+      if (!probe_valid[k]) begin
+        probe_match[k] = '0;
+      end
+      probe_hit[k] = |probe_match[k];
+    end
+  end
+
+  // Probe registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= '0;
+      merge_match[0] <= '0;
+      merge_match[1] <= '0;
+      merge_hit <= '0;
+    end else begin
+      merge_valid <= probe_valid;
+      merge_match[0] <= probe_match[0];
+      merge_match[1] <= probe_match[1];
+      merge_hit <= probe_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_chunk <= delta_chunk;
+    merge_delta <= delta_count;
+  end
+
+  // Merge arithmetic
+  logic [11:0] merge_old [2];
+  logic [12:0] merge_sum [2];
+  logic [12:0] merge_sum_plus [2];
+  logic [1:0]  over_high;
+  logic [1:0]  over_low;
+  logic [11:0] merge_keep [2];
+  logic [11:0] merge_spill [2];
+  logic [1:0]  keep_zero;
+  logic [1:0]  merge_born;
+
+  // A sum past the 12-bit range sends the limit value (+2047 or -2048) in a new closed entry,
+  // and the remainder, which always fits and is never zero, stays in the open entry. The chunk
+  // keeps its one open entry, and each delta needs at most one free entry, hit or miss.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      merge_old[l] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        merge_old[l] = merge_old[l] | (entry_count[i] & {12{merge_match[l][i]}});
+      end
+
+      merge_sum[l] = 13'($signed(merge_old[l])) + 13'($signed(merge_delta[l]));
+      merge_sum_plus[l] = 13'($signed(merge_old[l])) + 13'($signed(merge_delta[l])) + 13'd1;
+      over_high[l] = !merge_sum[l][12] && merge_sum[l][11];
+      over_low[l] = merge_sum[l][12] && !merge_sum[l][11];
+
+      if (over_high[l]) begin
+        merge_keep[l] = {1'b0, merge_sum_plus[l][10:0]};
+      end else if (over_low[l]) begin
+        merge_keep[l] = {1'b1, merge_sum[l][10:0]};
+      end else begin
+        merge_keep[l] = merge_sum[l][11:0];
+      end
+
+      merge_spill[l] = over_high[l] ? COUNT_MAX : COUNT_MIN;
+      keep_zero[l] = merge_sum[l] == 13'd0;
+      merge_born[l] = merge_valid[l] && (!merge_hit[l] || over_high[l] || over_low[l]);
+    end
+  end
+
+  // Free entry picks
+  logic [DEPTH-1:0] pickable;
+
+  assign pickable = ~entry_valid & ~(alloc_pick[0] & {DEPTH{merge_valid[0]}}) & ~(alloc_pick[1] & {DEPTH{merge_valid[1]}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pick[0] <= '0;
+      alloc_pick[1] <= '0;
+    end else begin
+      alloc_pick[0] <= lowest_one(pickable);
+      alloc_pick[1] <= highest_one(pickable);
+    end
+  end
+
+  // Oldest open entries
+  logic [DEPTH-1:0] oldest;
+  logic [DEPTH-1:0] younger_bit_clear;
+  logic [6:0]       open_count;
+
+  always_comb begin
+    oldest = entry_valid & entry_open;
+    for (int b = AGE_W - 1; b >= 0; b--) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        younger_bit_clear[i] = !entry_remaining[i][b];
+      end
+      if (|(oldest & younger_bit_clear)) begin
+        oldest = oldest & younger_bit_clear;
+      end
+    end
+  end
+
+  // High water counts open entries only, since closing more entries during a lane stall frees nothing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_pick[0] <= '0;
+      evict_pick[1] <= '0;
+      evict_active <= '0;
+      open_count <= '0;
+    end else begin
+      evict_pick[0] <= lowest_one(oldest);
+      evict_pick[1] <= highest_one(oldest) & ~lowest_one(oldest);
+      open_count <= population(entry_valid & entry_open);
+      evict_active[0] <= open_count > {1'b0, cfg_high_water};
+      evict_active[1] <= open_count > {1'b0, cfg_high_water} + 7'd1;
+    end
+  end
+
+  // Send
+  logic [DEPTH-1:0] closed;
+  logic [DEPTH-1:0] send_low;
+  logic [DEPTH-1:0] send_high;
+  logic             send_any;
+  logic             send_two;
+  logic [1:0]       lane_free;
+  logic [1:0]       lane_load;
+  logic [47:0]      low_delta;
+  logic [47:0]      high_delta;
+  logic [DEPTH-1:0] send_done;
+
+  assign closed = entry_valid & ~entry_open;
+  assign send_low = lowest_one(closed);
+  assign send_high = highest_one(closed) & ~send_low;
+  assign send_any = |closed;
+  assign send_two = |send_high;
+
+  // Candidate deltas
+  always_comb begin
+    low_delta = '0;
+    high_delta = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      low_delta = low_delta | ({entry_count[i], entry_chunk[i]} & {48{send_low[i]}});
+      high_delta = high_delta | ({entry_count[i], entry_chunk[i]} & {48{send_high[i]}});
+    end
+  end
+
+  // Lane 0 first
+  assign lane_free = ~dlt_valid | dlt_ready;
+  assign lane_load[0] = lane_free[0] && send_any;
+  assign lane_load[1] = lane_free[1] && (lane_free[0] ? send_two : send_any);
+  assign send_done = (send_low & {DEPTH{lane_load[0]}}) | ((lane_free[0] ? send_high : send_low) & {DEPTH{lane_load[1]}});
+
+  // Output lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dlt_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (lane_load[l]) begin
+          dlt_valid[l] <= 1'b1;
+        end else if (dlt_ready[l]) begin
+          dlt_valid[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_load[0]) begin
+      dlt_data[47:0] <= low_delta;
+    end
+    if (lane_load[1]) begin
+      dlt_data[95:48] <= lane_free[0] ? high_delta : low_delta;
+    end
+  end
+
+  // Table update
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] open_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      valid_next[i] = entry_valid[i];
+      open_next[i] = entry_open[i];
+
+      if (close_now[i]) begin
+        open_next[i] = 1'b0;
+        valid_next[i] = !count_zero[i];
+      end
+
+      for (int l = 0; l < 2; l++) begin
+        if (merge_match[l][i] && close_now[i]) begin
+          valid_next[i] = !keep_zero[l];
+        end
+      end
+
+      if (send_done[i]) begin
+        valid_next[i] = 1'b0;
+      end
+
+      for (int l = 0; l < 2; l++) begin
+        if (alloc_pick[l][i] && merge_born[l]) begin
+          valid_next[i] = 1'b1;
+          open_next[i] = !merge_hit[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_open <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_open <= open_next;
+    end
+  end
+
+  // Entry fields
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (age_tick && entry_remaining[i] != '0) begin
+        entry_remaining[i] <= entry_remaining[i] - 1'b1;
+      end
+
+      for (int l = 0; l < 2; l++) begin
+        if (merge_match[l][i]) begin
+          entry_count[i] <= merge_keep[l];
+        end
+        if (alloc_pick[l][i] && merge_valid[l]) begin
+          entry_chunk[i] <= merge_chunk[l];
+          entry_count[i] <= merge_hit[l] ? merge_spill[l] : merge_keep[l];
+          entry_remaining[i] <= age_limit;
+        end
+      end
+    end
+  end
+
+  // Room report
+  logic [6:0] free_count;
+  logic [1:0] merged_before;
+  logic [2:0] reserved;
+
+  // The population count is registered before use to keep it off the output path. The report
+  // therefore subtracts every delta that may have taken an entry since then (the merges of the
+  // last two cycles and the pair in the probe now), and it covers every delta already probed.
+  assign reserved = 3'(merged_before[0]) + 3'(merged_before[1]) + 3'(merge_valid[0]) + 3'(merge_valid[1]) + 3'(delta_valid[0]) + 3'(delta_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= '0;
+      merged_before <= '0;
+      free_entries <= '0;
+      empty <= 1'b1;
+    end else begin
+      free_count <= population(~entry_valid);
+      merged_before <= merge_valid;
+      free_entries <= free_count > 7'(reserved) ? free_count - 7'(reserved) : 7'd0;
+      empty <= !(|entry_valid) && !(|merge_valid) && !(|delta_valid) && !(|dlt_valid);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Assertions
+  logic duplicate_open;
+
+  always_comb begin
+    duplicate_open = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (entry_valid[i] && entry_open[i] && entry_valid[j] && entry_open[j] && entry_chunk[i] == entry_chunk[j]) begin
+          duplicate_open = 1'b1;
+        end
+      end
+    end
+  end
+
+  one_open_entry_per_chunk: assert property (@(posedge clk) disable iff (!rst_n) !duplicate_open);
+
+  pair_chunks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+    !(delta_valid[0] && delta_valid[1] && delta_chunk[0] == delta_chunk[1]));
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane_checks
+    match_is_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(merge_match[l]));
+
+    match_is_open: assert property (@(posedge clk) disable iff (!rst_n)
+      (merge_match[l] & ~(entry_valid & entry_open)) == '0);
+
+    born_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+      !merge_born[l] || (alloc_pick[l] & ~entry_valid) != '0);
+  end
+
+  born_entries_differ: assert property (@(posedge clk) disable iff (!rst_n)
+    merge_born != 2'b11 || (alloc_pick[0] & alloc_pick[1]) == '0);
+`endif
+
+endmodule

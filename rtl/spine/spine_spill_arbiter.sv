@@ -1,0 +1,154 @@
+// Spill arbiter between the slices and the AXI4 master
+//
+// Requests are granted round-robin by a one-cycle registered ready pulse, so a slice
+// must hold its request until it is taken. In the pulse cycle the request goes straight
+// to the pin registers, which allows one request every two cycles per channel. The ID is
+// {slice, 0, buffer}, and responses from the pin registers are routed back by it.
+module spine_spill_arbiter
+  import l2p_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [LBA_W-1:5]          cfg_map_base,
+
+  // Slice requests
+  input  logic [3:0]                fill_req_valid,
+  output logic [3:0]                fill_req_ready,
+  input  logic [3:0][LINE_W-1:0]    fill_req_line,
+  input  logic [3:0]                fill_req_buffer,
+  input  logic [3:0]                wb_req_valid,
+  output logic [3:0]                wb_req_ready,
+  input  logic [3:0][LINE_W-1:0]    wb_req_line,
+  input  logic [3:0]                wb_req_buffer,
+  input  logic [3:0][LINE_BITS-1:0] wb_req_data,
+
+  // Slice responses
+  output logic [3:0]                fill_rsp_valid,
+  output logic                      fill_rsp_buffer,
+  output logic [LINE_BITS-1:0]      fill_rsp_data,
+  output logic                      fill_rsp_error,
+  output logic [3:0]                wb_rsp_valid,
+  output logic                      wb_rsp_buffer,
+  output logic                      wb_rsp_error,
+
+  // AXI4 channels towards the pin registers
+  output logic                      ar_valid,
+  input  logic                      ar_ready,
+  output logic [3:0]                ar_id,
+  output logic [LBA_W-1:0]          ar_addr,
+  output logic                      aw_valid,
+  input  logic                      aw_ready,
+  output logic [3:0]                aw_id,
+  output logic [LBA_W-1:0]          aw_addr,
+  output logic                      w_valid,
+  input  logic                      w_ready,
+  output logic [LINE_BITS-1:0]      w_data,
+  // The ID's middle bit is always 0 and only bit 1 of a response marks an error
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                      r_valid,
+  input  logic [3:0]                r_id,
+  input  logic [LINE_BITS-1:0]      r_data,
+  input  logic [1:0]                r_resp,
+  input  logic                      b_valid,
+  input  logic [3:0]                b_id,
+  input  logic [1:0]                b_resp
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
+    logic [1:0] choice;
+    logic       found;
+    choice = pointer;
+    found = 1'b0;
+    for (int step = 0; step < 4; step++) begin
+      if (!found && request[2'(pointer + step)]) begin
+        found = 1'b1;
+        choice = 2'(pointer + step);
+      end
+    end
+    return choice;
+  endfunction
+
+  // The DRAM address wraps at 40 bits, so the top three line bits drop out
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [LBA_W-1:0] line_address(input logic [LBA_W-1:5] base, input logic [LINE_W-1:0] line);
+    return {base + line[LBA_W-6:0], 5'b0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Fill grants
+  // The pin register has room in the pulse cycle whenever its registered ready was high
+  // in a cycle without a pulse, because only a pulse can fill it.
+  logic [1:0] fill_pointer_q;
+  logic [1:0] fill_choice;
+  logic [1:0] fill_slice_q;
+  logic       fill_grant;
+
+  assign fill_choice = round_robin(fill_req_valid, fill_pointer_q);
+  assign fill_grant = (fill_req_valid != '0) && (fill_req_ready == '0) && ar_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_req_ready <= '0;
+      fill_pointer_q <= '0;
+    end else begin
+      fill_req_ready <= fill_grant ? 4'(1 << fill_choice) : 4'b0;
+      if (fill_grant) begin
+        fill_pointer_q <= fill_choice + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_grant) begin
+      fill_slice_q <= fill_choice;
+    end
+  end
+
+  assign ar_valid = fill_req_ready != '0;
+  assign ar_id = {fill_slice_q, 1'b0, fill_req_buffer[fill_slice_q]};
+  assign ar_addr = line_address(cfg_map_base, fill_req_line[fill_slice_q]);
+
+  // Write-back grants
+  logic [1:0] wb_pointer_q;
+  logic [1:0] wb_choice;
+  logic [1:0] wb_slice_q;
+  logic       wb_grant;
+
+  assign wb_choice = round_robin(wb_req_valid, wb_pointer_q);
+  assign wb_grant = (wb_req_valid != '0) && (wb_req_ready == '0) && aw_ready && w_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_req_ready <= '0;
+      wb_pointer_q <= '0;
+    end else begin
+      wb_req_ready <= wb_grant ? 4'(1 << wb_choice) : 4'b0;
+      if (wb_grant) begin
+        wb_pointer_q <= wb_choice + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_grant) begin
+      wb_slice_q <= wb_choice;
+    end
+  end
+
+  assign aw_valid = wb_req_ready != '0;
+  assign aw_id = {wb_slice_q, 1'b0, wb_req_buffer[wb_slice_q]};
+  assign aw_addr = line_address(cfg_map_base, wb_req_line[wb_slice_q]);
+  assign w_valid = aw_valid;
+  assign w_data = wb_req_data[wb_slice_q];
+
+  // Responses by ID
+  assign fill_rsp_valid = r_valid ? 4'(1 << r_id[3:2]) : 4'b0;
+  assign fill_rsp_buffer = r_id[0];
+  assign fill_rsp_data = r_data;
+  assign fill_rsp_error = r_resp[1];
+  assign wb_rsp_valid = b_valid ? 4'(1 << b_id[3:2]) : 4'b0;
+  assign wb_rsp_buffer = b_id[0];
+  assign wb_rsp_error = b_resp[1];
+
+endmodule

@@ -1,0 +1,27 @@
+# Map slice: hardened once, placed four times at the top
+include = "signoff/l2p_slice.limits.toml"
+design = "designs/l2p_slice.json"
+patience = 4
+
+[files]
+synth = "build/slice/1_synth.v"
+odb = "build/slice/6_final.odb"
+gds = "build/slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2p_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2p_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the own placement scripts; the RTL declares the ports only"

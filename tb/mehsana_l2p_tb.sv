@@ -1,0 +1,1757 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the remapper. It plays the update
+// source, the credit receiver of the deltas, the DRAM behind the AXI4 master
+// and the APB host, and checks every observation against l2p_ref_model.
+module mehsana_l2p_tb;
+
+  import l2p_ref_model_pkg::*;
+
+  localparam int RECEIVER_SLOTS = 16;
+  localparam logic [31:0] ID_VALUE = 32'h4C325001;
+  localparam logic [31:0] PLL_DIV_DEFAULT = 32'h00080501;
+
+  // A second divider setting that also gives 1 GHz from 100 MHz
+  localparam logic [31:0] PLL_DIV_ALTERNATE = {11'b0, 3'd2, 12'd40, 6'd2};
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_MAP_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_MAP_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_MAP_LINES_LO = 12'h018;
+  localparam logic [11:0] REG_MAP_LINES_HI = 12'h01C;
+  localparam logic [11:0] REG_COAL_HOLD = 12'h020;
+  localparam logic [11:0] REG_COAL_CTRL = 12'h024;
+  localparam logic [11:0] REG_RETRY = 12'h028;
+  localparam logic [11:0] REG_ERR_INJECT = 12'h02C;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h030;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h034;
+  localparam logic [11:0] REG_LOG_INFO = 12'h038;
+  localparam logic [11:0] REG_LOG_ADDR_LO = 12'h03C;
+  localparam logic [11:0] REG_LOG_ADDR_HI = 12'h040;
+  localparam logic [11:0] REG_REJECT_COUNT = 12'h044;
+  localparam logic [11:0] REG_PLL_CTRL = 12'h080;
+  localparam logic [11:0] REG_PLL_DIV = 12'h084;
+  localparam logic [11:0] REG_PLL_STATUS = 12'h088;
+  localparam logic [11:0] REG_COUNTERS = 12'h100;
+
+  localparam logic [3:0] OPCODE_MAP = 4'h1;
+  localparam logic [3:0] OPCODE_UNMAP = 4'h2;
+
+  // Ports of the design
+  logic         ref_clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  logic         ref_rst_n;
+  logic         clk_out;
+  logic         rst_out_n;
+  logic         irq;
+  logic         test_mode;
+  logic         scan_en;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
+
+  logic         upd_valid;
+  logic         upd_ready;
+  logic [79:0]  upd_data;
+  logic [1:0]   dlt_valid;
+  logic [95:0]  dlt_data;
+  logic [1:0]   dlt_credit;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [3:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [3:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  mehsana_l2p dut (.*);
+
+  l2p_ref_model model = new();
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  int     failures;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
+    if (failures >= 40) begin
+      $finish;
+    end
+  endfunction
+
+  // Core clock
+  longint core_cycle;
+  realtime last_core_edge;
+  realtime core_period;
+
+  always @(posedge clk_out) begin
+    core_cycle++;
+    core_period = $realtime - last_core_edge;
+    last_core_edge = $realtime;
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_out);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  // Core reset epochs
+  int core_resets;
+
+  always @(negedge rst_out_n) begin
+    core_resets++;
+    model.clear_core();
+  end
+
+  always @(negedge presetn) begin
+    model.clear_registers();
+  end
+
+  // APB host
+
+  // Pins are driven from an always block, because Verilator turns
+  // nonblocking assignments in tasks of an initial block into blocking ones
+  int          apb_issued;
+  int          apb_served;
+  logic        apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  logic        apb_response_error;
+  int          apb_wait_cycles;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable) begin
+      apb_wait_cycles++;
+      if (apb_pready) begin
+        apb_response_data <= apb_prdata;
+        apb_response_error <= apb_pslverr;
+        apb_served <= apb_issued;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end else if (apb_wait_cycles == 200) begin
+        fail($sformatf("APB access to %h never completed", apb_paddr));
+      end
+    end else if (apb_psel) begin
+      apb_penable <= 1'b1;
+    end else if (apb_issued != apb_served) begin
+      apb_psel <= 1'b1;
+      apb_pwrite <= apb_request_write;
+      apb_paddr <= apb_request_address;
+      apb_pwdata <= apb_request_data;
+      apb_wait_cycles = 0;
+    end
+  end
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic error);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_issued++;
+    do begin
+      @(posedge pclk);
+    end while (apb_served != apb_issued);
+    read_data = apb_response_data;
+    error = apb_response_error;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (error) begin
+      fail($sformatf("APB write of %h to %h ended with PSLVERR", data, address));
+    end
+  endtask
+
+  task automatic apb_write_rejected(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic error;
+    apb_access(1'b1, address, data, ignored, error);
+    if (!error) begin
+      fail($sformatf("APB write of %h to %h was not refused with PSLVERR", data, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'b0, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %h ended with PSLVERR", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != value) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int limit, input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(address, data);
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s: register %h stuck at %h", what, address, data));
+        return;
+      end
+    end while ((data & mask) != value);
+  endtask
+
+  // Update source
+
+  logic [79:0] update_queue[$];
+  int          update_gap_percent;
+  longint      transfers;
+  longint      ready_low_cycles;
+
+  always @(posedge clk_out) begin
+    if (upd_valid && upd_ready) begin
+      model.accept(upd_data);
+      transfers++;
+      void'(update_queue.pop_front());
+    end
+    if (upd_ready && !rst_out_n) begin
+      fail("upd_ready high while the core is in reset");
+    end
+    if (!upd_ready && rst_out_n) begin
+      ready_low_cycles++;
+    end
+    if (update_queue.size() > 0 && $urandom_range(99) >= update_gap_percent) begin
+      upd_valid <= 1'b1;
+      upd_data <= update_queue[0];
+    end else begin
+      upd_valid <= 1'b0;
+      upd_data <= {$urandom, $urandom, $urandom};
+    end
+  end
+
+  task automatic send(lba_t lba, chunk_t chunk, logic [3:0] opcode);
+    update_queue.push_back({opcode, chunk, lba});
+  endtask
+
+  task automatic wait_sent();
+    int waited;
+    waited = 0;
+    while (update_queue.size() > 0) begin
+      @(posedge clk_out);
+      waited++;
+      if (waited == 200000) begin
+        fail($sformatf("%0d updates were never taken", update_queue.size()));
+        update_queue.delete();
+      end
+    end
+    @(posedge clk_out);
+  endtask
+
+  // Delta receiver with credits
+
+  int     credits_held;
+  int     credit_backlog;
+  longint slot_release[$];
+  bit     withhold_credits;
+  int     credit_delay_max;
+  longint last_delta_cycle;
+  longint deltas_received;
+
+  always @(posedge clk_out or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      credits_held = 0;
+      credit_backlog = RECEIVER_SLOTS;
+      slot_release.delete();
+      dlt_credit <= 2'b00;
+    end else begin
+      logic [1:0] returned;
+      if (dlt_valid[1] && !dlt_valid[0]) begin
+        fail("dlt_valid[1] without dlt_valid[0]");
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (dlt_valid[lane]) begin
+          chunk_t chunk;
+          logic signed [11:0] count;
+          chunk = dlt_data[48*lane +: 36];
+          count = dlt_data[48*lane + 36 +: 12];
+          deltas_received++;
+          last_delta_cycle = core_cycle;
+          if (credits_held == 0) begin
+            fail("delta sent without a credit");
+          end else begin
+            credits_held--;
+          end
+          if (count == 0) begin
+            fail($sformatf("delta with count 0 for chunk %h", chunk));
+          end
+          if (!model.chunk_known(chunk)) begin
+            fail($sformatf("delta %0d for chunk %h, which no update touched", count, chunk));
+          end
+          model.receive_delta(chunk, int'(count));
+          slot_release.push_back(core_cycle + longint'($urandom_range(credit_delay_max)));
+        end
+      end
+      while (slot_release.size() > 0 && slot_release[0] <= core_cycle) begin
+        void'(slot_release.pop_front());
+        credit_backlog++;
+      end
+      returned = 2'b00;
+      if (!withhold_credits) begin
+        if (credit_backlog >= 2 && (credit_delay_max == 0 || $urandom_range(3) != 0)) begin
+          returned = 2'b11;
+        end else if (credit_backlog >= 1) begin
+          returned = $urandom_range(1) ? 2'b01 : 2'b10;
+        end
+      end
+      credit_backlog -= returned[0] + returned[1];
+      credits_held += returned[0] + returned[1];
+      dlt_credit <= returned;
+    end
+  end
+
+  // DRAM behind the AXI4 master
+
+  typedef struct {
+    logic [3:0]   id;
+    line_t        line;
+    logic [1:0]   response;
+    logic [255:0] data;
+    longint       due;
+  } axi_item_t;
+
+  axi_item_t    aw_waiting[$];
+  logic [255:0] w_waiting[$];
+  axi_item_t    b_queue[$];
+  axi_item_t    r_queue[$];
+  int           outstanding_on_line[line_t];
+  bit           read_id_busy[16];
+  bit           write_id_busy[16];
+  int           read_failures[line_t];
+  int           write_failures[line_t];
+  int           reads_of_line[line_t];
+  int           writes_of_line[line_t];
+  bit           retry_pending[line_t];
+  int           fills_started[4];
+  int           failed_reads;
+  int           failed_writes;
+  int           axi_ready_percent;
+  int           read_latency_min;
+  int           read_latency_max;
+  int           write_latency_min;
+  int           write_latency_max;
+  int           cycles_out_of_reset;
+  bit           ready_fault_seen;
+  bit           ar_held;
+  bit           aw_held;
+  bit           w_held;
+  logic [43:0]  ar_last;
+  logic [43:0]  aw_last;
+  logic [255:0] w_last;
+
+  function automatic line_t axi_line(logic [39:0] address, string channel);
+    line_t line;
+    if (!model.dram_address_to_line(address, line)) begin
+      fail($sformatf("%s address %h is outside the map or not line aligned", channel, address));
+    end
+    return line;
+  endfunction
+
+  function automatic int pick_due(ref axi_item_t items[$]);
+    for (int i = 0; i < items.size(); i++) begin
+      if (items[i].due <= core_cycle) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [1:0] error_response();
+    return $urandom_range(1) ? 2'b10 : 2'b11;
+  endfunction
+
+  always @(posedge clk_out or negedge rst_out_n) begin
+    if (!rst_out_n) begin
+      aw_waiting.delete();
+      w_waiting.delete();
+      b_queue.delete();
+      r_queue.delete();
+      outstanding_on_line.delete();
+      retry_pending.delete();
+      for (int s = 0; s < 4; s++) begin
+        fills_started[s] = 0;
+      end
+      for (int id = 0; id < 16; id++) begin
+        read_id_busy[id] = 1'b0;
+        write_id_busy[id] = 1'b0;
+      end
+      ar_held = 1'b0;
+      aw_held = 1'b0;
+      w_held = 1'b0;
+      cycles_out_of_reset = 0;
+      m_axi_awready <= 1'b0;
+      m_axi_wready <= 1'b0;
+      m_axi_arready <= 1'b0;
+      m_axi_bvalid <= 1'b0;
+      m_axi_rvalid <= 1'b0;
+    end else begin
+      int index;
+
+      // Readies held high out of reset
+      cycles_out_of_reset++;
+      if ((!m_axi_rready || !m_axi_bready) && !ready_fault_seen) begin
+        ready_fault_seen = 1'b1;
+        fail($sformatf("m_axi_rready or m_axi_bready low %0d cycles after rst_out_n rose", cycles_out_of_reset));
+      end
+
+      // Stable payloads while waiting for ready
+      if (ar_held && (!m_axi_arvalid || {m_axi_arid, m_axi_araddr} != ar_last)) begin
+        fail("AR changed or dropped before arready");
+      end
+      if (aw_held && (!m_axi_awvalid || {m_axi_awid, m_axi_awaddr} != aw_last)) begin
+        fail("AW changed or dropped before awready");
+      end
+      if (w_held && (!m_axi_wvalid || m_axi_wdata != w_last)) begin
+        fail("W changed or dropped before wready");
+      end
+      ar_held = m_axi_arvalid && !m_axi_arready;
+      aw_held = m_axi_awvalid && !m_axi_awready;
+      w_held = m_axi_wvalid && !m_axi_wready;
+      ar_last = {m_axi_arid, m_axi_araddr};
+      aw_last = {m_axi_awid, m_axi_awaddr};
+      w_last = m_axi_wdata;
+
+      // Write address
+      if (m_axi_awvalid && m_axi_awready) begin
+        axi_item_t item;
+        if (m_axi_awlen != 8'd0 || m_axi_awsize != 3'd5 || m_axi_awburst != 2'd1) begin
+          fail($sformatf("AW burst fields len %0d size %0d burst %0d", m_axi_awlen, m_axi_awsize, m_axi_awburst));
+        end
+        if (m_axi_awid[1] != 1'b0) begin
+          fail($sformatf("AW ID %h has bit 1 set", m_axi_awid));
+        end
+        item.id = m_axi_awid;
+        item.line = axi_line(m_axi_awaddr, "AW");
+        if (write_id_busy[item.id]) begin
+          fail($sformatf("second write with ID %h outstanding", item.id));
+        end
+        if (outstanding_on_line.exists(item.line) && outstanding_on_line[item.line] > 0) begin
+          fail($sformatf("write to line %h while another transaction on it is outstanding", item.line));
+        end
+        if (slice_of({item.line, 2'b00}) != int'(item.id[3:2])) begin
+          fail($sformatf("write of line %h carries ID %h of another slice", item.line, item.id));
+        end
+        write_id_busy[item.id] = 1'b1;
+        outstanding_on_line[item.line] = 1;
+        aw_waiting.push_back(item);
+      end
+
+      // Write data
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (m_axi_wstrb != '1 || !m_axi_wlast) begin
+          fail("W beat without all strobes or without WLAST");
+        end
+        w_waiting.push_back(m_axi_wdata);
+      end
+
+      // Perform writes
+      while (aw_waiting.size() > 0 && w_waiting.size() > 0) begin
+        axi_item_t item;
+        item = aw_waiting.pop_front();
+        item.data = w_waiting.pop_front();
+        writes_of_line[item.line] = writes_of_line.exists(item.line) ? writes_of_line[item.line] + 1 : 1;
+        if (write_failures.exists(item.line) && write_failures[item.line] > 0) begin
+          write_failures[item.line]--;
+          item.response = error_response();
+          failed_writes++;
+        end else begin
+          item.response = 2'b00;
+          model.dram[item.line] = item.data;
+        end
+        item.due = core_cycle + longint'($urandom_range(write_latency_max, write_latency_min));
+        b_queue.push_back(item);
+      end
+
+      // Write response
+      if (m_axi_bvalid && m_axi_bready) begin
+        outstanding_on_line[b_queue[0].line] = 0;
+        write_id_busy[b_queue[0].id] = 1'b0;
+        void'(b_queue.pop_front());
+        m_axi_bvalid <= 1'b0;
+      end else if (!m_axi_bvalid) begin
+        index = pick_due(b_queue);
+        if (index >= 0) begin
+          axi_item_t item;
+          item = b_queue[index];
+          b_queue.delete(index);
+          b_queue.push_front(item);
+          m_axi_bvalid <= 1'b1;
+          m_axi_bid <= item.id;
+          m_axi_bresp <= item.response;
+        end
+      end
+
+      // Read address
+      if (m_axi_arvalid && m_axi_arready) begin
+        axi_item_t item;
+        if (m_axi_arlen != 8'd0 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'd1) begin
+          fail($sformatf("AR burst fields len %0d size %0d burst %0d", m_axi_arlen, m_axi_arsize, m_axi_arburst));
+        end
+        if (m_axi_arid[1] != 1'b0) begin
+          fail($sformatf("AR ID %h has bit 1 set", m_axi_arid));
+        end
+        item.id = m_axi_arid;
+        item.line = axi_line(m_axi_araddr, "AR");
+        if (read_id_busy[item.id]) begin
+          fail($sformatf("second read with ID %h outstanding", item.id));
+        end
+        if (outstanding_on_line.exists(item.line) && outstanding_on_line[item.line] > 0) begin
+          fail($sformatf("fill of line %h issued while a transaction on it is outstanding", item.line));
+        end
+        if (slice_of({item.line, 2'b00}) != int'(item.id[3:2])) begin
+          fail($sformatf("fill of line %h carries ID %h of another slice", item.line, item.id));
+        end
+        read_id_busy[item.id] = 1'b1;
+        outstanding_on_line[item.line] = 1;
+        reads_of_line[item.line] = reads_of_line.exists(item.line) ? reads_of_line[item.line] + 1 : 1;
+        if (!retry_pending.exists(item.line)) begin
+          fills_started[item.id[3:2]]++;
+        end
+        if (model.failing_fill.exists(item.line) ||
+            (read_failures.exists(item.line) && read_failures[item.line] > 0)) begin
+          if (read_failures.exists(item.line)) begin
+            read_failures[item.line]--;
+          end
+          item.response = error_response();
+          item.data = {8{$urandom}};
+          retry_pending[item.line] = 1'b1;
+          failed_reads++;
+        end else begin
+          item.response = $urandom_range(7) == 0 ? 2'b01 : 2'b00;
+          item.data = model.dram_line(item.line);
+          if (retry_pending.exists(item.line)) begin
+            retry_pending.delete(item.line);
+          end
+        end
+        item.due = core_cycle + longint'($urandom_range(read_latency_max, read_latency_min));
+        r_queue.push_back(item);
+      end
+
+      // Read data
+      if (m_axi_rvalid && m_axi_rready) begin
+        outstanding_on_line[r_queue[0].line] = 0;
+        read_id_busy[r_queue[0].id] = 1'b0;
+        void'(r_queue.pop_front());
+        m_axi_rvalid <= 1'b0;
+      end else if (!m_axi_rvalid) begin
+        index = pick_due(r_queue);
+        if (index >= 0) begin
+          axi_item_t item;
+          item = r_queue[index];
+          r_queue.delete(index);
+          r_queue.push_front(item);
+          m_axi_rvalid <= 1'b1;
+          m_axi_rid <= item.id;
+          m_axi_rdata <= item.data;
+          m_axi_rresp <= item.response;
+        end
+      end
+
+      m_axi_awready <= $urandom_range(99) < axi_ready_percent;
+      m_axi_wready <= $urandom_range(99) < axi_ready_percent;
+      m_axi_arready <= $urandom_range(99) < axi_ready_percent;
+    end
+  end
+
+  // Outputs in core reset
+  always @(posedge clk_out) begin
+    if (!rst_out_n && (dlt_valid != 2'b00 || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)) begin
+      fail("a valid output is high while the core is in reset");
+    end
+    if (!rst_out_n && (m_axi_rready || m_axi_bready)) begin
+      fail("m_axi_rready or m_axi_bready high while the core is in reset");
+    end
+  end
+
+  // Stimulus helpers
+
+  logic [39:0] map_base;
+  line_t       map_lines;
+  logic [15:0] coal_hold;
+  logic [5:0]  high_water;
+  logic [3:0]  retry_limit;
+  logic [6:0]  irq_enable;
+  logic [31:0] next_chunk;
+
+  function automatic chunk_t fresh_chunk();
+    next_chunk++;
+    return {4'h1, next_chunk};
+  endfunction
+
+  function automatic chunk_t pool_chunk(int size);
+    return {4'h2, 32'($urandom_range(size - 1))};
+  endfunction
+
+  // Tags below 2^21 for traffic, above for eviction sweeps; all lines stay below MAP_LINES
+  function automatic logic [27:0] random_tag();
+    return 28'($urandom_range(32'h1F_FFFF));
+  endfunction
+
+  function automatic lba_t random_lba();
+    return make_lba($urandom_range(3), $urandom_range(255), random_tag(), $urandom_range(3));
+  endfunction
+
+  task automatic apply_resets(bit core, bit apb, bit reference, real length_ns);
+    if (core) begin
+      rst_n = 1'b0;
+    end
+    if (apb) begin
+      presetn = 1'b0;
+    end
+    if (reference) begin
+      ref_rst_n = 1'b0;
+    end
+    #(length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    ref_rst_n = 1'b1;
+  endtask
+
+  task automatic configure();
+    apb_write(REG_MAP_BASE_LO, map_base[31:0]);
+    apb_write(REG_MAP_BASE_HI, {24'b0, map_base[39:32]});
+    apb_write(REG_MAP_LINES_LO, map_lines[31:0]);
+    apb_write(REG_MAP_LINES_HI, {26'b0, map_lines[37:32]});
+    apb_write(REG_COAL_HOLD, {16'b0, coal_hold});
+    apb_write(REG_COAL_CTRL, {26'b0, high_water});
+    apb_write(REG_RETRY, {28'b0, retry_limit});
+    apb_write(REG_IRQ_ENABLE, {25'b0, irq_enable});
+    model.map_base = map_base;
+    model.map_lines = map_lines;
+  endtask
+
+  task automatic wait_configured();
+    poll(REG_STATUS, 32'h6, 32'h4, 200, "core leaving reset with its configuration");
+  endtask
+
+  task automatic bring_up();
+    apb_expect(REG_ID, '1, ID_VALUE, "ID");
+    apb_expect(REG_CTRL, '1, 32'h1, "CTRL after APB reset");
+    apb_write(REG_PLL_CTRL, 32'h0);
+    poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL lock");
+    configure();
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+  endtask
+
+  task automatic power_up(real length_ns);
+    apply_resets(1'b1, 1'b1, 1'b1, length_ns);
+    bring_up();
+  endtask
+
+  task automatic flush();
+    apb_write(REG_COAL_CTRL, {23'b0, 1'b1, 2'b0, high_water});
+  endtask
+
+  // Drained: updates stopped, flushed, STATUS.IDLE and 32 quiet cycles with credits
+  task automatic drain();
+    longint quiet_from;
+    wait_sent();
+    withhold_credits = 1'b0;
+    flush();
+    poll(REG_STATUS, 32'h8, 32'h8, 2000, "STATUS.IDLE after a flush");
+    quiet_from = core_cycle;
+    while (core_cycle - last_delta_cycle < 32 || core_cycle - quiet_from < 32) begin
+      @(posedge clk_out);
+      if (core_cycle - quiet_from > 5000) begin
+        fail("deltas keep leaving after STATUS.IDLE");
+        break;
+      end
+    end
+    pclk_cycles(12);
+  endtask
+
+  task automatic check_net_counts(string when);
+    string report;
+    int mismatches;
+    mismatches = model.compare_counts(report);
+    if (mismatches > 0) begin
+      fail($sformatf("%s: %0d chunks with a wrong net count:%s", when, mismatches, report));
+    end
+  endtask
+
+  // One line lists every counter that differs, as register=read/expected
+  task automatic check_counters(bit exact_misses);
+    string names[5] = '{"HITS", "MISSES", "CORRECTED", "UNCORRECTABLE", "DROPPED"};
+    string report;
+    int expected[5];
+    logic [31:0] value;
+    report = "";
+    for (int s = 0; s < 4; s++) begin
+      expected[0] = model.hits[s];
+      expected[1] = exact_misses ? model.misses[s] : fills_started[s];
+      expected[2] = model.corrected[s];
+      expected[3] = model.uncorrectable[s];
+      expected[4] = model.dropped[s];
+      for (int c = 0; c < 5; c++) begin
+        apb_read(REG_COUNTERS + 12'(32 * s + 4 * c), value);
+        if (value != 32'(expected[c])) begin
+          report = {report, $sformatf(" %s_%0d=%0d/%0d", names[c], s, value, expected[c])};
+        end
+      end
+      if (exact_misses && model.misses[s] != fills_started[s]) begin
+        fail($sformatf("slice %0d started %0d fills on AXI, the cache model expects %0d", s, fills_started[s], model.misses[s]));
+      end
+    end
+    apb_read(REG_REJECT_COUNT, value);
+    if (value != 32'(model.rejected)) begin
+      report = {report, $sformatf(" REJECT_COUNT=%0d/%0d", value, model.rejected)};
+    end
+    if (report != "") begin
+      fail({"counters (read/expected):", report});
+    end
+  endtask
+
+  task automatic check_irq(logic [6:0] ignore);
+    logic [31:0] status;
+    apb_read(REG_IRQ_STATUS, status);
+    if ((status[6:0] & ~ignore) != (model.irq_status & ~ignore) || status[31:7] != '0) begin
+      fail($sformatf("IRQ_STATUS %h, expected %h", status, model.irq_status));
+    end
+    pclk_cycles(2);
+    if (irq != |(status[6:0] & irq_enable)) begin
+      fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, status, irq_enable));
+    end
+  endtask
+
+  task automatic clear_irq();
+    apb_write(REG_IRQ_STATUS, 32'h7F);
+    model.irq_status = '0;
+    apb_expect(REG_IRQ_STATUS, '1, 32'h0, "IRQ_STATUS after clearing");
+    pclk_cycles(2);
+    if (irq) begin
+      fail("irq high after IRQ_STATUS was cleared");
+    end
+  endtask
+
+  // Records still arriving after the pop; the log must be empty by then
+  task automatic pop_remaining_records();
+    logic [31:0] info;
+    logic [31:0] ignored;
+    int extra;
+    extra = 0;
+    pclk_cycles(20);
+    apb_read(REG_LOG_INFO, info);
+    while (info[0] && extra < 40) begin
+      extra++;
+      apb_read(REG_LOG_ADDR_HI, ignored);
+      pclk_cycles(20);
+      apb_read(REG_LOG_INFO, info);
+    end
+    if (extra > 0) begin
+      fail($sformatf("%0d more error records arrived after the pop", extra));
+    end
+  endtask
+
+  // The log keeps one record; later ones are counted as lost until the pop
+  task automatic check_log(int code, int slice, logic [39:0] address, int lost, bit other_code_allowed);
+    logic [31:0] info;
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(REG_LOG_INFO, info);
+    apb_read(REG_LOG_ADDR_LO, low);
+    apb_read(REG_LOG_ADDR_HI, high);
+    if (code == 0) begin
+      if (info[0]) begin
+        fail($sformatf("unexpected error record %h address %h%h", info, high[7:0], low));
+        pop_remaining_records();
+      end
+      return;
+    end
+    if (!info[0]) begin
+      fail($sformatf("no error record, expected code %0d", code));
+    end else if (!other_code_allowed && (int'(info[3:1]) != code || int'(info[5:4]) != slice || {high[7:0], low} != address)) begin
+      fail($sformatf("error record code %0d slice %0d address %h, expected code %0d slice %0d address %h",
+                     info[3:1], info[5:4], {high[7:0], low}, code, slice, address));
+    end
+    if (lost >= 0 && int'(info[31:16]) != lost) begin
+      fail($sformatf("error log counts %0d lost records, expected %0d", info[31:16], lost));
+    end
+    pop_remaining_records();
+  endtask
+
+  // Two new lines in each set and slice push the given lines out to DRAM
+  logic [27:0] sweep_tag;
+
+  task automatic sweep(line_t lines[$]);
+    bit done[int];
+    foreach (lines[i]) begin
+      int slice;
+      int set;
+      slice = slice_of({lines[i], 2'b00});
+      set = int'(lines[i][9:2]);
+      if (!done.exists(slice * 256 + set)) begin
+        done[slice * 256 + set] = 1'b1;
+        for (int n = 0; n < 2; n++) begin
+          sweep_tag++;
+          send(make_lba(slice, set, sweep_tag, $urandom_range(3)), fresh_chunk(), OPCODE_MAP);
+        end
+      end
+    end
+    wait_sent();
+  endtask
+
+  task automatic check_dram(line_t lines[$]);
+    int mismatches;
+    mismatches = 0;
+    foreach (lines[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        lba_t lba;
+        entry_t stored;
+        entry_t expected;
+        lba = {lines[i], 2'(k)};
+        stored = model.dram_entry(lba);
+        expected = model.map_get(lba);
+        if (stored != expected) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("DRAM holds %h for LBA %h, the map says %h", stored, lba, expected));
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void add_line(ref line_t lines[$], input line_t line);
+    foreach (lines[i]) begin
+      if (lines[i] == line) begin
+        return;
+      end
+    end
+    lines.push_back(line);
+  endfunction
+
+  task automatic check_all(bit exact_misses, logic [6:0] irq_ignore);
+    check_net_counts("drained");
+    check_irq(irq_ignore);
+    check_counters(exact_misses);
+  endtask
+
+  // Runs
+
+  // Warm hit-only stream; gives the update rate and the power activity
+  task automatic run_workload();
+    line_t warm[$];
+    longint window_start;
+    longint window_transfers;
+    longint window_stalls;
+    longint window_deltas;
+    int rate;
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 32; set++) begin
+        lba_t lba;
+        lba = make_lba(s, set * 8, random_tag(), 0);
+        warm.push_back(lba[39:2]);
+      end
+    end
+    foreach (warm[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        send({warm[i], 2'(k)}, pool_chunk(64), OPCODE_MAP);
+      end
+    end
+    drain();
+    check_all(1'b1, '0);
+
+    for (int n = 0; n < 3600; n++) begin
+      send({warm[$urandom_range(warm.size() - 1)], 2'($urandom_range(3))}, pool_chunk(64), OPCODE_MAP);
+    end
+    core_cycles(300);
+    window_start = core_cycle;
+    window_transfers = transfers;
+    window_stalls = ready_low_cycles;
+    window_deltas = deltas_received;
+    core_cycles(2500);
+    rate = int'((transfers - window_transfers) * 1000 / (core_cycle - window_start));
+    $display("FIGURE hit_updates_per_kcycle %0d", rate);
+    $display("Window of %0d cycles: upd_ready low in %0d, %0d deltas received",
+             core_cycle - window_start, ready_low_cycles - window_stalls, deltas_received - window_deltas);
+    drain();
+    check_all(1'b1, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+  endtask
+
+  // Back-to-back updates to one LBA, one line and one set on a cold cache
+  task automatic run_same_lba();
+    lba_t lba;
+    line_t lines[$];
+    chunk_t first;
+    chunk_t second;
+    lba_t set_lbas[3];
+
+    // one LBA
+    lba = make_lba(1, 17, random_tag(), 2);
+    first = fresh_chunk();
+    second = fresh_chunk();
+    send(lba, first, OPCODE_MAP);
+    send(lba, second, OPCODE_MAP);
+    send(lba, second, OPCODE_MAP);
+    send(lba, first, OPCODE_UNMAP);
+    send(lba, first, OPCODE_MAP);
+    send(lba, second, OPCODE_MAP);
+    send(lba, first, OPCODE_MAP);
+    add_line(lines, lba[39:2]);
+
+    // one line
+    lba = make_lba(2, 40, random_tag(), 0);
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        send({lba[39:2], 2'(k)}, pool_chunk(4), OPCODE_MAP);
+      end
+    end
+    add_line(lines, lba[39:2]);
+
+    // one set, three lines: the third waits for a way
+    for (int n = 0; n < 3; n++) begin
+      set_lbas[n] = make_lba(3, 99, random_tag(), n);
+      add_line(lines, set_lbas[n][39:2]);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 3; n++) begin
+        send(set_lbas[n], pool_chunk(4), OPCODE_MAP);
+      end
+    end
+    drain();
+    foreach (lines[i]) begin
+      if (i < 2 && reads_of_line[lines[i]] != 1) begin
+        fail($sformatf("line %h was filled %0d times", lines[i], reads_of_line[lines[i]]));
+      end
+    end
+    check_all(1'b0, '0);
+
+    // three lines of one set back to back with fills returned at once
+    read_latency_min = 1;
+    read_latency_max = 2;
+    for (int n = 0; n < 3; n++) begin
+      set_lbas[n] = make_lba(0, 150, random_tag(), 3 - n);
+      add_line(lines, set_lbas[n][39:2]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 3; n++) begin
+        send(set_lbas[n], fresh_chunk(), OPCODE_MAP);
+      end
+    end
+    drain();
+    read_latency_min = 4;
+    read_latency_max = 40;
+    check_all(1'b0, '0);
+
+    // rejected updates
+    send(make_lba(0, 5, random_tag(), 1), fresh_chunk(), 4'h0);
+    send(make_lba(0, 5, random_tag(), 1), fresh_chunk(), 4'hF);
+    send({map_lines, 2'b01}, fresh_chunk(), OPCODE_MAP);
+    send('1, fresh_chunk(), OPCODE_UNMAP);
+    drain();
+    check_all(1'b0, '0);
+    clear_irq();
+
+    sweep(lines);
+    drain();
+    check_dram(lines);
+    check_all(1'b0, '0);
+  endtask
+
+  // Misses and fills under hit traffic, dirty evictions, a miss right behind one
+  task automatic run_miss_fill();
+    line_t warm[$];
+    line_t touched[$];
+    logic [27:0] tags[4][16][4];
+    write_latency_min = 30;
+    write_latency_max = 120;
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int t = 0; t < 4; t++) begin
+          tags[s][set][t] = random_tag();
+        end
+        for (int t = 0; t < 2; t++) begin
+          lba_t lba;
+          lba = make_lba(s, set, tags[s][set][t], 0);
+          add_line(warm, lba[39:2]);
+          add_line(touched, lba[39:2]);
+          send(lba, fresh_chunk(), OPCODE_MAP);
+        end
+      end
+    end
+    drain();
+    check_all(1'b1, '0);
+
+    // a miss right behind the eviction of its own line
+    for (int s = 0; s < 4; s++) begin
+      lba_t victim;
+      lba_t intruder;
+      victim = make_lba(s, 3, tags[s][3][0], 1);
+      intruder = make_lba(s, 3, tags[s][3][2], 1);
+      add_line(touched, intruder[39:2]);
+      send(intruder, fresh_chunk(), OPCODE_MAP);
+      send(victim, fresh_chunk(), OPCODE_MAP);
+      send(victim, pool_chunk(8), OPCODE_MAP);
+    end
+    wait_sent();
+
+    // mixed stream with evictions
+    for (int n = 0; n < 1500; n++) begin
+      int s;
+      int set;
+      lba_t lba;
+      s = $urandom_range(3);
+      set = $urandom_range(15);
+      lba = make_lba(s, set, tags[s][set][$urandom_range(99) < 70 ? $urandom_range(1) : $urandom_range(3)], $urandom_range(3));
+      add_line(touched, lba[39:2]);
+      send(lba, $urandom_range(3) == 0 ? fresh_chunk() : pool_chunk(32), $urandom_range(9) == 0 ? OPCODE_UNMAP : OPCODE_MAP);
+    end
+    drain();
+    check_all(1'b0, '0);
+    sweep(touched);
+    drain();
+    check_dram(touched);
+    check_all(1'b0, '0);
+  endtask
+
+  // Full tracker, held-update buffer and coalescer; credits withheld
+  task automatic run_full_tables();
+    line_t lines[$];
+    longint stalls_before;
+    chunk_t zero_block;
+
+    // tracker and held updates: slow fills, many lines in one slice
+    read_latency_min = 300;
+    read_latency_max = 500;
+    stalls_before = ready_low_cycles;
+    for (int n = 0; n < 14; n++) begin
+      lba_t lba;
+      lba = make_lba(0, n < 12 ? n * 3 : 6, random_tag(), 0);
+      add_line(lines, lba[39:2]);
+      for (int k = 0; k < 3; k++) begin
+        send({lba[39:2], 2'(k)}, pool_chunk(16), OPCODE_MAP);
+      end
+    end
+    drain();
+    if (ready_low_cycles == stalls_before) begin
+      fail("upd_ready never fell with the tracker full");
+    end
+    check_all(1'b0, '0);
+
+    // coalescer: credits withheld, distinct chunks on hits
+    read_latency_min = 4;
+    read_latency_max = 40;
+    withhold_credits = 1'b1;
+    core_cycles(40);
+    stalls_before = ready_low_cycles;
+    for (int n = 0; n < 400; n++) begin
+      send({lines[$urandom_range(lines.size() - 1)], 2'($urandom_range(3))}, fresh_chunk(), OPCODE_MAP);
+    end
+    core_cycles(600);
+    if (update_queue.size() == 0 || ready_low_cycles - stalls_before < 100) begin
+      fail("upd_ready did not fall with the coalescers full");
+    end
+    withhold_credits = 1'b0;
+    wait_sent();
+
+    // replays into a full coalescer: a cold miss whose held updates bring new chunks
+    withhold_credits = 1'b1;
+    begin
+      lba_t cold;
+      cold = make_lba(0, 200, random_tag(), 0);
+      for (int n = 0; n < 8; n++) begin
+        send({cold[39:2], 2'(n % 4)}, fresh_chunk(), OPCODE_MAP);
+      end
+    end
+    core_cycles(400);
+    withhold_credits = 1'b0;
+    drain();
+    check_net_counts("replays into a full coalescer");
+
+    // repeated chunks: zero-block dedup and rewrites of one LBA
+    zero_block = fresh_chunk();
+    for (int n = 0; n < 300; n++) begin
+      lba_t lba;
+      lba = {lines[$urandom_range(lines.size() - 1)], 2'($urandom_range(3))};
+      send(lba, zero_block, OPCODE_MAP);
+      if (n % 7 == 0) begin
+        send(lba, zero_block, OPCODE_MAP);
+        send(lba, pool_chunk(3), OPCODE_MAP);
+      end
+      if (n % 50 == 0) begin
+        withhold_credits = !withhold_credits;
+      end
+    end
+    core_cycles(200);
+    withhold_credits = 1'b0;
+    drain();
+    check_all(1'b0, '0);
+  endtask
+
+  // Single and double errors in entry and tag words
+  task automatic run_ecc_errors();
+    lba_t lba;
+    lba_t other;
+    lba_t probe;
+    int slice;
+
+    // entry, single error: corrected and used
+    slice = 1;
+    lba = make_lba(slice, 10, random_tag(), 1);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    drain();
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0001});
+    pclk_cycles(30);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    model.poisoned_entry[lba] = 1;
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    drain();
+    check_all(1'b1, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+
+    // entry, double error: no decrement, logged
+    slice = 2;
+    lba = make_lba(slice, 11, random_tag(), 3);
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0010});
+    pclk_cycles(30);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    model.poisoned_entry[lba] = 2;
+    send(lba, fresh_chunk(), OPCODE_UNMAP);
+    drain();
+    check_all(1'b1, '0);
+    check_log(LOG_ENTRY_LOST, slice, lba, 0, 1'b0);
+    clear_irq();
+
+    // both bits set: the double error wins
+    lba = make_lba(slice, 12, random_tag(), 0);
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0011});
+    pclk_cycles(30);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    model.poisoned_entry[lba] = 2;
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    drain();
+    check_all(1'b1, '0);
+    check_log(LOG_ENTRY_LOST, slice, lba, 0, 1'b0);
+    clear_irq();
+
+    // disarmed command: no error
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0001});
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0000});
+    pclk_cycles(30);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    send(lba, fresh_chunk(), OPCODE_MAP);
+    drain();
+    check_all(1'b1, '0);
+
+    // tag, single error: corrected on every read until the set is filled again
+    slice = 3;
+    other = make_lba(slice, 20, random_tag(), 0);
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0101});
+    pclk_cycles(30);
+    send(other, fresh_chunk(), OPCODE_MAP);
+    drain();
+    for (int n = 0; n < 3; n++) begin
+      send(other, fresh_chunk(), OPCODE_MAP);
+      drain();
+    end
+    begin
+      logic [31:0] count;
+      apb_read(REG_COUNTERS + 12'(32 * slice) + 12'h8, count);
+      if (count < 3 || count > 4) begin
+        fail($sformatf("CORRECTED_%0d is %0d after three reads of a corrected tag word", slice, count));
+      end
+      model.corrected[slice] = int'(count);
+    end
+    check_all(1'b1, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+
+    // tag, double error: the set is invalidated and its dirty line is lost
+    slice = 0;
+    other = make_lba(slice, 30, random_tag(), 2);
+    lba = make_lba(slice, 30, random_tag(), 1);
+    send(other, fresh_chunk(), OPCODE_MAP);
+    drain();
+    apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0110});
+    pclk_cycles(30);
+    send(lba, model.map_get(lba).chunk, model.map_get(lba).mapped ? OPCODE_MAP : OPCODE_UNMAP);
+    drain();
+    probe = other;
+    model.drop_set(slice, 30);
+    model.uncorrectable[slice]++;
+    model.dropped[slice]++;
+    model.irq_status[IRQ_TAG] = 1'b1;
+    send(probe, fresh_chunk(), OPCODE_MAP);
+    drain();
+    begin
+      logic [31:0] count;
+      apb_read(REG_COUNTERS + 12'(32 * slice) + 12'h10, count);
+      if (count < 1 || count > 2) begin
+        fail($sformatf("DROPPED_%0d is %0d after losing one or two dirty lines", slice, count));
+      end
+      model.dropped[slice] = int'(count);
+    end
+    check_all(1'b0, '0);
+    check_log(LOG_TAG_LOST, slice, 40'(30), 0, 1'b0);
+    clear_irq();
+  endtask
+
+  // Error responses on fills and write-backs
+  task automatic run_axi_errors();
+    line_t lines[$];
+    lba_t failing;
+    lba_t lost;
+    logic [27:0] tags[3];
+
+    // transient errors: each retried once and then served
+    for (int n = 0; n < 24; n++) begin
+      lba_t lba;
+      lba = random_lba();
+      add_line(lines, lba[39:2]);
+      read_failures[lba[39:2]] = 1 + n % 2;
+      send(lba, fresh_chunk(), OPCODE_MAP);
+      send(lba, pool_chunk(8), OPCODE_MAP);
+    end
+    drain();
+    check_all(1'b0, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+    foreach (lines[i]) begin
+      write_failures[lines[i]] = 1 + i % 2;
+    end
+    sweep(lines);
+    drain();
+    check_dram(lines);
+    check_all(1'b0, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+
+    // a fill that fails on every retry drops its waiting updates
+    failing = make_lba(2, 77, random_tag(), 0);
+    model.failing_fill[failing[39:2]] = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      send({failing[39:2], 2'(k)}, fresh_chunk(), OPCODE_MAP);
+    end
+    drain();
+    model.failing_fill_open.delete();
+    model.failing_fill.delete();
+    model.irq_status[IRQ_FILL] = 1'b1;
+    if (reads_of_line[failing[39:2]] != int'(retry_limit) + 1) begin
+      fail($sformatf("failing fill read %0d times with RETRY %0d", reads_of_line[failing[39:2]], retry_limit));
+    end
+    check_all(1'b0, '0);
+    check_log(LOG_FILL_FAILED, 2, {2'b0, failing[39:2]}, 3, 1'b0);
+    clear_irq();
+
+    // updates arriving while a fill fails for the last time: dropped or a new miss
+    begin
+      lba_t racing;
+      int dropped_count;
+      racing = make_lba(3, 33, random_tag(), 0);
+      read_latency_min = 12;
+      read_latency_max = 12;
+      read_failures[racing[39:2]] = int'(retry_limit) + 1;
+      model.defer = 1'b1;
+      send(racing, fresh_chunk(), OPCODE_MAP);
+      while (!reads_of_line.exists(racing[39:2]) || reads_of_line[racing[39:2]] < int'(retry_limit) + 1) begin
+        @(posedge clk_out);
+      end
+      for (int k = 1; k < 4; k++) begin
+        send({racing[39:2], 2'(k)}, fresh_chunk(), OPCODE_MAP);
+        core_cycles(2 + $urandom_range(3));
+      end
+      drain();
+      read_latency_min = 4;
+      read_latency_max = 40;
+      dropped_count = model.settle_deferred();
+      if (dropped_count == 0) begin
+        fail("no update was dropped after a fill failed on every attempt");
+      end
+      model.irq_status[IRQ_FILL] = 1'b1;
+      check_all(1'b0, '0);
+      check_log(LOG_FILL_FAILED, 3, {2'b0, racing[39:2]}, -1, 1'b1);
+      clear_irq();
+    end
+
+    // a write-back that fails on every retry loses its line
+    for (int t = 0; t < 3; t++) begin
+      tags[t] = random_tag();
+    end
+    lost = make_lba(1, 200, tags[0], 3);
+    send(lost, fresh_chunk(), OPCODE_MAP);
+    drain();
+    write_failures[lost[39:2]] = 1000;
+    send(make_lba(1, 200, tags[1], 0), fresh_chunk(), OPCODE_MAP);
+    send(make_lba(1, 200, tags[2], 0), fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    core_cycles(6);
+    model.defer = 1'b1;
+    send({lost[39:2], 2'd2}, fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    model.defer = 1'b0;
+    drain();
+    if (writes_of_line[lost[39:2]] != int'(retry_limit) + 1) begin
+      fail($sformatf("failing write-back sent %0d times with RETRY %0d", writes_of_line[lost[39:2]], retry_limit));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (model.map.exists({lost[39:2], 2'(k)})) begin
+        model.map.delete({lost[39:2], 2'(k)});
+      end
+    end
+    model.dropped[1]++;
+    model.irq_status[IRQ_WRITEBACK] = 1'b1;
+    if (model.settle_deferred() == 0) begin
+      $display("The miss waiting on the failed write-back was served from DRAM");
+    end else begin
+      $display("The miss waiting on the failed write-back was dropped");
+    end
+    write_failures.delete(lost[39:2]);
+    send(lost, fresh_chunk(), OPCODE_MAP);
+    drain();
+    check_all(1'b0, '0);
+    check_log(LOG_WRITEBACK_FAILED, 1, {2'b0, lost[39:2]}, -1, 1'b1);
+    clear_irq();
+    if (failed_reads == 0 || failed_writes == 0) begin
+      fail($sformatf("%0d failed reads and %0d failed writes were answered", failed_reads, failed_writes));
+    end
+  endtask
+
+  // Random traffic for the reset runs
+  task automatic queue_traffic(int count, ref line_t lines[$]);
+    for (int n = 0; n < count; n++) begin
+      lba_t lba;
+      if (lines.size() > 0 && $urandom_range(3) != 0) begin
+        lba = {lines[$urandom_range(lines.size() - 1)], 2'($urandom_range(3))};
+      end else begin
+        lba = random_lba();
+        add_line(lines, lba[39:2]);
+      end
+      send(lba, $urandom_range(1) ? fresh_chunk() : pool_chunk(16), $urandom_range(7) == 0 ? OPCODE_UNMAP : OPCODE_MAP);
+    end
+  endtask
+
+  // Traffic, drain and the full check of one core reset epoch
+  task automatic settle_and_check(ref line_t lines[$], input logic [6:0] irq_ignore);
+    queue_traffic(300, lines);
+    drain();
+    check_all(1'b0, irq_ignore);
+  endtask
+
+  // rst_n alone in mid-traffic; the configuration comes back without software
+  task automatic run_reset_core();
+    line_t lines[$];
+    int resets_before;
+    queue_traffic(600, lines);
+    core_cycles(300 + $urandom_range(200));
+    resets_before = core_resets;
+    update_gap_percent = 0;
+    apply_resets(1'b1, 1'b0, 1'b0, 30.0 + $urandom_range(50));
+    if (core_resets == resets_before) begin
+      fail("rst_n did not reset the core");
+    end
+    wait_configured();
+    update_gap_percent = 20;
+    settle_and_check(lines, '0);
+    check_log(0, 0, 0, 0, 1'b0);
+  endtask
+
+  // presetn alone in mid-traffic, with an APB access in the first cycle after
+  task automatic run_reset_apb();
+    line_t lines[$];
+    int resets_before;
+    queue_traffic(600, lines);
+    core_cycles(300 + $urandom_range(200));
+    send(make_lba(0, 1, random_tag(), 0), fresh_chunk(), 4'h7);
+    core_cycles(20);
+    resets_before = core_resets;
+    @(negedge pclk);
+    apply_resets(1'b0, 1'b1, 1'b0, 30.0 + $urandom_range(50));
+    apb_expect(REG_ID, '1, ID_VALUE, "ID read in the first cycle after presetn");
+    if (core_resets == resets_before) begin
+      fail("presetn did not reset the core");
+    end
+    if (irq) begin
+      fail("irq high after presetn");
+    end
+    apb_expect(REG_IRQ_STATUS, 32'h3F, 32'h0, "IRQ_STATUS after presetn");
+    apb_expect(REG_COAL_HOLD, '1, 32'h100, "COAL_HOLD after presetn");
+    apb_expect(REG_PLL_CTRL, '1, 32'h1, "PLL_CTRL after presetn");
+    bring_up();
+
+    // unmapped and write-only addresses
+    begin
+      logic [31:0] data;
+      logic error;
+      apb_access(1'b0, 12'h04C, 32'b0, data, error);
+      if (!error || data != 32'b0) begin
+        fail("read of unmapped 0x04C did not end in PSLVERR with data 0");
+      end
+      apb_access(1'b1, 12'h180, 32'hFFFF_FFFF, data, error);
+      if (!error) begin
+        fail("write to unmapped 0x180 did not end in PSLVERR");
+      end
+      apb_access(1'b0, REG_ERR_INJECT, 32'b0, data, error);
+      if (error || data != 32'b0) begin
+        fail("read of ERR_INJECT did not return 0 without an error");
+      end
+      apb_write(REG_ID, 32'h0);
+      apb_expect(REG_ID, '1, ID_VALUE, "ID after a write");
+    end
+    settle_and_check(lines, 7'h40);
+  endtask
+
+  // ref_rst_n alone: the PLL drops lock, the core is reset and comes back
+  task automatic run_reset_ref();
+    line_t lines[$];
+    int resets_before;
+    queue_traffic(600, lines);
+    core_cycles(300 + $urandom_range(200));
+    resets_before = core_resets;
+    update_gap_percent = 0;
+    apply_resets(1'b0, 1'b0, 1'b1, 30.0 + $urandom_range(50));
+    poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL relock after ref_rst_n");
+    wait_configured();
+    update_gap_percent = 20;
+    if (core_resets == resets_before) begin
+      fail("ref_rst_n did not reset the core");
+    end
+    model.irq_status[IRQ_LOCK_LOST] = 1'b1;
+    settle_and_check(lines, '0);
+    clear_irq();
+  endtask
+
+  // One interrupted transfer between clocks, then recovery and a delta-latency check
+  task automatic reset_during_transfer(int kind, int offset_ns, bit pll_load, ref line_t lines[$]);
+    logic [15:0] hold;
+    longint sent_at;
+    hold = $urandom_range(1) ? 16'h0 : 16'hFFFF;
+    fork
+      begin
+        if (pll_load) begin
+          apb_write(REG_CTRL, 32'h1);
+          apb_write(REG_PLL_DIV, $urandom_range(1) ? PLL_DIV_ALTERNATE : PLL_DIV_DEFAULT);
+        end else begin
+          apb_write(REG_COAL_HOLD, {16'b0, hold});
+        end
+      end
+      begin
+        #(offset_ns * 1.0);
+        apply_resets(kind == 0 || kind == 3, kind == 1 || kind == 3, kind == 2 || kind == 3, 30.0);
+      end
+    join
+    pclk_cycles(4);
+
+    // an APB reset leaves the block as at power-up
+    if (kind == 1 || kind == 3) begin
+      bring_up();
+      hold = 16'h100;
+    end else begin
+      if (pll_load) begin
+        apb_write(REG_CTRL, 32'h2);
+      end
+      poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL lock after a reset");
+      wait_configured();
+      if (!pll_load) begin
+        logic [31:0] value;
+        apb_read(REG_COAL_HOLD, value);
+        hold = value[15:0];
+      end else begin
+        hold = coal_hold;
+      end
+    end
+    if (core_period < 0.99 || core_period > 1.01) begin
+      fail($sformatf("core clock period %0.3f ns after recovery", core_period));
+    end
+
+    // the core must run with the hold time that the register file shows
+    sent_at = core_cycle;
+    send(random_lba(), fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    core_cycles(200);
+    if (hold == 16'h0 && last_delta_cycle < sent_at) begin
+      fail("no delta within 200 core cycles with COAL_HOLD at 0");
+    end
+    if (hold == 16'hFFFF && last_delta_cycle >= sent_at) begin
+      fail("a delta left early with COAL_HOLD at 0xFFFF");
+    end
+    drain();
+    check_net_counts($sformatf("reset kind %0d at %0d ns", kind, offset_ns));
+    if (kind == 1 || kind == 3) begin
+      clear_irq();
+    end
+  endtask
+
+  // Each reset at its minimum length, alone and together, across transfers between clocks
+  task automatic run_reset_min();
+    line_t lines[$];
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int step = 0; step < 8; step++) begin
+        queue_traffic(20, lines);
+        reset_during_transfer(kind, step * 17 + $urandom_range(16), 1'b0, lines);
+      end
+      for (int step = 0; step < 5; step++) begin
+        reset_during_transfer(kind, step * 30 + $urandom_range(29), 1'b1, lines);
+      end
+    end
+    apb_write(REG_COAL_HOLD, {16'b0, coal_hold});
+    wait_configured();
+    settle_and_check(lines, 7'h40);
+  endtask
+
+  // PLL writes refused while the core runs, accepted with CTRL.CORE_RESET set
+  task automatic run_pll_program();
+    line_t lines[$];
+    int resets_before;
+    realtime bypass_period;
+    queue_traffic(400, lines);
+    core_cycles(100);
+    resets_before = core_resets;
+    apb_write_rejected(REG_PLL_DIV, PLL_DIV_ALTERNATE);
+    apb_write_rejected(REG_PLL_CTRL, 32'h2);
+    apb_expect(REG_PLL_DIV, '1, PLL_DIV_DEFAULT, "PLL_DIV after a refused write");
+    apb_expect(REG_PLL_CTRL, '1, 32'h0, "PLL_CTRL after a refused write");
+    apb_expect(REG_PLL_STATUS, 32'h3, 32'h1, "PLL_STATUS while running");
+    drain();
+    if (core_resets != resets_before) begin
+      fail("a refused PLL write reset the core");
+    end
+    check_all(1'b0, '0);
+
+    // reprogram with the core held in reset
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_PLL_DIV, PLL_DIV_ALTERNATE);
+    poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL relock with the new dividers");
+    apb_expect(REG_PLL_DIV, '1, PLL_DIV_ALTERNATE, "PLL_DIV after an accepted write");
+    core_cycles(20);
+    if (core_period < 0.99 || core_period > 1.01) begin
+      fail($sformatf("core clock period %0.3f ns with the new dividers", core_period));
+    end
+
+    // bypass: the core runs on ref_clk
+    apb_write(REG_PLL_CTRL, 32'h2);
+    pclk_cycles(20);
+    core_cycles(4);
+    bypass_period = core_period;
+    if (bypass_period < period_ns * 0.99 || bypass_period > period_ns * 1.01) begin
+      fail($sformatf("core clock period %0.3f ns in bypass", bypass_period));
+    end
+    apb_write(REG_PLL_CTRL, 32'h0);
+    apb_write(REG_PLL_DIV, PLL_DIV_DEFAULT);
+    poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL relock with the default dividers");
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    settle_and_check(lines, 7'h40);
+  endtask
+
+  // Start
+
+  initial begin
+    real pclk_period_ns;
+    int watchdog_us;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 10.0;
+    end
+    void'($urandom(seed));
+    pclk_period_ns = period_ns * 0.995;
+
+    ref_clk = 1'b0;
+    pclk = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    ref_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    upd_valid = 1'b0;
+    upd_data = '0;
+    dlt_credit = 2'b00;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    m_axi_awready = 1'b0;
+    m_axi_wready = 1'b0;
+    m_axi_arready = 1'b0;
+    m_axi_bvalid = 1'b0;
+    m_axi_bid = '0;
+    m_axi_bresp = '0;
+    m_axi_rvalid = 1'b0;
+    m_axi_rid = '0;
+    m_axi_rdata = '0;
+    m_axi_rresp = '0;
+    m_axi_rlast = 1'b1;
+
+    failures = 0;
+    ready_fault_seen = 1'b0;
+    cycles_out_of_reset = 0;
+    deltas_received = 0;
+    ready_low_cycles = 0;
+    failed_reads = 0;
+    failed_writes = 0;
+    for (int s = 0; s < 4; s++) begin
+      fills_started[s] = 0;
+    end
+    core_period = 0;
+    last_core_edge = 0;
+    apb_issued = 0;
+    apb_served = 0;
+    core_cycle = 0;
+    core_resets = 0;
+    transfers = 0;
+    update_gap_percent = 0;
+    withhold_credits = 1'b0;
+    credit_delay_max = 6;
+    last_delta_cycle = 0;
+    axi_ready_percent = 70;
+    read_latency_min = 4;
+    read_latency_max = 40;
+    write_latency_min = 4;
+    write_latency_max = 40;
+    next_chunk = 32'h1000;
+    credit_backlog = RECEIVER_SLOTS;
+    sweep_tag = 28'h20_0000;
+
+    // A map that wraps at 2^40 and holds 2^32 lines
+    map_base = 40'hFF_F000_0000;
+    map_lines = 38'h1_0000_0000;
+    coal_hold = 16'h100;
+    high_water = 6'h18;
+    retry_limit = 4'd3;
+    irq_enable = 7'h7F;
+
+    fork
+      forever #(period_ns / 2.0) ref_clk = ~ref_clk;
+      begin
+        #(period_ns * 0.37);
+        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+      end
+    join_none
+
+    watchdog_us = test_name == "reset_min" ? 400 : 120;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0d us", test_name, watchdog_us));
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": begin
+        credit_delay_max = 0;
+        axi_ready_percent = 100;
+        power_up(50.0);
+        run_workload();
+      end
+      "same_lba": begin
+        power_up(50.0);
+        run_same_lba();
+      end
+      "miss_fill": begin
+        update_gap_percent = 10;
+        power_up(50.0);
+        run_miss_fill();
+      end
+      "full_tables": begin
+        power_up(50.0);
+        run_full_tables();
+      end
+      "ecc_errors": begin
+        power_up(50.0);
+        run_ecc_errors();
+      end
+      "axi_errors": begin
+        retry_limit = 4'd2;
+        power_up(50.0);
+        run_axi_errors();
+      end
+      "reset_core": begin
+        update_gap_percent = 20;
+        power_up(50.0);
+        run_reset_core();
+      end
+      "reset_apb": begin
+        update_gap_percent = 20;
+        power_up(50.0);
+        run_reset_apb();
+      end
+      "reset_ref": begin
+        update_gap_percent = 20;
+        power_up(50.0);
+        run_reset_ref();
+      end
+      "reset_min": begin
+        update_gap_percent = 30;
+        power_up(30.0);
+        run_reset_min();
+      end
+      "pll_program": begin
+        power_up(50.0);
+        run_pll_program();
+      end
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+      end
+    endcase
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in run %s", failures, test_name);
+    end
+    $finish;
+  end
+
+endmodule
