@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds test_mode and scan_en high, so every clock gate is open and every scan flop takes SI
+# Every clock gate is open in shift
 set_case_analysis 1 [get_ports test_mode]
+# Every scan flop takes SI in shift
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/l2p_slice_common.tcl

@@ -53,9 +53,8 @@ set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {presetn ref_rst_n}]
 set_false_path -hold -from [get_ports {presetn ref_rst_n}] ;# asynchronous assertion
 
-# The PLL's lock output has no timing arc. We launch it from ref_clk, whose edges its detector counts, so that
-# its paths have a start point, and bound it as an asynchronous signal into the synchronizers in clk and pclk.
-set_input_delay 0 -clock ref_clk [get_pins u_pll/LOCK]
+# The PLL's lock output has no timing arc. We bound it as an asynchronous signal into its synchronizers
+# in clk and pclk and into the core reset synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_pins u_pll/LOCK] ;# one core period to each first stage
 set_false_path -hold -from [get_pins u_pll/LOCK] ;# no phase relation to the capturing clocks
 

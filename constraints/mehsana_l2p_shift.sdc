@@ -32,9 +32,7 @@ for {set chain 0} {$chain < 22} {incr chain} {
 constrain_ports $core $core_ports 3000 3000
 constrain_ports $apb {apb_* irq presetn scan_in[20] scan_out[20]} 3000 3000
 
-# The PLL's lock output has no timing arc. We launch it from ref_clk so that its paths have a start point,
-# and bound it as an asynchronous signal into its synchronizers.
-set_input_delay 0 -clock ref_clk [get_pins u_pll/LOCK]
+# The PLL's lock output has no timing arc. We bound it as an asynchronous signal into its synchronizers.
 set_max_delay -ignore_clock_latency 5000 -from [get_pins u_pll/LOCK] ;# half a shift period
 set_false_path -hold -from [get_pins u_pll/LOCK] ;# no phase relation to the capturing clocks
 

@@ -304,7 +304,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
       break
     }
     if {[llength $next] == 0} {
+      # The last flop may also drive a functional output
       set ending [expr {[llength $ports] ? [lindex $ports 0 1] : "nothing"}]
+      if {[lsearch -exact -index 1 $ports "scan_out\[$k\]"] >= 0} {
+        set ending "scan_out\[$k\]"
+      }
       break
     }
     set flop [lindex $next 0 1]

@@ -20,9 +20,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # Synthesis for delay at the slow corner
 # The stock adder map (FAx1, HAxp5) gives slow carry chains on ASAP7, so it is off, and Yosys's synth
 # skips its own ABC pass, leaving the mapping to the flow's ABC script. LVT comes first, so flops and
-# clock buffers are LVT. SLVT is kept for timing repair.
+# clock buffers are LVT.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export SYNTH_HIERARCHICAL ?= 0
+
+# Hierarchical synthesis placed with 224 ps of worst slack and 170 ns of total negative slack against
+# 356 ps and 363 ns for flat synthesis of the same RTL, so the units keep their modules.
+export SYNTH_HIERARCHICAL = 1

@@ -80,7 +80,7 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/stamps/synth
 	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
-	@grep -m1 ' cells$$' $(SLICE_BUILD)/reports/synth_stat.txt
+	@tail -n 40 $(SLICE_BUILD)/reports/synth_stat.txt | grep ' cells$$' | tail -n 1
 	@cat $(SLICE_BUILD)/logs/1_synth.time
 
 # Floorplan and power grid
@@ -146,7 +146,7 @@ slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2
 
 # Floorplan and scan targets on the placed slice
 SLICE_CHECK_DB ?= $(SLICE_BUILD)/3_place.odb
-slice-check: $(SLICE_BUILD)/3_place.odb
+slice-check: $(SLICE_CHECK_DB)
 	@$(SLICE_SETTINGS) PLACED_DB=$(SLICE_CHECK_DB) \
 	  openroad -no_init -exit scripts/check_slice_floorplan.tcl
 

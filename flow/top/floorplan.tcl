@@ -21,12 +21,6 @@ proc um {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# Die
-set die_width 350.0
-set die_height 370.0
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
-source $::env(MAKE_TRACKS)
-
 # Slices in two columns beside a 100 um spine, with a 10 um channel between north and south
 set slices {}
 foreach inst [$block getInsts] {
@@ -42,15 +36,19 @@ set slice_master [[$block findInst [lindex $slices 0]] getMaster]
 set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 
-set spine_width 100.0
-set channel 10.0
-set spine_west [expr {($die_width - $spine_width) / 2}]
+# Die from the slice outline: two slice columns beside a 100 um spine, with a 10 um channel between north and south
+# Both are whole sites and rows (0.054 x 0.27 um), so the die keeps the slices on the row grid
+set spine_width 100.008
+set channel 10.26
+set die_width [expr {2 * $slice_width + $spine_width}]
+set die_height [expr {2 * $slice_height + $channel}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
+source $::env(MAKE_TRACKS)
+
+set spine_west $slice_width
 set spine_east [expr {$spine_west + $spine_width}]
-set edge_x [expr {$spine_west - $slice_width}]
-set edge_y [expr {($die_height - 2 * $slice_height - $channel) / 2}]
-if {$edge_x < 0 || $edge_y < 0} {
-  error "slices of $slice_width x $slice_height um do not fit the $die_width x $die_height um die"
-}
+set edge_x 0.0
+set edge_y 0.0
 set north_y [expr {$edge_y + $slice_height + $channel}]
 
 # Mirroring puts every slice's pin group on the spine edge next to the die's centre line

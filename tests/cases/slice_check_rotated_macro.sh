@@ -14,7 +14,9 @@ read_db $placed
 set block [ord::get_db_block]
 foreach inst [\$block getInsts] {
   if {[[\$inst getMaster] getName] eq "fakeram_256x64"} {
+    \$inst setPlacementStatus PLACED
     \$inst setOrient R90
+    \$inst setPlacementStatus FIRM
     puts "turned [\$inst getName] to R90"
     break
   }
