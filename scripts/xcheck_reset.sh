@@ -41,7 +41,8 @@ if [[ ! -f rtl/spine/mehsana_l2p.sv ]]; then
 fi
 
 mkdir -p "$out"
-iverilog -g2012 -gno-assertions -DSYNTHESIS -o "$out/reset_xcheck.vvp" -s reset_xcheck_tb "${files[@]}" > "$out/compile.log" 2>&1 || {
+# Icarus skips the concurrent assertions, which the Verilator bench runs
+iverilog -g2012 -gno-assertions -o "$out/reset_xcheck.vvp" -s reset_xcheck_tb "${files[@]}" > "$out/compile.log" 2>&1 || {
   cat "$out/compile.log" >&2
   echo "xcheck_reset: Icarus could not compile the design" >&2
   exit 1

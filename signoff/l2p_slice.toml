@@ -25,3 +25,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the own placement scripts; the RTL declares the ports only"
+
+# Slice port budgets: every port talks to a spine register near the die's centre line, so one set
+# holds in all four placements. The derivation is in the specification, section Port budgets.
+[[timing.port]]
+name = "*"
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

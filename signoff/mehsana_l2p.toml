@@ -30,7 +30,7 @@ model = ["views/clk_pll_model.sv"]
 name = "l2p_slice"
 lef = "build/slice/abstract/l2p_slice.lef"
 gds = "build/slice/6_final.gds"
-lib = { slow = "build/slice/abstract/l2p_slice_ss.lib", fast = "build/slice/abstract/l2p_slice_ff.lib" }
+lib = { slow = "build/slice/abstract/l2p_slice_ss.lib", typical = "build/slice/abstract/l2p_slice_tt.lib", fast = "build/slice/abstract/l2p_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,6 +15,27 @@ package l2p_ref_model_pkg;
     chunk_t chunk;
   } entry_t;
 
+  typedef struct packed {
+    int          code;
+    int          slice;
+    logic [39:0] address;
+  } record_t;
+
+  // What the ports tell about a line of the map cache
+  typedef enum logic [2:0] {
+    LINE_COLD,
+    LINE_PENDING,
+    LINE_SETTLING,
+    LINE_RESIDENT,
+    LINE_UNSURE
+  } line_state_t;
+
+  typedef enum logic [1:0] {
+    LOOKUP_HIT,
+    LOOKUP_MISS,
+    LOOKUP_EITHER
+  } lookup_t;
+
   localparam int LOG_ENTRY_LOST = 1;
   localparam int LOG_TAG_LOST = 2;
   localparam int LOG_FILL_FAILED = 3;
@@ -80,18 +101,18 @@ package l2p_ref_model_pkg;
     // Entries whose stored word the bench has corrupted on purpose
     int           poisoned_entry[lba_t];
 
-    int           hits[4];
-    int           misses[4];
+    int           lookups[4];
+    int           known_hits[4];
+    int           known_misses[4];
     int           corrected[4];
     int           uncorrectable[4];
     int           dropped[4];
     int           rejected;
     logic [6:0]   irq_status;
+    record_t      records[$];
 
-    // Lines whose fills always fail; their updates are dropped, and the
-    // updates held behind one failing fill share it
+    // Lines whose fills always fail; their updates are dropped
     bit           failing_fill[line_t];
-    bit           failing_fill_open[line_t];
 
     // Updates whose outcome (applied or dropped) depends on timing at a
     // failing fill; they are judged from the deltas once the design is drained
@@ -99,16 +120,28 @@ package l2p_ref_model_pkg;
     logic [79:0]  deferred[$];
     bit           deferred_chunk[chunk_t];
 
-    // Two-way LRU cache state per slice and set
-    bit           cache_valid[4][256][2];
-    line_t        cache_line[4][256][2];
-    int           cache_lru[4][256];
+    // Cache state as far as the ports show it
+    longint       now;
+    line_state_t  line_state[line_t];
+    int           line_held[line_t];
+    longint       settle_cycle[line_t];
+    longint       settle_transfers[line_t];
+    longint       settle_needed[line_t];
+    int           rival_count[line_t];
+    line_t        first_rival[line_t];
+    line_t        set_lines[int][$];
+    longint       slice_transfers[4];
+    longint       transfer_count;
+    longint       transfer_cycle[longint];
+    longint       held_transfers[line_t][$];
 
     function new();
       map_base = '0;
       map_lines = '0;
       rejected = 0;
       irq_status = '0;
+      now = 0;
+      transfer_count = 0;
       clear_core();
     endfunction
 
@@ -154,17 +187,24 @@ package l2p_ref_model_pkg;
       deferred.delete();
       deferred_chunk.delete();
       defer = 1'b0;
+      line_state.delete();
+      line_held.delete();
+      settle_cycle.delete();
+      settle_transfers.delete();
+      settle_needed.delete();
+      rival_count.delete();
+      first_rival.delete();
+      set_lines.delete();
+      transfer_cycle.delete();
+      held_transfers.delete();
       for (int s = 0; s < 4; s++) begin
-        hits[s] = 0;
-        misses[s] = 0;
+        lookups[s] = 0;
+        known_hits[s] = 0;
+        known_misses[s] = 0;
         corrected[s] = 0;
         uncorrectable[s] = 0;
         dropped[s] = 0;
-        for (int set = 0; set < 256; set++) begin
-          cache_valid[s][set][0] = 1'b0;
-          cache_valid[s][set][1] = 1'b0;
-          cache_lru[s][set] = 0;
-        end
+        slice_transfers[s] = 0;
       end
     endfunction
 
@@ -172,6 +212,15 @@ package l2p_ref_model_pkg;
     function automatic void clear_registers();
       rejected = 0;
       irq_status = '0;
+      records.delete();
+    endfunction
+
+    function automatic void add_record(int code, int slice, logic [39:0] address);
+      record_t record;
+      record.code = code;
+      record.slice = slice;
+      record.address = address;
+      records.push_back(record);
     endfunction
 
     function automatic void expect_delta(chunk_t chunk, int count);
@@ -182,42 +231,196 @@ package l2p_ref_model_pkg;
       end
     endfunction
 
-    // Sequential cache lookup; returns 1 on a hit
-    function automatic bit cache_access(int slice, line_t line);
-      int set;
-      int way;
-      set = int'(line[9:2]);
-      for (way = 0; way < 2; way++) begin
-        if (cache_valid[slice][set][way] && cache_line[slice][set][way] == line) begin
-          cache_lru[slice][set] = 1 - way;
-          return 1'b1;
+    function automatic int set_key(line_t line);
+      return slice_of({line, 2'b00}) * 256 + int'(line[9:2]);
+    endfunction
+
+    function automatic void track(line_t line);
+      if (!line_state.exists(line)) begin
+        line_state[line] = LINE_COLD;
+        line_held[line] = 0;
+        rival_count[line] = 0;
+        set_lines[set_key(line)].push_back(line);
+      end
+    endfunction
+
+    function automatic bit fill_may_be_open(line_t line);
+      return line_state[line] inside {LINE_PENDING, LINE_SETTLING, LINE_UNSURE};
+    endfunction
+
+    // With LRU, a line can be evicted once two other lines of its set have
+    // been used after it, whether those uses hit or missed
+    function automatic void add_rival(line_t line, line_t rival);
+      if (rival_count[line] == 0) begin
+        first_rival[line] = rival;
+        rival_count[line] = 1;
+      end else if (first_rival[line] != rival) begin
+        rival_count[line] = 2;
+      end
+      if (rival_count[line] >= 2 && line_state[line] == LINE_RESIDENT) begin
+        line_state[line] = LINE_UNSURE;
+      end
+    endfunction
+
+    // Held updates replay after the fill data has arrived. Each fill or replay
+    // lets a few more pushes into the slice, so the line is only taken as
+    // resident after a margin of cycles and of transfers to its slice.
+    function automatic void refresh(line_t line);
+      int slice;
+      slice = slice_of({line, 2'b00});
+      if (line_state[line] == LINE_SETTLING && now - settle_cycle[line] >= 64 &&
+          slice_transfers[slice] - settle_transfers[line] >= settle_needed[line]) begin
+        line_state[line] = rival_count[line] >= 2 ? LINE_UNSURE : LINE_RESIDENT;
+      end
+    endfunction
+
+    // Classifies one update at its transfer and counts it
+    function automatic lookup_t lookup(line_t line);
+      int slice;
+      int key;
+      line_state_t state;
+      lookup_t result;
+      slice = slice_of({line, 2'b00});
+      key = set_key(line);
+      track(line);
+      refresh(line);
+      state = line_state[line];
+      slice_transfers[slice]++;
+      lookups[slice]++;
+      case (state)
+        LINE_COLD: begin
+          result = LOOKUP_MISS;
+          line_state[line] = LINE_PENDING;
+          line_held[line] = 1;
+        end
+        LINE_PENDING: begin
+          result = LOOKUP_MISS;
+          line_held[line]++;
+          held_transfers[line].push_back(transfer_count);
+        end
+        LINE_SETTLING: begin
+          result = LOOKUP_EITHER;
+          line_held[line]++;
+          settle_needed[line] += 8;
+        end
+        LINE_RESIDENT: begin
+          result = LOOKUP_HIT;
+        end
+        default: begin
+          result = LOOKUP_EITHER;
+        end
+      endcase
+      if (result == LOOKUP_HIT) begin
+        known_hits[slice]++;
+      end else if (result == LOOKUP_MISS) begin
+        known_misses[slice]++;
+      end
+
+      // This use makes the line the most recent one, unless a fill of its set
+      // may already have reserved its way
+      rival_count[line] = 0;
+      foreach (set_lines[key][i]) begin
+        line_t other;
+        other = set_lines[key][i];
+        if (other != line) begin
+          refresh(other);
+          add_rival(other, line);
+          if (fill_may_be_open(other)) begin
+            rival_count[line] = 2;
+          end
         end
       end
-      way = cache_lru[slice][set];
-      if (!cache_valid[slice][set][0]) begin
-        way = 0;
-      end else if (!cache_valid[slice][set][1]) begin
-        way = 1;
+      if (rival_count[line] >= 2 && line_state[line] == LINE_RESIDENT) begin
+        line_state[line] = LINE_UNSURE;
       end
-      cache_valid[slice][set][way] = 1'b1;
-      cache_line[slice][set][way] = line;
-      cache_lru[slice][set] = 1 - way;
-      return 1'b0;
+      return result;
+    endfunction
+
+    // Read request seen on AXI
+    function automatic void fill_issued(line_t line);
+      track(line);
+      if (line_state[line] != LINE_PENDING) begin
+        line_state[line] = LINE_PENDING;
+        line_held[line] = 1;
+        held_transfers.delete(line);
+      end
+    endfunction
+
+    // Successful read response seen on AXI
+    function automatic void fill_returned(line_t line);
+      int slice;
+      longint held;
+      track(line);
+      if (line_state[line] != LINE_PENDING) begin
+        return;
+      end
+      slice = slice_of({line, 2'b00});
+
+      // The dispatch can hold an update while its slice is short of space, so
+      // an update sent while the fill was pending has only surely reached the
+      // slice once eight later transfers have entered the spine
+      if (held_transfers.exists(line)) begin
+        foreach (held_transfers[line][i]) begin
+          longint later;
+          later = held_transfers[line][i] + 8;
+          if (!transfer_cycle.exists(later) || transfer_cycle[later] > now) begin
+            known_misses[slice]--;
+          end
+        end
+        held_transfers.delete(line);
+      end
+
+      held = 0;
+      foreach (line_state[other]) begin
+        refresh(other);
+        if (slice_of({other, 2'b00}) == slice && line_state[other] inside {LINE_PENDING, LINE_SETTLING}) begin
+          held += line_held[other];
+        end
+      end
+      line_state[line] = LINE_SETTLING;
+      settle_cycle[line] = now;
+      settle_transfers[line] = slice_transfers[slice];
+      settle_needed[line] = 8 * (held + 3);
+    endfunction
+
+    // Write request seen on AXI: the line has left the cache
+    function automatic void writeback_issued(line_t line);
+      track(line);
+      if (line_state[line] != LINE_PENDING) begin
+        line_state[line] = LINE_COLD;
+      end
+    endfunction
+
+    // STATUS.IDLE: nothing is held and no miss is pending. A dirty line that
+    // was evicted has shown its write-back by then, so every line that has not
+    // is still cached, and a line still waiting for its fill has failed.
+    function automatic void settle_all();
+      foreach (line_state[line]) begin
+        if (line_state[line] inside {LINE_SETTLING, LINE_UNSURE}) begin
+          line_state[line] = LINE_RESIDENT;
+        end else if (line_state[line] == LINE_PENDING) begin
+          line_state[line] = LINE_COLD;
+          held_transfers.delete(line);
+        end
+      end
     endfunction
 
     // Uncorrectable tag: both ways of the set are lost with their changes
     function automatic void drop_set(int slice, int set);
-      lba_t lba;
-      for (int way = 0; way < 2; way++) begin
-        if (cache_valid[slice][set][way]) begin
-          for (int k = 0; k < 4; k++) begin
-            lba = {cache_line[slice][set][way], 2'(k)};
-            if (map.exists(lba)) begin
-              map.delete(lba);
-            end
+      int key;
+      key = slice * 256 + set;
+      if (!set_lines.exists(key)) begin
+        return;
+      end
+      foreach (set_lines[key][i]) begin
+        line_t line;
+        line = set_lines[key][i];
+        for (int k = 0; k < 4; k++) begin
+          if (map.exists({line, 2'(k)})) begin
+            map.delete({line, 2'(k)});
           end
         end
-        cache_valid[slice][set][way] = 1'b0;
+        line_state[line] = LINE_COLD;
       end
     endfunction
 
@@ -226,17 +429,19 @@ package l2p_ref_model_pkg;
       lba_t   lba;
       chunk_t chunk;
       logic [3:0] opcode;
-      entry_t old_entry;
       int     slice;
       lba = update[39:0];
       chunk = update[75:40];
       opcode = update[79:76];
+      transfer_count++;
+      transfer_cycle[transfer_count] = now;
       if ((opcode != 4'h1 && opcode != 4'h2) || lba[39:2] >= map_lines) begin
         rejected++;
         irq_status[IRQ_REJECTED] = 1'b1;
         return;
       end
       slice = slice_of(lba);
+      void'(lookup(lba[39:2]));
       if (defer) begin
         deferred.push_back(update);
         deferred_chunk[chunk] = 1'b1;
@@ -246,22 +451,33 @@ package l2p_ref_model_pkg;
         return;
       end
       if (failing_fill.exists(lba[39:2])) begin
-        if (!failing_fill_open.exists(lba[39:2])) begin
-          failing_fill_open[lba[39:2]] = 1'b1;
-          misses[slice]++;
-        end
-        dropped[slice]++;
-        irq_status[IRQ_DROPPED] = 1'b1;
+        drop(lba);
         return;
       end
-      if (!cache_access(slice, lba[39:2])) begin
-        misses[slice]++;
-      end
-      hits[slice]++;
+      apply(update);
+    endfunction
+
+    function automatic void drop(lba_t lba);
+      dropped[slice_of(lba)]++;
+      irq_status[IRQ_DROPPED] = 1'b1;
+      add_record(LOG_UPDATE_DROPPED, slice_of(lba), lba);
+    endfunction
+
+    function automatic void apply(logic [79:0] update);
+      lba_t   lba;
+      chunk_t chunk;
+      logic [3:0] opcode;
+      entry_t old_entry;
+      int     slice;
+      lba = update[39:0];
+      chunk = update[75:40];
+      opcode = update[79:76];
+      slice = slice_of(lba);
       old_entry = map_get(lba);
       if (poisoned_entry.exists(lba) && poisoned_entry[lba] == 2) begin
         uncorrectable[slice]++;
         irq_status[IRQ_ENTRY] = 1'b1;
+        add_record(LOG_ENTRY_LOST, slice, lba);
       end else begin
         if (poisoned_entry.exists(lba)) begin
           corrected[slice]++;
@@ -292,15 +508,12 @@ package l2p_ref_model_pkg;
       defer = 1'b0;
       foreach (deferred[i]) begin
         chunk_t chunk;
-        int slice;
         chunk = deferred[i][75:40];
-        slice = slice_of(deferred[i][39:0]);
         if (received.exists(chunk) && received[chunk] > 0) begin
-          accept(deferred[i]);
+          apply(deferred[i]);
         end else begin
-          dropped[slice]++;
+          drop(deferred[i][39:0]);
           dropped_count++;
-          irq_status[IRQ_DROPPED] = 1'b1;
         end
       end
       deferred.delete();

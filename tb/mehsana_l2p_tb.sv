@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of the remapper. It plays the update
-// source, the credit receiver of the deltas, the DRAM behind the AXI4 master
-// and the APB host, and checks every observation against l2p_ref_model.
+// Top-level testbench of the remapper, checked against l2p_ref_model
 module mehsana_l2p_tb;
 
   import l2p_ref_model_pkg::*;
@@ -144,6 +142,7 @@ module mehsana_l2p_tb;
 
   always @(negedge presetn) begin
     model.clear_registers();
+    lost_seen = 0;
   end
 
   // APB host
@@ -249,12 +248,15 @@ module mehsana_l2p_tb;
   logic [79:0] update_queue[$];
   int          update_gap_percent;
   longint      transfers;
+  longint      last_transfer_cycle;
   longint      ready_low_cycles;
 
   always @(posedge clk_out) begin
+    model.now = core_cycle;
     if (upd_valid && upd_ready) begin
       model.accept(upd_data);
       transfers++;
+      last_transfer_cycle = core_cycle;
       void'(update_queue.pop_front());
     end
     if (upd_ready && !rst_out_n) begin
@@ -299,6 +301,7 @@ module mehsana_l2p_tb;
   int     credit_delay_max;
   longint last_delta_cycle;
   longint deltas_received;
+  longint delta_arrival[chunk_t];
 
   always @(posedge clk_out or negedge rst_out_n) begin
     if (!rst_out_n) begin
@@ -331,6 +334,7 @@ module mehsana_l2p_tb;
             fail($sformatf("delta %0d for chunk %h, which no update touched", count, chunk));
           end
           model.receive_delta(chunk, int'(count));
+          delta_arrival[chunk] = core_cycle;
           slot_release.push_back(core_cycle + longint'($urandom_range(credit_delay_max)));
         end
       end
@@ -375,6 +379,7 @@ module mehsana_l2p_tb;
   int           writes_of_line[line_t];
   bit           retry_pending[line_t];
   int           fills_started[4];
+  int           refills[4];
   int           failed_reads;
   int           failed_writes;
   int           axi_ready_percent;
@@ -422,6 +427,7 @@ module mehsana_l2p_tb;
       retry_pending.delete();
       for (int s = 0; s < 4; s++) begin
         fills_started[s] = 0;
+        refills[s] = 0;
       end
       for (int id = 0; id < 16; id++) begin
         read_id_busy[id] = 1'b0;
@@ -485,6 +491,7 @@ module mehsana_l2p_tb;
         end
         write_id_busy[item.id] = 1'b1;
         outstanding_on_line[item.line] = 1;
+        model.writeback_issued(item.line);
         aw_waiting.push_back(item);
       end
 
@@ -559,6 +566,7 @@ module mehsana_l2p_tb;
         if (!retry_pending.exists(item.line)) begin
           fills_started[item.id[3:2]]++;
         end
+        model.fill_issued(item.line);
         if (model.failing_fill.exists(item.line) ||
             (read_failures.exists(item.line) && read_failures[item.line] > 0)) begin
           if (read_failures.exists(item.line)) begin
@@ -581,6 +589,9 @@ module mehsana_l2p_tb;
 
       // Read data
       if (m_axi_rvalid && m_axi_rready) begin
+        if (!r_queue[0].response[1]) begin
+          model.fill_returned(r_queue[0].line);
+        end
         outstanding_on_line[r_queue[0].line] = 0;
         read_id_busy[r_queue[0].id] = 1'b0;
         void'(r_queue.pop_front());
@@ -702,6 +713,7 @@ module mehsana_l2p_tb;
     withhold_credits = 1'b0;
     flush();
     poll(REG_STATUS, 32'h8, 32'h8, 2000, "STATUS.IDLE after a flush");
+    model.settle_all();
     quiet_from = core_cycle;
     while (core_cycle - last_delta_cycle < 32 || core_cycle - quiet_from < 32) begin
       @(posedge clk_out);
@@ -722,32 +734,44 @@ module mehsana_l2p_tb;
     end
   endtask
 
-  // One line lists every counter that differs, as register=read/expected
-  task automatic check_counters(bit exact_misses);
+  // Counters reach the pclk side one at a time, so a read only reflects
+  // events older than 22 x (4 pclk periods + 4 core cycles)
+  task automatic settle_counters();
+    #(22.0 * (4.0 * period_ns + 4.0 * core_period) * 1.1);
+  endtask
+
+  // Which updates hit is only partly visible at the ports, so HITS and MISSES
+  // are held to their sum and to the lookups whose outcome is certain
+  task automatic check_counters();
     string names[5] = '{"HITS", "MISSES", "CORRECTED", "UNCORRECTABLE", "DROPPED"};
     string report;
-    int expected[5];
-    logic [31:0] value;
+    logic [31:0] value[5];
+    int expected;
+    settle_counters();
     report = "";
     for (int s = 0; s < 4; s++) begin
-      expected[0] = model.hits[s];
-      expected[1] = exact_misses ? model.misses[s] : fills_started[s];
-      expected[2] = model.corrected[s];
-      expected[3] = model.uncorrectable[s];
-      expected[4] = model.dropped[s];
       for (int c = 0; c < 5; c++) begin
-        apb_read(REG_COUNTERS + 12'(32 * s + 4 * c), value);
-        if (value != 32'(expected[c])) begin
-          report = {report, $sformatf(" %s_%0d=%0d/%0d", names[c], s, value, expected[c])};
+        apb_read(REG_COUNTERS + 12'(32 * s + 4 * c), value[c]);
+      end
+      if (value[0] + value[1] != 32'(model.lookups[s])) begin
+        report = {report, $sformatf(" HITS_%0d+MISSES_%0d=%0d/%0d", s, s, value[0] + value[1], model.lookups[s])};
+      end
+      if (value[0] < 32'(model.known_hits[s])) begin
+        report = {report, $sformatf(" HITS_%0d=%0d/at least %0d", s, value[0], model.known_hits[s])};
+      end
+      if (value[1] < 32'(model.known_misses[s]) || value[1] < 32'(fills_started[s] - refills[s])) begin
+        report = {report, $sformatf(" MISSES_%0d=%0d/at least %0d (%0d fills)", s, value[1], model.known_misses[s], fills_started[s])};
+      end
+      for (int c = 2; c < 5; c++) begin
+        expected = c == 2 ? model.corrected[s] : c == 3 ? model.uncorrectable[s] : model.dropped[s];
+        if (value[c] != 32'(expected)) begin
+          report = {report, $sformatf(" %s_%0d=%0d/%0d", names[c], s, value[c], expected)};
         end
       end
-      if (exact_misses && model.misses[s] != fills_started[s]) begin
-        fail($sformatf("slice %0d started %0d fills on AXI, the cache model expects %0d", s, fills_started[s], model.misses[s]));
-      end
     end
-    apb_read(REG_REJECT_COUNT, value);
-    if (value != 32'(model.rejected)) begin
-      report = {report, $sformatf(" REJECT_COUNT=%0d/%0d", value, model.rejected)};
+    apb_read(REG_REJECT_COUNT, value[0]);
+    if (value[0] != 32'(model.rejected)) begin
+      report = {report, $sformatf(" REJECT_COUNT=%0d/%0d", value[0], model.rejected)};
     end
     if (report != "") begin
       fail({"counters (read/expected):", report});
@@ -776,50 +800,50 @@ module mehsana_l2p_tb;
     end
   endtask
 
-  // Records still arriving after the pop; the log must be empty by then
-  task automatic pop_remaining_records();
-    logic [31:0] info;
-    logic [31:0] ignored;
-    int extra;
-    extra = 0;
-    pclk_cycles(20);
-    apb_read(REG_LOG_INFO, info);
-    while (info[0] && extra < 40) begin
-      extra++;
-      apb_read(REG_LOG_ADDR_HI, ignored);
-      pclk_cycles(20);
-      apb_read(REG_LOG_INFO, info);
-    end
-    if (extra > 0) begin
-      fail($sformatf("%0d more error records arrived after the pop", extra));
-    end
-  endtask
+  // The log is a queue of four records. Records that meet a full queue, or
+  // that arrive while earlier ones are still crossing from the core, are only
+  // counted in LOST, so the kept records must appear in the order raised and
+  // kept plus lost must equal raised.
+  int lost_seen;
 
-  // The log keeps one record; later ones are counted as lost until the pop
-  task automatic check_log(int code, int slice, logic [39:0] address, int lost, bit other_code_allowed);
+  task automatic check_log(string when);
+    record_t kept[$];
     logic [31:0] info;
     logic [31:0] low;
     logic [31:0] high;
+    int next;
+    int lost;
+    pclk_cycles(40);
     apb_read(REG_LOG_INFO, info);
-    apb_read(REG_LOG_ADDR_LO, low);
-    apb_read(REG_LOG_ADDR_HI, high);
-    if (code == 0) begin
-      if (info[0]) begin
-        fail($sformatf("unexpected error record %h address %h%h", info, high[7:0], low));
-        pop_remaining_records();
+    while (info[0] && kept.size() < 40) begin
+      record_t record;
+      apb_read(REG_LOG_ADDR_LO, low);
+      apb_read(REG_LOG_ADDR_HI, high);
+      record.code = int'(info[3:1]);
+      record.slice = int'(info[5:4]);
+      record.address = {high[7:0], low};
+      kept.push_back(record);
+      apb_read(REG_LOG_INFO, info);
+    end
+    lost = int'(info[31:16]) - lost_seen;
+    lost_seen = int'(info[31:16]);
+    next = 0;
+    foreach (kept[i]) begin
+      while (next < model.records.size() && model.records[next] != kept[i]) begin
+        next++;
       end
-      return;
+      if (next == model.records.size()) begin
+        fail($sformatf("%s: error record code %0d slice %0d address %h is not expected here",
+                       when, kept[i].code, kept[i].slice, kept[i].address));
+        break;
+      end
+      next++;
     end
-    if (!info[0]) begin
-      fail($sformatf("no error record, expected code %0d", code));
-    end else if (!other_code_allowed && (int'(info[3:1]) != code || int'(info[5:4]) != slice || {high[7:0], low} != address)) begin
-      fail($sformatf("error record code %0d slice %0d address %h, expected code %0d slice %0d address %h",
-                     info[3:1], info[5:4], {high[7:0], low}, code, slice, address));
+    if (kept.size() + lost != model.records.size()) begin
+      fail($sformatf("%s: %0d error records kept and %0d lost, %0d raised",
+                     when, kept.size(), lost, model.records.size()));
     end
-    if (lost >= 0 && int'(info[31:16]) != lost) begin
-      fail($sformatf("error log counts %0d lost records, expected %0d", info[31:16], lost));
-    end
-    pop_remaining_records();
+    model.records.delete();
   endtask
 
   // Two new lines in each set and slice push the given lines out to DRAM
@@ -873,10 +897,56 @@ module mehsana_l2p_tb;
     lines.push_back(line);
   endfunction
 
-  task automatic check_all(bit exact_misses, logic [6:0] irq_ignore);
+  task automatic check_all(logic [6:0] irq_ignore);
     check_net_counts("drained");
     check_irq(irq_ignore);
-    check_counters(exact_misses);
+    check_counters();
+  endtask
+
+  // Lone hits with COAL_HOLD at 0 must deliver their deltas within 32 core
+  // cycles of the transfer
+  task automatic check_delta_latency(line_t lines[$]);
+    int worst;
+    apb_write(REG_COAL_HOLD, 32'h0);
+    wait_configured();
+    worst = 0;
+    for (int n = 0; n < 24; n++) begin
+      lba_t lba;
+      chunk_t chunk;
+      entry_t old_entry;
+      longint sent_at;
+      int latency;
+      lba = {lines[$urandom_range(lines.size() - 1)], 2'($urandom_range(3))};
+      chunk = fresh_chunk();
+      old_entry = model.map_get(lba);
+      delta_arrival.delete();
+      send(lba, chunk, OPCODE_MAP);
+      while (update_queue.size() > 0) begin
+        @(posedge clk_out);
+      end
+      sent_at = last_transfer_cycle;
+      while (core_cycle - sent_at < 64 &&
+             !(delta_arrival.exists(chunk) && (!old_entry.mapped || old_entry.chunk == chunk || delta_arrival.exists(old_entry.chunk)))) begin
+        @(posedge clk_out);
+      end
+      latency = int'(core_cycle - sent_at);
+      if (delta_arrival.exists(chunk)) begin
+        latency = int'(delta_arrival[chunk] - sent_at);
+        if (old_entry.mapped && delta_arrival.exists(old_entry.chunk) && delta_arrival[old_entry.chunk] - sent_at > latency) begin
+          latency = int'(delta_arrival[old_entry.chunk] - sent_at);
+        end
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (latency > 32) begin
+        fail($sformatf("deltas of the hit on LBA %h took %0d core cycles with COAL_HOLD at 0", lba, latency));
+      end
+      core_cycles(16);
+    end
+    $display("Worst delta latency of a lone hit: %0d core cycles", worst);
+    apb_write(REG_COAL_HOLD, {16'b0, coal_hold});
+    wait_configured();
   endtask
 
   // Runs
@@ -888,6 +958,7 @@ module mehsana_l2p_tb;
     longint window_transfers;
     longint window_stalls;
     longint window_deltas;
+    int window_fills;
     int rate;
     for (int s = 0; s < 4; s++) begin
       for (int set = 0; set < 32; set++) begin
@@ -902,7 +973,7 @@ module mehsana_l2p_tb;
       end
     end
     drain();
-    check_all(1'b1, '0);
+    check_all('0);
 
     for (int n = 0; n < 3600; n++) begin
       send({warm[$urandom_range(warm.size() - 1)], 2'($urandom_range(3))}, pool_chunk(64), OPCODE_MAP);
@@ -912,14 +983,24 @@ module mehsana_l2p_tb;
     window_transfers = transfers;
     window_stalls = ready_low_cycles;
     window_deltas = deltas_received;
+    window_fills = fills_started.sum();
     core_cycles(2500);
     rate = int'((transfers - window_transfers) * 1000 / (core_cycle - window_start));
     $display("FIGURE hit_updates_per_kcycle %0d", rate);
     $display("Window of %0d cycles: upd_ready low in %0d, %0d deltas received",
              core_cycle - window_start, ready_low_cycles - window_stalls, deltas_received - window_deltas);
+    if (rate < 1000) begin
+      fail($sformatf("%0d hit updates per 1,000 cycles, the target is 1,000", rate));
+    end
+    if (fills_started.sum() != window_fills) begin
+      fail($sformatf("%0d fills started during the hit-only window", fills_started.sum() - window_fills));
+    end
     drain();
-    check_all(1'b1, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_all('0);
+    check_log("no errors");
+
+    // Delta latency of lone hits with COAL_HOLD at 0
+    check_delta_latency(warm);
   endtask
 
   // Back-to-back updates to one LBA, one line and one set on a cold cache
@@ -968,7 +1049,7 @@ module mehsana_l2p_tb;
         fail($sformatf("line %h was filled %0d times", lines[i], reads_of_line[lines[i]]));
       end
     end
-    check_all(1'b0, '0);
+    check_all('0);
 
     // three lines of one set back to back with fills returned at once
     read_latency_min = 1;
@@ -985,7 +1066,7 @@ module mehsana_l2p_tb;
     drain();
     read_latency_min = 4;
     read_latency_max = 40;
-    check_all(1'b0, '0);
+    check_all('0);
 
     // rejected updates
     send(make_lba(0, 5, random_tag(), 1), fresh_chunk(), 4'h0);
@@ -993,13 +1074,13 @@ module mehsana_l2p_tb;
     send({map_lines, 2'b01}, fresh_chunk(), OPCODE_MAP);
     send('1, fresh_chunk(), OPCODE_UNMAP);
     drain();
-    check_all(1'b0, '0);
+    check_all('0);
     clear_irq();
 
     sweep(lines);
     drain();
     check_dram(lines);
-    check_all(1'b0, '0);
+    check_all('0);
   endtask
 
   // Misses and fills under hit traffic, dirty evictions, a miss right behind one
@@ -1024,7 +1105,7 @@ module mehsana_l2p_tb;
       end
     end
     drain();
-    check_all(1'b1, '0);
+    check_all('0);
 
     // a miss right behind the eviction of its own line
     for (int s = 0; s < 4; s++) begin
@@ -1051,11 +1132,11 @@ module mehsana_l2p_tb;
       send(lba, $urandom_range(3) == 0 ? fresh_chunk() : pool_chunk(32), $urandom_range(9) == 0 ? OPCODE_UNMAP : OPCODE_MAP);
     end
     drain();
-    check_all(1'b0, '0);
+    check_all('0);
     sweep(touched);
     drain();
     check_dram(touched);
-    check_all(1'b0, '0);
+    check_all('0);
   endtask
 
   // Full tracker, held-update buffer and coalescer; credits withheld
@@ -1080,7 +1161,7 @@ module mehsana_l2p_tb;
     if (ready_low_cycles == stalls_before) begin
       fail("upd_ready never fell with the tracker full");
     end
-    check_all(1'b0, '0);
+    check_all('0);
 
     // coalescer: credits withheld, distinct chunks on hits
     read_latency_min = 4;
@@ -1129,7 +1210,7 @@ module mehsana_l2p_tb;
     core_cycles(200);
     withhold_credits = 1'b0;
     drain();
-    check_all(1'b0, '0);
+    check_all('0);
   endtask
 
   // Single and double errors in entry and tag words
@@ -1151,8 +1232,8 @@ module mehsana_l2p_tb;
     model.poisoned_entry[lba] = 1;
     send(lba, fresh_chunk(), OPCODE_MAP);
     drain();
-    check_all(1'b1, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_all('0);
+    check_log("no errors");
 
     // entry, double error: no decrement, logged
     slice = 2;
@@ -1164,8 +1245,8 @@ module mehsana_l2p_tb;
     model.poisoned_entry[lba] = 2;
     send(lba, fresh_chunk(), OPCODE_UNMAP);
     drain();
-    check_all(1'b1, '0);
-    check_log(LOG_ENTRY_LOST, slice, lba, 0, 1'b0);
+    check_all('0);
+    check_log("uncorrectable entry");
     clear_irq();
 
     // both bits set: the double error wins
@@ -1177,18 +1258,21 @@ module mehsana_l2p_tb;
     model.poisoned_entry[lba] = 2;
     send(lba, fresh_chunk(), OPCODE_MAP);
     drain();
-    check_all(1'b1, '0);
-    check_log(LOG_ENTRY_LOST, slice, lba, 0, 1'b0);
+    check_all('0);
+    check_log("uncorrectable entry");
     clear_irq();
 
-    // disarmed command: no error
+    // a write with neither SINGLE nor DOUBLE leaves the armed command in place
     apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0001});
     apb_write(REG_ERR_INJECT, {26'b0, 2'(slice), 4'b0000});
     pclk_cycles(30);
     send(lba, fresh_chunk(), OPCODE_MAP);
+    wait_sent();
+    model.poisoned_entry[lba] = 1;
     send(lba, fresh_chunk(), OPCODE_MAP);
     drain();
-    check_all(1'b1, '0);
+    check_all('0);
+    check_log("single error after an empty command");
 
     // tag, single error: corrected on every read until the set is filled again
     slice = 3;
@@ -1203,14 +1287,15 @@ module mehsana_l2p_tb;
     end
     begin
       logic [31:0] count;
+      settle_counters();
       apb_read(REG_COUNTERS + 12'(32 * slice) + 12'h8, count);
       if (count < 3 || count > 4) begin
         fail($sformatf("CORRECTED_%0d is %0d after three reads of a corrected tag word", slice, count));
       end
       model.corrected[slice] = int'(count);
     end
-    check_all(1'b1, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_all('0);
+    check_log("no errors");
 
     // tag, double error: the set is invalidated and its dirty line is lost
     slice = 0;
@@ -1227,18 +1312,21 @@ module mehsana_l2p_tb;
     model.uncorrectable[slice]++;
     model.dropped[slice]++;
     model.irq_status[IRQ_TAG] = 1'b1;
+    model.add_record(LOG_TAG_LOST, slice, 40'(30));
+    refills[slice]++;
     send(probe, fresh_chunk(), OPCODE_MAP);
     drain();
     begin
       logic [31:0] count;
+      settle_counters();
       apb_read(REG_COUNTERS + 12'(32 * slice) + 12'h10, count);
       if (count < 1 || count > 2) begin
         fail($sformatf("DROPPED_%0d is %0d after losing one or two dirty lines", slice, count));
       end
       model.dropped[slice] = int'(count);
     end
-    check_all(1'b0, '0);
-    check_log(LOG_TAG_LOST, slice, 40'(30), 0, 1'b0);
+    check_all('0);
+    check_log("uncorrectable tag word");
     clear_irq();
   endtask
 
@@ -1259,32 +1347,32 @@ module mehsana_l2p_tb;
       send(lba, pool_chunk(8), OPCODE_MAP);
     end
     drain();
-    check_all(1'b0, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_all('0);
+    check_log("no errors");
     foreach (lines[i]) begin
       write_failures[lines[i]] = 1 + i % 2;
     end
     sweep(lines);
     drain();
     check_dram(lines);
-    check_all(1'b0, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_all('0);
+    check_log("no errors");
 
     // a fill that fails on every retry drops its waiting updates
     failing = make_lba(2, 77, random_tag(), 0);
     model.failing_fill[failing[39:2]] = 1'b1;
+    model.add_record(LOG_FILL_FAILED, 2, {2'b0, failing[39:2]});
     for (int k = 0; k < 3; k++) begin
       send({failing[39:2], 2'(k)}, fresh_chunk(), OPCODE_MAP);
     end
     drain();
-    model.failing_fill_open.delete();
     model.failing_fill.delete();
     model.irq_status[IRQ_FILL] = 1'b1;
     if (reads_of_line[failing[39:2]] != int'(retry_limit) + 1) begin
       fail($sformatf("failing fill read %0d times with RETRY %0d", reads_of_line[failing[39:2]], retry_limit));
     end
-    check_all(1'b0, '0);
-    check_log(LOG_FILL_FAILED, 2, {2'b0, failing[39:2]}, 3, 1'b0);
+    check_all('0);
+    check_log("fill failing on every attempt");
     clear_irq();
 
     // updates arriving while a fill fails for the last time: dropped or a new miss
@@ -1307,17 +1395,19 @@ module mehsana_l2p_tb;
       drain();
       read_latency_min = 4;
       read_latency_max = 40;
+      model.add_record(LOG_FILL_FAILED, 3, {2'b0, racing[39:2]});
       dropped_count = model.settle_deferred();
       if (dropped_count == 0) begin
         fail("no update was dropped after a fill failed on every attempt");
       end
       model.irq_status[IRQ_FILL] = 1'b1;
-      check_all(1'b0, '0);
-      check_log(LOG_FILL_FAILED, 3, {2'b0, racing[39:2]}, -1, 1'b1);
+      check_all('0);
+      check_log("updates racing the last fill failure");
       clear_irq();
     end
 
-    // a write-back that fails on every retry loses its line
+    // a write-back that fails on every retry loses its line, and a miss that
+    // waits for that write is dropped
     for (int t = 0; t < 3; t++) begin
       tags[t] = random_tag();
     end
@@ -1325,15 +1415,29 @@ module mehsana_l2p_tb;
     send(lost, fresh_chunk(), OPCODE_MAP);
     drain();
     write_failures[lost[39:2]] = 1000;
+    write_latency_min = 30;
+    write_latency_max = 40;
+    model.add_record(LOG_WRITEBACK_FAILED, 1, {2'b0, lost[39:2]});
     send(make_lba(1, 200, tags[1], 0), fresh_chunk(), OPCODE_MAP);
     send(make_lba(1, 200, tags[2], 0), fresh_chunk(), OPCODE_MAP);
-    wait_sent();
-    core_cycles(6);
-    model.defer = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      while (!writes_of_line.exists(lost[39:2]) && waited < 2000) begin
+        @(posedge clk_out);
+        waited++;
+      end
+      if (waited == 2000) begin
+        fail("the dirty line was never written back");
+      end
+    end
+    model.failing_fill[lost[39:2]] = 1'b1;
     send({lost[39:2], 2'd2}, fresh_chunk(), OPCODE_MAP);
     wait_sent();
-    model.defer = 1'b0;
     drain();
+    model.failing_fill.delete();
+    write_latency_min = 4;
+    write_latency_max = 40;
     if (writes_of_line[lost[39:2]] != int'(retry_limit) + 1) begin
       fail($sformatf("failing write-back sent %0d times with RETRY %0d", writes_of_line[lost[39:2]], retry_limit));
     end
@@ -1342,18 +1446,12 @@ module mehsana_l2p_tb;
         model.map.delete({lost[39:2], 2'(k)});
       end
     end
-    model.dropped[1]++;
     model.irq_status[IRQ_WRITEBACK] = 1'b1;
-    if (model.settle_deferred() == 0) begin
-      $display("The miss waiting on the failed write-back was served from DRAM");
-    end else begin
-      $display("The miss waiting on the failed write-back was dropped");
-    end
     write_failures.delete(lost[39:2]);
     send(lost, fresh_chunk(), OPCODE_MAP);
     drain();
-    check_all(1'b0, '0);
-    check_log(LOG_WRITEBACK_FAILED, 1, {2'b0, lost[39:2]}, -1, 1'b1);
+    check_all('0);
+    check_log("write-back failing on every attempt");
     clear_irq();
     if (failed_reads == 0 || failed_writes == 0) begin
       fail($sformatf("%0d failed reads and %0d failed writes were answered", failed_reads, failed_writes));
@@ -1378,7 +1476,7 @@ module mehsana_l2p_tb;
   task automatic settle_and_check(ref line_t lines[$], input logic [6:0] irq_ignore);
     queue_traffic(300, lines);
     drain();
-    check_all(1'b0, irq_ignore);
+    check_all(irq_ignore);
   endtask
 
   // rst_n alone in mid-traffic; the configuration comes back without software
@@ -1396,7 +1494,7 @@ module mehsana_l2p_tb;
     wait_configured();
     update_gap_percent = 20;
     settle_and_check(lines, '0);
-    check_log(0, 0, 0, 0, 1'b0);
+    check_log("no errors");
   endtask
 
   // presetn alone in mid-traffic, with an APB access in the first cycle after
@@ -1467,7 +1565,7 @@ module mehsana_l2p_tb;
   // One interrupted transfer between clocks, then recovery and a delta-latency check
   task automatic reset_during_transfer(int kind, int offset_ns, bit pll_load, ref line_t lines[$]);
     logic [15:0] hold;
-    longint sent_at;
+    chunk_t probe;
     hold = $urandom_range(1) ? 16'h0 : 16'hFFFF;
     fork
       begin
@@ -1507,15 +1605,18 @@ module mehsana_l2p_tb;
       fail($sformatf("core clock period %0.3f ns after recovery", core_period));
     end
 
-    // the core must run with the hold time that the register file shows
-    sent_at = core_cycle;
-    send(random_lba(), fresh_chunk(), OPCODE_MAP);
+    // The core must run with the hold time that the register file shows.
+    // Only the probe's own new chunk is judged, because the coalescer may send
+    // older entries early when free entries run short of its reservation.
+    wait_sent();
+    probe = fresh_chunk();
+    send(random_lba(), probe, OPCODE_MAP);
     wait_sent();
     core_cycles(200);
-    if (hold == 16'h0 && last_delta_cycle < sent_at) begin
+    if (hold == 16'h0 && !delta_arrival.exists(probe)) begin
       fail("no delta within 200 core cycles with COAL_HOLD at 0");
     end
-    if (hold == 16'hFFFF && last_delta_cycle >= sent_at) begin
+    if (hold == 16'hFFFF && delta_arrival.exists(probe)) begin
       fail("a delta left early with COAL_HOLD at 0xFFFF");
     end
     drain();
@@ -1559,7 +1660,7 @@ module mehsana_l2p_tb;
     if (core_resets != resets_before) begin
       fail("a refused PLL write reset the core");
     end
-    check_all(1'b0, '0);
+    check_all('0);
 
     // reprogram with the core held in reset
     apb_write(REG_CTRL, 32'h1);
@@ -1642,6 +1743,7 @@ module mehsana_l2p_tb;
     failed_writes = 0;
     for (int s = 0; s < 4; s++) begin
       fills_started[s] = 0;
+      refills[s] = 0;
     end
     core_period = 0;
     last_core_edge = 0;

@@ -12,6 +12,11 @@ foreach tie_port [stage_env TIE_PORTS] {
   repair_tie_fanout -separation 2 $tie_port
 }
 
+# Setup repair with ideal clocks, where the level has no repair stage of its own
+if {[stage_env SETUP_REPAIR]} {
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
+
 # Legal placement
 detailed_placement
 optimize_mirroring

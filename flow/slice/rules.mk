@@ -32,6 +32,7 @@ SLICE_SETTINGS = \
   LEF_FILES="$(SLICE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_ASAP7)/lef/fakeram_256x64.lef" \
   LIB_FILES_SS="$(strip $(call slice_libs,SS))" \
   LIB_FILES_FF="$(strip $(call slice_libs,FF))" \
+  LIB_FILES_TT="$(strip $(call slice_libs,TT))" \
   SET_RC_TCL=$(SLICE_ASAP7)/setRC.tcl \
   MAKE_TRACKS=$(SLICE_ASAP7)/openRoad/make_tracks.tcl \
   DONT_USE="$(SLICE_DONT_USE)" \
@@ -42,6 +43,7 @@ SLICE_SETTINGS = \
   CORE_ASPECT_RATIO=1.5 \
   PLACE_GROWTH=1.06 \
   PLACE_DENSITY=0.60 \
+  SETUP_REPAIR=1 \
   SIGNAL_LAYERS=M2-M5 \
   CLOCK_LAYERS=M4-M5 \
   SCAN_CHAINS="clk:0 clk:1 clk:2 clk:3" \
@@ -139,10 +141,13 @@ $(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_BUILD)/stamps/abstract
 $(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_BUILD)/stamps/abstract
 	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(SLICE_BUILD)/3_place.odb ABSTRACT_LIB=$@)
 
+$(SLICE_BUILD)/abstract/l2p_slice_tt.lib: $(SLICE_BUILD)/stamps/abstract
+	$(call slice_stage,abstract_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(SLICE_BUILD)/3_place.odb ABSTRACT_LIB=$@)
+
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef
 slice-place: $(SLICE_BUILD)/3_place.odb
-slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib
+slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib $(SLICE_BUILD)/abstract/l2p_slice_tt.lib
 
 # Floorplan and scan targets on the placed slice
 SLICE_CHECK_DB ?= $(SLICE_BUILD)/3_place.odb

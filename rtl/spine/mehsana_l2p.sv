@@ -356,9 +356,7 @@ module mehsana_l2p
   // AXI4 pin registers
   logic awvalid_q;
   logic wvalid_q;
-  logic bready_q;
   logic arvalid_q;
-  logic rready_q;
 
   spine_axi_pipeline u_axi_pipeline (
     .clk           (clk),
@@ -389,7 +387,6 @@ module mehsana_l2p
     .m_axi_wready  (m_axi_wready),
     .m_axi_wdata   (m_axi_wdata),
     .m_axi_bvalid  (m_axi_bvalid),
-    .m_axi_bready  (bready_q),
     .m_axi_bid     (m_axi_bid),
     .m_axi_bresp   (m_axi_bresp),
     .m_axi_arvalid (arvalid_q),
@@ -397,7 +394,6 @@ module mehsana_l2p
     .m_axi_arid    (m_axi_arid),
     .m_axi_araddr  (m_axi_araddr),
     .m_axi_rvalid  (m_axi_rvalid),
-    .m_axi_rready  (rready_q),
     .m_axi_rid     (m_axi_rid),
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rresp   (m_axi_rresp)
@@ -576,14 +572,15 @@ module mehsana_l2p
   );
 
   // Port handshakes are masked by the domain reset, so nothing is offered or accepted
-  // from the moment a reset is asserted, before the next clock edge.
+  // from the moment a reset is asserted, before the next clock edge. The response readies
+  // are the released core reset itself, so they rise in the same cycle as rst_out_n.
   assign upd_ready = upd_ready_q && core_rst_n;
   assign dlt_valid = dlt_valid_q & {2{core_rst_n}};
   assign m_axi_awvalid = awvalid_q && core_rst_n;
   assign m_axi_wvalid = wvalid_q && core_rst_n;
-  assign m_axi_bready = bready_q && core_rst_n;
+  assign m_axi_bready = core_rst_n;
   assign m_axi_arvalid = arvalid_q && core_rst_n;
-  assign m_axi_rready = rready_q && core_rst_n;
+  assign m_axi_rready = core_rst_n;
   assign apb_pready = apb_ready_q && apb_rst_n;
   assign irq = irq_q && apb_rst_n;
 

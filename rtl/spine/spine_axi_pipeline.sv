@@ -1,4 +1,4 @@
-// Register slices at the AXI4 master pins, single-beat transfers only
+// Registers at the AXI4 master pins, single-beat transfers only
 module spine_axi_pipeline
   import l2p_pkg::*;
 (
@@ -34,7 +34,6 @@ module spine_axi_pipeline
   input  logic                 m_axi_wready,
   output logic [LINE_BITS-1:0] m_axi_wdata,
   input  logic                 m_axi_bvalid,
-  output logic                 m_axi_bready,
   input  logic [3:0]           m_axi_bid,
   input  logic [1:0]           m_axi_bresp,
   output logic                 m_axi_arvalid,
@@ -42,68 +41,69 @@ module spine_axi_pipeline
   output logic [3:0]           m_axi_arid,
   output logic [LBA_W-1:0]     m_axi_araddr,
   input  logic                 m_axi_rvalid,
-  output logic                 m_axi_rready,
   input  logic [3:0]           m_axi_rid,
   input  logic [LINE_BITS-1:0] m_axi_rdata,
   input  logic [1:0]           m_axi_rresp
 );
 
   // Request channels
-  spine_skid_buffer #(
-    .WIDTH (4 + LBA_W)
-  ) u_ar (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_enable (1'b1),
-    .in_valid  (ar_valid),
-    .in_ready  (ar_ready),
-    .in_data   ({ar_id, ar_addr}),
-    .out_valid (m_axi_arvalid),
-    .out_ready (m_axi_arready),
-    .out_data  ({m_axi_arid, m_axi_araddr})
-  );
+  // One register per channel is enough here, because the spill arbiter offers a request
+  // only in the cycle after it has seen the register free, and nothing else can fill it.
+  // The free signals therefore include the slave's ready of the same cycle.
+  logic arvalid_q;
+  logic awvalid_q;
+  logic wvalid_q;
 
-  spine_skid_buffer #(
-    .WIDTH (4 + LBA_W)
-  ) u_aw (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_enable (1'b1),
-    .in_valid  (aw_valid),
-    .in_ready  (aw_ready),
-    .in_data   ({aw_id, aw_addr}),
-    .out_valid (m_axi_awvalid),
-    .out_ready (m_axi_awready),
-    .out_data  ({m_axi_awid, m_axi_awaddr})
-  );
+  assign ar_ready = !arvalid_q || m_axi_arready;
+  assign aw_ready = !awvalid_q || m_axi_awready;
+  assign w_ready = !wvalid_q || m_axi_wready;
 
-  spine_skid_buffer #(
-    .WIDTH (LINE_BITS)
-  ) u_w (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_enable (1'b1),
-    .in_valid  (w_valid),
-    .in_ready  (w_ready),
-    .in_data   (w_data),
-    .out_valid (m_axi_wvalid),
-    .out_ready (m_axi_wready),
-    .out_data  (m_axi_wdata)
-  );
-
-  // Response channels
-  // Slices take every response, so rready and bready stay high outside reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_rready <= 1'b0;
-      m_axi_bready <= 1'b0;
+      arvalid_q <= 1'b0;
+      awvalid_q <= 1'b0;
+      wvalid_q <= 1'b0;
+    end else begin
+      if (ar_ready) begin
+        arvalid_q <= ar_valid;
+      end
+      if (aw_ready) begin
+        awvalid_q <= aw_valid;
+      end
+      if (w_ready) begin
+        wvalid_q <= w_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_valid && ar_ready) begin
+      m_axi_arid <= ar_id;
+      m_axi_araddr <= ar_addr;
+    end
+    if (aw_valid && aw_ready) begin
+      m_axi_awid <= aw_id;
+      m_axi_awaddr <= aw_addr;
+    end
+    if (w_valid && w_ready) begin
+      m_axi_wdata <= w_data;
+    end
+  end
+
+  assign m_axi_arvalid = arvalid_q;
+  assign m_axi_awvalid = awvalid_q;
+  assign m_axi_wvalid = wvalid_q;
+
+  // Response channels
+  // Slices take every response, and rready and bready are high whenever the core is out
+  // of reset, so every response seen here is a transfer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       r_valid <= 1'b0;
       b_valid <= 1'b0;
     end else begin
-      m_axi_rready <= 1'b1;
-      m_axi_bready <= 1'b1;
-      r_valid <= m_axi_rvalid && m_axi_rready;
-      b_valid <= m_axi_bvalid && m_axi_bready;
+      r_valid <= m_axi_rvalid;
+      b_valid <= m_axi_bvalid;
     end
   end
 

@@ -1,10 +1,9 @@
 // Core-clock half of the register file
 //
 // The configuration arrives by handshake and is held here with its valid bit, which a
-// core reset clears until the register file sends it again. Slice status is registered
-// at the slice boundary, counted, and sent to pclk one counter per handshake in turn.
-// Error records wait in one register per slice and go out with the interrupt events
-// and the count of records that found their slice's register full.
+// core reset clears until the register file sends it again. Slice events are counted,
+// and the counters go to pclk one per handshake in turn. Error records go out one per
+// handshake with the interrupt events and the count of records lost on the way.
 module spine_core_registers
   import l2p_pkg::*;
   import spine_pkg::*;
@@ -91,31 +90,18 @@ module spine_core_registers
   end
 
   // Slice status registers
-  logic [3:0][7:0]       event_q;
-  logic [3:0]            log_valid_q;
-  logic [3:0][2:0]       log_code_q;
-  logic [3:0][LBA_W-1:0] log_address_q;
-  logic [3:0]            idle_q;
-  logic                  reject_q;
+  // Log records and the idle flags are used straight from the slice output registers.
+  // Counter events get one more register, so the counter adders have a cycle of their own.
+  logic [3:0][7:0] event_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= '0;
-      log_valid_q <= '0;
-      reject_q <= 1'b0;
       core_idle <= 1'b0;
     end else begin
       event_q <= sts_event;
-      log_valid_q <= sts_log_valid;
-      reject_q <= reject_event;
-      core_idle <= (idle_q == 4'hF) && spine_idle;
+      core_idle <= (sts_idle == 4'hF) && spine_idle;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    log_code_q <= sts_log_code;
-    log_address_q <= sts_log_address;
-    idle_q <= sts_idle;
   end
 
   // Hits, misses, corrected, uncorrectable and dropped per slice, then rejects
@@ -130,7 +116,7 @@ module spine_core_registers
     assign increment[COUNTERS_PER_SLICE*slice + 4] = 2'(event_q[slice][6]) + 2'(event_q[slice][7]);
   end
 
-  assign increment[REJECT_COUNTER] = {1'b0, reject_q};
+  assign increment[REJECT_COUNTER] = {1'b0, reject_event};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,17 +130,29 @@ module spine_core_registers
 
   // Counter copies to pclk, one per handshake
   logic             counter_busy;
-  logic [4:0]       counter_index_q;
-  counter_payload_t counter_next;
+  logic [4:0]          counter_index_q;
+  logic [COUNTERS-1:0] counter_select_q;
+  logic [31:0]         counter_value;
+  counter_payload_t    counter_next;
+
+  // A one-hot copy of the index selects the counter by AND-OR
+  always_comb begin
+    counter_value = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_value = counter_value | ({32{counter_select_q[index]}} & counter_q[index]);
+    end
+  end
 
   assign counter_next.index = counter_index_q;
-  assign counter_next.value = counter_q[counter_index_q];
+  assign counter_next.value = counter_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_index_q <= '0;
+      counter_select_q <= COUNTERS'(1);
     end else if (!counter_busy) begin
       counter_index_q <= (counter_index_q == 5'(COUNTERS - 1)) ? 5'd0 : counter_index_q + 5'd1;
+      counter_select_q <= {counter_select_q[COUNTERS-2:0], counter_select_q[COUNTERS-1]};
     end
   end
 
@@ -172,94 +170,91 @@ module spine_core_registers
   );
 
   // Error records and interrupt events
+  // The records of one cycle form a group that waits here and leaves one record per
+  // handshake. A new group is taken only when the last one has left, and records that
+  // come while a group still waits are counted as lost. Records therefore reach the log
+  // in arrival order.
   logic [3:0]            pending_valid_q;
   logic [3:0][2:0]       pending_code_q;
   logic [3:0][LBA_W-1:0] pending_address_q;
   logic [5:0]            events_q;
-  logic [7:0]            lost_q;
-  logic [1:0]            record_pointer_q;
+  logic [15:0]           lost_q;
   logic [1:0]            record_slice;
   logic                  record_found;
   logic                  event_busy;
   logic                  event_load;
+  logic [3:0]            taken;
+  logic                  group_free;
   logic [5:0]            new_events;
   logic [2:0]            new_lost;
-  logic [3:0]            taken;
+  logic [16:0]           lost_sum;
   event_payload_t        event_next;
 
+  // Lowest waiting slice first, as a one-hot pick that selects the record by AND-OR
+  logic [3:0]       record_pick;
+  logic [2:0]       record_code;
+  logic [LBA_W-1:0] record_address;
+
+  assign record_pick = pending_valid_q & ~(pending_valid_q - 4'd1);
+  assign record_found = pending_valid_q != 4'b0;
+  assign record_slice = {record_pick[3] || record_pick[2], record_pick[3] || record_pick[1]};
+
   always_comb begin
-    record_found = 1'b0;
-    record_slice = record_pointer_q;
-    for (int step = 0; step < 4; step++) begin
-      if (!record_found && pending_valid_q[2'(record_pointer_q + step)]) begin
-        record_found = 1'b1;
-        record_slice = 2'(record_pointer_q + step);
-      end
+    record_code = '0;
+    record_address = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      record_code = record_code | ({3{record_pick[slice]}} & pending_code_q[slice]);
+      record_address = record_address | ({LBA_W{record_pick[slice]}} & pending_address_q[slice]);
     end
   end
 
   assign event_load = !event_busy && (record_found || events_q != '0 || lost_q != '0);
-  assign taken = (event_load && record_found) ? 4'(1 << record_slice) : 4'b0;
+  assign taken = event_load ? record_pick : 4'b0;
+  assign group_free = (pending_valid_q & ~taken) == 4'b0;
 
   // Log codes 1 to 5 set interrupt bits 0 to 4, and a rejected update sets bit 5
   always_comb begin
-    new_events = {reject_q, 5'b0};
+    new_events = {reject_event, 5'b0};
     new_lost = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      if (log_valid_q[slice]) begin
+      if (sts_log_valid[slice]) begin
         for (int code = 1; code <= 5; code++) begin
-          if (log_code_q[slice] == 3'(code)) begin
+          if (sts_log_code[slice] == 3'(code)) begin
             new_events[code - 1] = 1'b1;
           end
         end
-        if (pending_valid_q[slice] && !taken[slice]) begin
+        if (!group_free) begin
           new_lost = new_lost + 3'd1;
         end
       end
     end
   end
 
+  assign lost_sum = (event_load ? 17'd0 : 17'(lost_q)) + 17'(new_lost);
+
   assign event_next.events = events_q;
   assign event_next.lost = lost_q;
   assign event_next.record_valid = record_found;
   assign event_next.slice = record_slice;
-  assign event_next.code = pending_code_q[record_slice];
-  assign event_next.address = pending_address_q[record_slice];
+  assign event_next.code = record_code;
+  assign event_next.address = record_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid_q <= '0;
       events_q <= '0;
       lost_q <= '0;
-      record_pointer_q <= '0;
     end else begin
-      for (int slice = 0; slice < 4; slice++) begin
-        if (log_valid_q[slice] && (!pending_valid_q[slice] || taken[slice])) begin
-          pending_valid_q[slice] <= 1'b1;
-        end else if (taken[slice]) begin
-          pending_valid_q[slice] <= 1'b0;
-        end
-      end
+      pending_valid_q <= group_free ? sts_log_valid : (pending_valid_q & ~taken);
       events_q <= (event_load ? 6'b0 : events_q) | new_events;
-      if (event_load) begin
-        lost_q <= 8'(new_lost);
-      end else if (lost_q > 8'(8'hFF - new_lost)) begin
-        lost_q <= 8'hFF;
-      end else begin
-        lost_q <= lost_q + 8'(new_lost);
-      end
-      if (event_load && record_found) begin
-        record_pointer_q <= record_slice + 2'd1;
-      end
+      lost_q <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (log_valid_q[slice] && (!pending_valid_q[slice] || taken[slice])) begin
-        pending_code_q[slice] <= log_code_q[slice];
-        pending_address_q[slice] <= log_address_q[slice];
-      end
+    if (group_free) begin
+      pending_code_q <= sts_log_code;
+      pending_address_q <= sts_log_address;
     end
   end
 

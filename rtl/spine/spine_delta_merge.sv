@@ -31,7 +31,6 @@ module spine_delta_merge
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_enable (1'b1),
       .in_valid  (slice_dlt_valid[source/2][source%2]),
       .in_ready  (slice_dlt_ready[source/2][source%2]),
       .in_data   (slice_dlt_data[source/2][DELTA_W*(source%2) +: DELTA_W]),
@@ -50,6 +49,8 @@ module spine_delta_merge
   logic [2:0] first_source;
   logic [2:0] second_source;
   logic [2:0] source;
+  logic [7:0] first_pick;
+  logic [7:0] second_pick;
   logic       send_first;
   logic       send_second;
 
@@ -58,15 +59,19 @@ module spine_delta_merge
     second_found = 1'b0;
     first_source = '0;
     second_source = '0;
+    first_pick = '0;
+    second_pick = '0;
     for (int position = 0; position < 8; position++) begin
       source = 3'({pointer_q, 1'b0} + position);
       if (head_valid[source]) begin
         if (!first_found) begin
           first_found = 1'b1;
           first_source = source;
+          first_pick[source] = 1'b1;
         end else if (!second_found) begin
           second_found = 1'b1;
           second_source = source;
+          second_pick[source] = 1'b1;
         end
       end
     end
@@ -112,8 +117,21 @@ module spine_delta_merge
     end
   end
 
+  // The picks are one-hot, so the lanes are selected by AND-OR
+  logic [DELTA_W-1:0] first_data;
+  logic [DELTA_W-1:0] second_data;
+
+  always_comb begin
+    first_data = '0;
+    second_data = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      first_data = first_data | ({DELTA_W{first_pick[lane]}} & head_data[lane]);
+      second_data = second_data | ({DELTA_W{second_pick[lane]}} & head_data[lane]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    dlt_data <= {head_data[second_source], head_data[first_source]};
+    dlt_data <= {second_data, first_data};
   end
 
   assign idle = (head_valid == '0) && (dlt_valid == '0);

@@ -1,8 +1,8 @@
 // Update dispatch from the input port to the four slices
 //
-// Updates enter through a skid buffer at the pins and are checked in the next stage.
-// A rejected update is dropped and counted. An accepted one waits at the head until its
-// slice shows upd_ready and then crosses two register stages to the slices.
+// Updates are checked and hashed to a slice as they enter the port register. A rejected
+// update is dropped and counted. An accepted one waits there until its slice shows
+// upd_ready and then crosses two register stages to the slices.
 module spine_dispatch
   import l2p_pkg::*;
 (
@@ -25,97 +25,101 @@ module spine_dispatch
   output logic              idle
 );
 
-  logic             port_valid;
-  logic             port_ready;
-  logic [UPD_W-1:0] port_data;
+  // Opcode, range and slice of an arriving update
+  logic [LBA_W-1:0] new_lba;
+  logic [3:0]       new_opcode;
+  logic             new_reject;
+  logic [1:0]       new_slice;
 
-  // Input register with skid buffer
-  spine_skid_buffer #(
-    .WIDTH (UPD_W)
-  ) u_port (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_enable (cfg_valid && cfg_enable),
-    .in_valid  (upd_valid),
-    .in_ready  (upd_ready),
-    .in_data   (upd_data),
-    .out_valid (port_valid),
-    .out_ready (port_ready),
-    .out_data  (port_data)
-  );
+  assign new_lba = upd_lba(upd_data);
+  assign new_opcode = upd_opcode(upd_data);
+  assign new_reject = (new_opcode != OPC_MAP && new_opcode != OPC_UNMAP) || (new_lba[LBA_W-1:2] >= cfg_map_lines);
+  assign new_slice = slice_of(new_lba);
 
-  // Opcode, range and slice
-  logic [LBA_W-1:0] port_lba;
-  logic [3:0]       port_opcode;
-  logic             port_reject;
-
-  assign port_lba = upd_lba(port_data);
-  assign port_opcode = upd_opcode(port_data);
-  assign port_reject = (port_opcode != OPC_MAP && port_opcode != OPC_UNMAP) || (port_lba[LBA_W-1:2] >= cfg_map_lines);
-
-  logic             check_valid_q;
-  logic             check_reject_q;
-  logic [1:0]       check_slice_q;
-  logic [UPD_W-1:0] check_data_q;
+  // Port register
+  // It has no skid entry. Its only way out depends on slice_ready_q, whose next value is
+  // already at the input, so upd_ready_q can say one cycle ahead whether the register
+  // will be free and the port still takes an update in every cycle.
+  logic             port_valid_q;
+  logic [UPD_W-1:0] port_data_q;
+  logic             port_reject_q;
+  logic [1:0]       port_slice_q;
+  logic             upd_ready_q;
   logic [3:0]       slice_ready_q;
-  logic             check_leave;
+  logic             accept;
+  logic             leave;
+  logic             free_next;
 
-  assign check_leave = check_valid_q && (check_reject_q || slice_ready_q[check_slice_q]);
-  assign port_ready = !check_valid_q || check_leave;
+  assign accept = upd_valid && upd_ready_q;
+  assign leave = port_valid_q && (port_reject_q || slice_ready_q[port_slice_q]);
+
+  always_comb begin
+    if (accept) begin
+      free_next = new_reject || slice_ready[new_slice];
+    end else if (port_valid_q && !leave) begin
+      free_next = slice_ready[port_slice_q];
+    end else begin
+      free_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_valid_q <= 1'b0;
-    end else if (port_ready) begin
-      check_valid_q <= port_valid;
+      port_valid_q <= 1'b0;
+      upd_ready_q <= 1'b0;
+      slice_ready_q <= '0;
+    end else begin
+      port_valid_q <= accept || (port_valid_q && !leave);
+      upd_ready_q <= cfg_valid && cfg_enable && free_next;
+      slice_ready_q <= slice_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_ready) begin
-      check_reject_q <= port_reject;
-      check_slice_q <= slice_of(port_lba);
-      check_data_q <= port_data;
+    if (accept) begin
+      port_data_q <= upd_data;
+      port_reject_q <= new_reject;
+      port_slice_q <= new_slice;
     end
   end
 
+  assign upd_ready = upd_ready_q;
+
   // Slice permission and delivery
-  // A push leaves here in the cycle after slice_ready_q is seen and reaches the slice two
+  // A push leaves the port register while slice_ready_q is high and reaches the slice two
   // cycles later, three cycles after the slice raised upd_ready, which is within UPD_LAG.
+  logic [3:0]       dispatch_valid;
   logic [3:0]       first_valid_q;
   logic [UPD_W-1:0] first_data_q;
   logic [3:0]       second_valid_q;
   logic [UPD_W-1:0] second_data_q;
-  logic [3:0]       dispatch_valid;
 
   always_comb begin
     dispatch_valid = '0;
-    if (check_valid_q && !check_reject_q && slice_ready_q[check_slice_q]) begin
-      dispatch_valid[check_slice_q] = 1'b1;
+    if (port_valid_q && !port_reject_q && slice_ready_q[port_slice_q]) begin
+      dispatch_valid[port_slice_q] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_ready_q <= '0;
       first_valid_q <= '0;
       second_valid_q <= '0;
       reject_event <= 1'b0;
     end else begin
-      slice_ready_q <= slice_ready;
       first_valid_q <= dispatch_valid;
       second_valid_q <= first_valid_q;
-      reject_event <= check_valid_q && check_reject_q;
+      reject_event <= port_valid_q && port_reject_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_data_q <= check_data_q;
+    first_data_q <= port_data_q;
     second_data_q <= first_data_q;
   end
 
   assign slice_valid = second_valid_q;
   assign slice_data = second_data_q;
-  assign idle = !port_valid && !check_valid_q && (first_valid_q == '0) && (second_valid_q == '0);
+  assign idle = !port_valid_q && (first_valid_q == '0) && (second_valid_q == '0);
 
 endmodule

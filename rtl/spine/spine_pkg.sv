@@ -38,7 +38,7 @@ package spine_pkg;
 
   typedef struct packed {
     logic [5:0]  events;
-    logic [7:0]  lost;
+    logic [15:0] lost;
     logic        record_valid;
     logic [1:0]  slice;
     logic [2:0]  code;

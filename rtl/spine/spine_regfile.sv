@@ -1,11 +1,10 @@
 // APB register file in the pclk domain
 //
-// Read data and the error flag are registered in the setup phase and writes take effect
-// at the end of the access phase, so an access has no wait state (one if its setup phase
-// fell in reset). Configuration goes to the core whenever it changes or the core reports
-// that it has none, and the PLL setting goes to the reference domain in the same way.
-// Counters and error records arrive from the core by handshake, so no access ever waits
-// for another clock.
+// Read data and the error flag are registered in the first cycle of an access that is out
+// of reset, which is normally its setup phase, and writes take effect at the end of the
+// access phase. An access that started in reset therefore waits with apb_pready low and
+// completes once the domain is out of reset. Configuration, PLL settings, counters and
+// error records cross by handshake, so no access ever waits for another clock.
 module spine_regfile
   import l2p_pkg::*;
   import spine_pkg::*;
@@ -78,6 +77,8 @@ module spine_regfile
   logic       read_done;
 
   assign word = apb_paddr[11:2];
+  // Not qualified by penable, so an access held over the reset release is captured in
+  // its access phase
   assign capture = apb_psel && !apb_pready;
   assign write_done = apb_psel && apb_penable && apb_pready && apb_pwrite;
   assign read_done = apb_psel && apb_penable && apb_pready && !apb_pwrite;
@@ -232,7 +233,6 @@ module spine_regfile
   logic                      counter_receive;
   logic [COUNTERS-1:0]       counter_fresh_q;
   logic [COUNTERS-1:0][31:0] counter_copy_q;
-  logic [COUNTERS-1:0][31:0] counter_value;
 
   spine_cdc_receive u_counter_receive (
     .clk        (pclk),
@@ -256,8 +256,23 @@ module spine_regfile
     end
   end
 
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter_value
-    assign counter_value[index] = counter_fresh_q[index] ? counter_copy_q[index] : 32'b0;
+  // Each copy is read through its own address match, ANDed with its fresh flag
+  logic [COUNTERS-1:0] counter_hit;
+  logic [31:0]         counter_read;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_counter_hit
+    for (genvar field = 0; field < COUNTERS_PER_SLICE; field++) begin : g_field
+      assign counter_hit[COUNTERS_PER_SLICE*slice + field] = word == 10'(64 + 8*slice + field);
+    end
+  end
+
+  assign counter_hit[REJECT_COUNTER] = word == 10'h011;
+
+  always_comb begin
+    counter_read = '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      counter_read = counter_read | ({32{counter_hit[index] && counter_fresh_q[index]}} & counter_copy_q[index]);
+    end
   end
 
   // Error log and interrupts
@@ -284,7 +299,7 @@ module spine_regfile
   assign log_pop = read_done && word == 10'h010 && log_count_q != '0;
   assign log_push = event_receive && event_held.record_valid && (log_count_q != 3'(LOG_DEPTH) || log_pop);
   assign log_overflow = event_receive && event_held.record_valid && !log_push;
-  assign lost_sum = 17'(lost_q) + 17'(event_receive ? event_held.lost : 8'd0) + 17'(log_overflow);
+  assign lost_sum = 17'(lost_q) + 17'(event_receive ? event_held.lost : 16'd0) + 17'(log_overflow);
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -330,16 +345,10 @@ module spine_regfile
   logic [31:0] read_data;
   logic        mapped;
   logic        write_error;
-  logic [1:0]  counter_slice;
-  logic [2:0]  counter_field;
-  logic [4:0]  counter_index;
 
   assign status_idle = idle_pclk || !core_running;
   assign status_cfg_current = cfg_valid_pclk && core_running && !config_dirty_q && !config_busy;
   assign pll_pending = pll_dirty_q || pll_busy || !pll_loaded_pclk;
-  assign counter_slice = word[4:3];
-  assign counter_field = word[2:0];
-  assign counter_index = 5'(COUNTERS_PER_SLICE * counter_slice) + 5'(counter_field);
 
   always_comb begin
     read_data = '0;
@@ -361,13 +370,13 @@ module spine_regfile
       10'h00E: read_data = {lost_q, 10'b0, log_head[44:40], log_count_q != '0};
       10'h00F: read_data = log_head[31:0];
       10'h010: read_data = {24'b0, log_head[39:32]};
-      10'h011: read_data = counter_value[REJECT_COUNTER];
+      10'h011: read_data = counter_read;
       10'h020: read_data = {30'b0, pll_ctrl_q};
       10'h021: read_data = {11'b0, pll_div_q};
       10'h022: read_data = {30'b0, pll_pending, lock_pclk};
       default: begin
-        if (word[9:5] == 5'b00010 && counter_field < 3'(COUNTERS_PER_SLICE)) begin
-          read_data = counter_value[counter_index];
+        if (counter_hit != '0) begin
+          read_data = counter_read;
         end else begin
           mapped = 1'b0;
         end

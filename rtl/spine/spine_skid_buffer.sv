@@ -4,7 +4,6 @@ module spine_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             in_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -37,7 +36,7 @@ module spine_skid_buffer #(
         main_valid_q <= skid_valid_q || accept;
       end
       skid_valid_q <= skid_next;
-      ready_q <= !skid_next && in_enable;
+      ready_q <= !skid_next;
     end
   end
 

@@ -77,8 +77,8 @@ module spine_spill_arbiter
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Fill grants
-  // The pin register has room in the pulse cycle whenever its registered ready was high
-  // in a cycle without a pulse, because only a pulse can fill it.
+  // A grant needs the pin register free at the end of this cycle. Only a pulse can fill
+  // it, and there is none in a grant cycle, so it is still empty in the pulse cycle.
   logic [1:0] fill_pointer_q;
   logic [1:0] fill_choice;
   logic [1:0] fill_slice_q;
@@ -105,9 +105,19 @@ module spine_spill_arbiter
     end
   end
 
+  // The ready pulse is one-hot, so it selects the granted request by AND-OR
+  logic [LINE_W-1:0] fill_line;
+
+  always_comb begin
+    fill_line = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      fill_line = fill_line | ({LINE_W{fill_req_ready[slice]}} & fill_req_line[slice]);
+    end
+  end
+
   assign ar_valid = fill_req_ready != '0;
-  assign ar_id = {fill_slice_q, 1'b0, fill_req_buffer[fill_slice_q]};
-  assign ar_addr = line_address(cfg_map_base, fill_req_line[fill_slice_q]);
+  assign ar_id = {fill_slice_q, 1'b0, |(fill_req_ready & fill_req_buffer)};
+  assign ar_addr = line_address(cfg_map_base, fill_line);
 
   // Write-back grants
   logic [1:0] wb_pointer_q;
@@ -136,11 +146,21 @@ module spine_spill_arbiter
     end
   end
 
+  logic [LINE_W-1:0] wb_line;
+
+  always_comb begin
+    wb_line = '0;
+    w_data = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      wb_line = wb_line | ({LINE_W{wb_req_ready[slice]}} & wb_req_line[slice]);
+      w_data = w_data | ({LINE_BITS{wb_req_ready[slice]}} & wb_req_data[slice]);
+    end
+  end
+
   assign aw_valid = wb_req_ready != '0;
-  assign aw_id = {wb_slice_q, 1'b0, wb_req_buffer[wb_slice_q]};
-  assign aw_addr = line_address(cfg_map_base, wb_req_line[wb_slice_q]);
+  assign aw_id = {wb_slice_q, 1'b0, |(wb_req_ready & wb_req_buffer)};
+  assign aw_addr = line_address(cfg_map_base, wb_line);
   assign w_valid = aw_valid;
-  assign w_data = wb_req_data[wb_slice_q];
 
   // Responses by ID
   assign fill_rsp_valid = r_valid ? 4'(1 << r_id[3:2]) : 4'b0;

@@ -83,8 +83,8 @@ module reset_xcheck_tb;
       if ($isunknown(m_axi_arvalid)) bad = {bad, " m_axi_arvalid"};
       if ($isunknown(m_axi_rready)) bad = {bad, " m_axi_rready"};
       if ($isunknown(m_axi_bready)) bad = {bad, " m_axi_bready"};
-      if ($isunknown(rst_out_n)) bad = {bad, " rst_out_n"};
     end
+    if ($isunknown(rst_out_n)) bad = {bad, " rst_out_n"};
     if ($isunknown(apb_pready)) bad = {bad, " apb_pready"};
     if ($isunknown(apb_pslverr)) bad = {bad, " apb_pslverr"};
     if ($isunknown(irq)) bad = {bad, " irq"};
@@ -158,7 +158,8 @@ module reset_xcheck_tb;
     ref_rst_n = 1'b1;
     repeat (10) @(posedge pclk);
     // The PLL is powered down and core flops reset only on a running clock,
-    // so only the APB side is judged before bring-up
+    // so only the APB side and the asynchronously asserted rst_out_n are
+    // judged before bring-up
     check_outputs("after power-up reset, PLL off", 1'b0);
     bring_up();
     check_outputs("after bring-up", 1'b1);
