@@ -6,7 +6,8 @@ design work began. The review worked concrete cases through the plan and
 recomputed its budgets, and kept only faults that it could show with a
 failing case. Each is listed below with the fix now in the design and the run
 or check that covers it. Bench runs are named by their plusargs, and the
-Murphi models are described in *Protocol models*.
+Murphi models are described in *Protocol models*. DR-14 was found later, in
+the first bench runs, and has not yet had the same review.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,7 @@ Murphi models are described in *Protocol models*.
      - Space in the tracker, the held buffer and the coalescer is reserved at
        acceptance, and ``upd_ready`` falls when it runs short. A miss to a
        fully reserved set waits in a tracker entry for a way.
-     - Pipeline model, ``+test=full_tables``, slice bench at
-       ``COALESCE_DEPTH`` 16
+     - Pipeline model, ``+test=full_tables``
    * - DR-03
      - Three updates in a row each add one to chunk Z. The second pair probes
        before the first pair's entry exists and allocates a second entry for
@@ -154,6 +154,20 @@ Murphi models are described in *Protocol models*.
        The top's drop is checked at the SRAM columns.
      - ``signoff`` IR check at both levels with the bump sources, keep-out
        check script
+   * - DR-14
+     - Found after the review and not yet reviewed in the same way. Each
+       update in flight reserves two coalescer entries (CE-3 of the pipeline
+       model), so one slice needs 2 x (``UPD_LAG`` + 2) + 2 x 7 = 26 free
+       entries to take one update per cycle. With entries sent only above
+       HIGH_WATER (24) or by age, a 32-entry coalescer kept fewer free, and
+       the workload bench run took 202 of 1,000 updates per 1,000 cycles.
+     - high
+     - Coalescer rule 6: the oldest entries leave while the free entries do
+       not cover the reservation. A depth below 26 cannot meet the per-slice
+       rate, so the accepted range of 16 to 48 is narrowed to 26 to 48, and
+       the default depth is 36.
+     - ``+test=workload`` (1,000 of 1,000 after the fix),
+       ``+test=full_tables``
 
 Rules added after the review
 ----------------------------
@@ -165,8 +179,7 @@ architecture and have not yet had the same review:
   entry with the limit value and the open remainder, so that a chunk merged
   in every cycle cannot overflow while probes keep it from leaving.
 * Coalescer entries also leave while the free entries do not cover the
-  slice's reservation, so that a HIGH_WATER near the depth does not hold
-  ``upd_ready`` low.
+  slice's reservation. This is the fix of DR-14.
 * The PLL settings are sent to the ``ref_clk`` domain again each time the APB
   or PLL control domain leaves reset, so that the PLL pins never disagree
   with PLL_CTRL and PLL_DIV.

@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-Mehsana-L2P is delivered as one hard block of about 350 x 370 um. It contains
-four hardened map slices, the spine and the core clock PLL, and it connects
+Mehsana-L2P is delivered as one hard block. It contains four hardened map
+slices, the spine and the core clock PLL, and it connects
 to the dedup index (updates), the refcount engine (deltas), the map DRAM
 controller (AXI4) and the control processor (APB and ``irq``). Ports and
-registers are specified in *Mehsana-L2P interface*. The figures below are
+registers are specified in *Mehsana-L2P interface*. The die follows the
+outline of the slices, and in run top-place it was 370.872 x 415.26 um
+(*Mehsana-L2P specification*, Top floorplan). The other figures below are
 plan figures until the block is signed off, and the hand-off views carry the
 measured ones.
 
@@ -68,8 +70,10 @@ for at least 30 ns, and ``pclk`` and ``ref_clk`` must run while a reset is
 asserted and after it is released.
 
 ``rst_out_n`` is the core reset as the block releases it, timed to
-``clk_out``. The DRAM controller, the dedup index and the refcount engine
-must be reset by it, so that they leave reset together with the core. The
+``clk_out``. The block's core handshake outputs (``upd_ready``, ``dlt_valid``
+and the AXI4 valids and readies) are held at 0 with it from power-up, before
+the core clock runs. The DRAM controller, the dedup index and the refcount
+engine must be reset by it, so that they leave reset together with the core. The
 core also waits for PLL lock and for software, so a partner on an earlier
 reset would return delta credits before the block can count them. For the
 same reason the refcount engine must return its credits only after

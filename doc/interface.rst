@@ -18,6 +18,13 @@ which has several sources (see Resets). Payload outputs (``dlt_data``,
 ``m_axi_*addr``, ``m_axi_wdata``, ``apb_prdata`` outside a read) have no
 defined value while their valid is low.
 
+The control outputs of the core (``upd_ready``, ``dlt_valid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_rready`` and
+``m_axi_bready``) are forced to 0 by the core reset as soon as it is asserted,
+in the same way as ``rst_out_n``. They are therefore 0 from power-up, before
+the core clock runs, and stay 0 at least until ``rst_out_n`` rises.
+``apb_pready`` and ``irq`` are forced to 0 by the APB reset in the same way.
+
 Update ports
 ~~~~~~~~~~~~
 
@@ -620,9 +627,9 @@ back to DRAM only when a fill evicts it, and clean lines are dropped without a
 write. There is no command that writes dirty lines back, so the DRAM image of
 a line can be older than the map until the line is evicted. The map cache of a
 slice has two ways per set with LRU replacement, so a line stays cached at
-least until two other lines of its set and slice have missed after its last
-use. A write-back carries the four words as they are stored, without
-correction.
+least until two other lines of its set and slice have been used after its
+last use, and no fill of another line of the set is pending at that use. A
+write-back carries the four words as they are stored, without correction.
 
 Deltas
 ~~~~~~
@@ -649,7 +656,11 @@ A slice sends a held delta when any of these holds:
 * it has been held for more than COAL_HOLD core cycles (0 sends it at once).
   The age is counted in steps of about COAL_HOLD / 8, so the delta leaves
   within COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles,
-* a flush is written to COAL_CTRL.FLUSH.
+* a flush is written to COAL_CTRL.FLUSH,
+* the slice's free coalescer entries do not cover the room it reserves for
+  updates that are in its pipeline or may still reach it (the oldest are sent
+  first). This can send a delta well before COAL_HOLD with fewer than
+  HIGH_WATER deltas held, for example during a burst after a core reset.
 
 The testbench should not depend on which of these sends a given delta.
 
@@ -833,12 +844,12 @@ only), WO (write only) and W1C (write 1 to clear).
      - HITS_s
      - RO
      - 0
-     - [31:0] updates applied in slice s
+     - [31:0] updates that found their line cached in slice s
    * - 0x104 + 0x20 s
      - MISSES_s
      - RO
      - 0
-     - [31:0] fills started in slice s
+     - [31:0] other updates that reached slice s
    * - 0x108 + 0x20 s
      - CORRECTED_s
      - RO
@@ -935,9 +946,15 @@ ERR_LOG_ADDR_HI pops it, and has no effect when VALID is 0. A record is lost
 when it arrives while the queue is full, or while earlier records are still
 on their way from the core. LOST counts the records lost since the APB reset
 and stops at 0xFFFF, so records kept plus LOST equals records raised while
-LOST is below that limit. When several records arise in one cycle, their
-order is free. A record that arrives in the cycle of a pop that frees space
-is kept.
+LOST is below that limit, apart from records cleared by a core reset (below).
+When several records arise in one cycle, their order is free. A record that
+arrives in the cycle of a pop that frees space is kept.
+
+A core reset clears the records that are still on their way from the core,
+together with the IRQ_STATUS events and the LOST increments that travel with
+them. Cleared records are not counted in LOST. A transfer that is already
+crossing to ``pclk`` when the reset is asserted may still be logged. Records
+already in the log are kept, because only the APB reset clears it.
 
 .. list-table::
    :header-rows: 1
@@ -1013,8 +1030,10 @@ The counters count as follows:
   writes the set's tag word.
 * UNCORRECTABLE_s counts old entries and tag words with an uncorrectable
   error.
-* DROPPED_s counts dropped updates, plus one for every dirty line lost to an
-  uncorrectable tag word.
+* DROPPED_s counts dropped updates, plus one for every dirty line that is
+  lost, either to an uncorrectable tag word or to a write-back that fails
+  its last retry. A lost line counts once, however many of its entries were
+  changed.
 
 Errors
 ------
@@ -1047,10 +1066,11 @@ Errors
    * - Write-back error
      - The buffer keeps the line and the write is repeated, up to RETRY
        times. After the last failure, log code 4 with the line address and
-       IRQ bit 3, and the buffer is freed. The line's newest contents are
-       lost and DRAM keeps the older image. Updates waiting for a fill of
-       that line are dropped as after a fill error (DROPPED_s, IRQ bit 4 and
-       log code 5 for each).
+       IRQ bit 3, and the buffer is freed. The line is lost (DROPPED_s + 1)
+       and DRAM keeps the older image, which is the line's content from then
+       on. Updates waiting for a fill of that line are dropped as after a
+       fill error (DROPPED_s + 1, IRQ bit 4 and log code 5 for each). A later
+       update to the line starts a new fill, which reads the DRAM image.
 
 A dropped update changes no map entry and produces no delta. A read that
 succeeds on a retry is not an error and leaves no trace except the extra

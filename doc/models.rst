@@ -154,9 +154,13 @@ A and B miss, A's fill evicts dirty B, and B's write-back ends in SLVERR on both
 attempts. The buffer stays claimed, so nothing can free it, and a later miss to B
 would wait for an acknowledgement that never comes. Decision: after its last
 failed attempt the write-back buffer is freed, the failure is logged with the
-line address (log code 4), and the line's dirty entries are counted as dropped.
-A miss waiting on the line then reads the DRAM image, which is taken as the
-line's content from then on.
+line address (log code 4), and the line is counted once as dropped, however
+many of its entries were changed. The DRAM image is taken as the line's
+content from then on. In the models a miss that was waiting on the line goes
+on to read that image. The RTL is stricter and drops the updates held behind
+such a miss, as after a failed fill, because the line they would read back is
+stale. A later update to the line starts a new fill, which reads the DRAM
+image. The models were not run again with the RTL's choice.
 
 **Zero count under a probe** (no counterexample). A count that merges to zero
 frees its entry unless the probe in the same cycle matched that entry. At four
@@ -179,13 +183,15 @@ Reservations at full size
 -------------------------
 
 With the decided rules, ``upd_ready`` is high only while there are at least
-``2 + UPD_LAG`` = 6 free tracker entries of 8 and 6 free held slots of 16. For
-the coalescer, six updates in cycles 0 to 5 and four that can still arrive need
-2 x (6 + 4) = 20 free entries. A slice with ``COALESCE_DEPTH`` = 16 therefore
-never sustains one update per cycle. At 32 entries it does so only while at most
-12 entries are occupied, which is below the reset value of the high-water mark
-(24). This depth and the high-water mark have to be settled in the specification
-before the coalescer is frozen.
+``UPD_LAG`` + 2 = 6 free tracker entries of 8 and 6 free held slots of 16
+beyond those already reserved. The coalescer needs two entries for each of
+the seven updates that can be in cycles 0 to 6 and for each of the six pushes
+that ``upd_ready`` may still allow, 2 x (7 + 6) = 26 free entries in all. A slice
+with fewer than 26 entries therefore never sustains one update per cycle, and a
+deeper one does so only while entries leave early enough to keep 26 free. The
+*Mehsana-L2P specification* settles both under Coalescer depth: the depth is
+at least 26 (36 by default), and the oldest entries leave while the free
+entries fall short.
 
 Seeded faults
 -------------
@@ -207,23 +213,30 @@ Seeded faults
 Bench scenarios
 ---------------
 
-Each counterexample becomes a directed test in the top testbench.
+Each counterexample is a directed case in a run of the top testbench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
+   * - Counterexample
+     - Run
      - Scenario
-   * - ``model_ce1_lookup_after_free``
-     - Fill of a line fails on every attempt while a second update to that line
-       is between acceptance and decision. It becomes a new miss and completes.
-   * - ``model_ce2_way_held_for_replay``
+   * - CE-1
+     - ``+test=axi_errors``
+     - Fill of a line fails on every attempt while more updates to that line
+       are between acceptance and decision. Each is dropped or becomes a new
+       miss that completes.
+   * - CE-2
+     - ``+test=same_lba``
      - Misses to three lines of one set back to back, fills returned at once.
        Every held update is applied before its line is evicted.
-   * - ``model_ce3_replay_coalescer_full``
-     - Credits withheld, one cold miss with held updates that each bring two new
+   * - CE-3
+     - ``+test=full_tables``
+     - Credits withheld, one cold miss with held updates that each bring new
        chunks. Replays wait for coalescer space and no delta is lost.
-   * - ``model_ce4_write_back_retry_exhausted``
-     - Dirty line evicted, its write-back answered with SLVERR on every attempt,
-       then a miss to that line. The buffer is freed, the drop is counted and
-       logged, and the miss completes from DRAM.
+   * - CE-4
+     - ``+test=axi_errors``
+     - Dirty line evicted, its write-back answered with SLVERR on every
+       attempt, and a miss to that line waiting for the write. The buffer is
+       freed, the line and the waiting update are counted and logged as
+       dropped, and a later update to the line reads the DRAM image.

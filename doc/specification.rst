@@ -24,26 +24,46 @@ does not repeat them.
      - Module
      - Instances
      - Cells (plan)
+     - Cells (synthesis)
      - SRAMs
    * - Slice (hardened)
      - ``l2p_slice``
      - ``u_slice0`` NW, ``u_slice1`` SW, ``u_slice2`` NE, ``u_slice3`` SE
      - 23,000 each
+     - 53,700 each
      - 9 each (``fakeram_256x64``)
    * - Top
      - ``mehsana_l2p`` (spine and PLL)
      - 1
      - 16,000
+     - 19,400
      - none
    * - PLL (black box)
      - ``clk_pll``
      - ``u_pll``
      - none
      - none
+     - none
 
-The cell counts are plan estimates and will be replaced by synthesis
-figures. The sign-off configurations are named after the two modules, and
-the modes are ``func`` and ``shift``.
+The synthesis counts were measured in runs slice-place and top-place. Both
+are far above the plan's estimates, mostly because of storage and compare
+logic that the estimates undercounted:
+
+* Every flip-flop is mapped so that it has a scan equivalent and is swapped
+  for it before placement. The slice has 8,427 flip-flops against the 6,600
+  of the estimate, and the spine 4,183.
+* The coalescer probes both deltas against every entry in one cycle, which
+  takes 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits with their entry
+  registers. It is 20,400 of the slice's cells.
+* The tracker's buffer of sixteen held updates keeps an LBA and a chunk ID per
+  slot, and the tracker comes to 11,400 cells.
+* In the spine of run top-place, the update input, the AXI4 channels and each
+  slice's delta lanes entered through skid buffers of two registers each.
+  The update input and the AXI4 channels have since been reduced to single
+  registers at the pins, and the delta lanes keep their skid buffers.
+
+The sign-off configurations are named after the two modules, and the modes
+are ``func`` and ``shift``.
 
 Data flow
 ---------
@@ -194,9 +214,8 @@ Refcount coalescer
 ~~~~~~~~~~~~~~~~~~
 
 The coalescer has ``COALESCE_DEPTH`` entries, a parameter of ``l2p_slice``
-that is 32 in the plan and may be set from 16 to 48 after trial synthesis.
-Each entry holds a chunk ID, a 12-bit signed
-count and an age. The rules are:
+whose default is 36. Each entry holds a chunk ID, a 12-bit signed count and an
+age. The rules are:
 
 #. In cycle 6 both deltas are compared against every entry, against each
    other, and against the pair being merged in that cycle. In cycle 7 each
@@ -216,11 +235,13 @@ count and an age. The rules are:
    cycles, so four bits suffice, and an entry leaves after more than
    COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles.
 #. The oldest entries also leave while the free entries do not cover the
-   slice's reservation (see below). Without this rule a HIGH_WATER near the
-   depth would hold ``upd_ready`` low until entries age out.
+   slice's reservation (see below). They start to leave a few entries
+   before the shortfall, to cover the cycles between the choice of an entry
+   and the cycle in which its place is free. Without this rule the
+   reservation starves the update port, as the next section shows.
 
-There are 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits (68 at depth
-32), and they get all of cycle 6.
+There are 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits (76 at depth
+36), and they get all of cycle 6.
 
 Reservation and the update port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,26 +260,40 @@ room for the reservations already held plus ``UPD_LAG`` + 2 more updates,
 which covers the push in the current cycle, the cycle in which the new value
 of the register takes effect, and the lag window. The lag
 covers the spine's registers between the slice's ``upd_ready`` and its
-``upd_valid``. The dispatch holds a checked update at its head until its
-slice allows a push, so a slice that is short of space stops the update port
-once the skid buffer behind the head is full.
-
-The reserved coalescer space is 2 x (``UPD_LAG`` + 2) = 12 entries for the
-lag window, plus two for each update in cycles 0 to 6 (up to 14 more). At
-depth 32 this leaves a working occupancy of 6 to 20 entries, which is why
-rule 6 of the coalescer is needed, since the reset value of HIGH_WATER is 24.
-Throughput therefore does not depend on the depth as long as it covers the
-26 entries of a full pipeline. At depth 16 a stream that keeps one slice's
-pipeline full is slowed in that slice to about 2 updates in 7 cycles (at a
-rate of *u* updates per cycle the reservation is 2 x (6 + 7\ *u*), which must
-fit in 16 entries), while a stream spread over the four slices still runs at
-full rate.
+``upd_valid``. The dispatch holds a checked update in its port register
+until its slice allows a push, so a slice that is short of space stops the
+update port.
 
 The tracker count is as conservative, because every update may miss until
 cycle 2 shows otherwise. Up to eight tracker entries (six for the lag window
 and two for cycles 0 and 1) can be reserved at once, so a slice with a
 pending miss can close the update port during a burst to it. Only
 miss-heavy traffic sees this.
+
+Coalescer depth
+~~~~~~~~~~~~~~~
+
+The reserved coalescer space is 2 x (``UPD_LAG`` + 2) = 12 entries for the
+pushes that ``upd_ready`` may still allow, plus two for each update in cycles
+0 to 6. One slice therefore needs 2 x (``UPD_LAG`` + 2) + 2 x 7 = 26 free
+entries to take one update per cycle. The rate does not depend on the depth
+above that, but a depth below 26 cannot sustain the one update per cycle in a
+slice that journal replay needs. At depth 16 a stream that keeps one slice
+busy is slowed in that slice to about 2 updates in 7 cycles (at *u* updates per cycle
+the reservation is 2 x (6 + 7\ *u*) entries, which must fit in 16), while a
+stream spread over the four slices still runs at full rate.
+
+The entries must also be kept free. When entries left only above HIGH_WATER
+or by age, the occupancy could stay near HIGH_WATER (24 at reset), which at
+the depth of 32 used then left fewer than 26 entries free. The workload bench
+run measured 202 updates per 1,000 cycles in that state. Rule 6 of the
+coalescer sends the oldest entries while the free entries fall short, and
+with it the workload run measured 1,000 updates per 1,000 cycles. This is
+design review finding DR-14.
+
+The range of 16 to 48 entries accepted before trial synthesis is therefore
+narrowed at the low end to 26 to 48. We chose a default of 36, which leaves
+ten entries of working occupancy beside the 26 that a full pipeline reserves.
 
 Errors in a slice
 ~~~~~~~~~~~~~~~~~
@@ -270,17 +305,21 @@ uncorrectable error gives no decrement and is logged with its LBA. A fill or
 write-back error response is never taken as success. A failed fill installs
 nothing and a failed write-back keeps its buffer. Both are retried up to the
 programmed count, then logged with the line address, and the updates that
-waited for a failed fill are dropped, counted and logged. A write-back that
-fails for the last time frees its buffer, and a miss that was waiting for it
-fails in the same way, because a read would return the stale line. The
-outcomes and
-counters are listed in *Mehsana-L2P interface*, section Errors.
+waited for a failed fill are dropped, counted and logged.
+
+A write-back that fails for the last time frees its buffer, because a buffer
+kept for good would leave the next miss to that line waiting for an
+acknowledgement that never comes. The line's newest contents are lost, and
+the line counts once as dropped. Updates waiting for a fill of that line are
+dropped as after a failed fill. From then on the DRAM image is the line's
+content, and a later update to the line starts a new fill that reads it. The
+outcomes and counters are listed in *Mehsana-L2P interface*, section Errors.
 
 Slice ports
 ~~~~~~~~~~~
 
-The slice's ports and their budgets are below. Budgets are given as input or
-output delay relative to the 1.0 ns period, and are derived under Timing.
+The slice's ports are below. The budget is the input or output delay
+outside the slice, in ns of the 1.0 ns period, derived under Port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -299,70 +338,70 @@ output delay relative to the 1.0 ns period, and are derived under Timing.
    * - ``rst_n``
      - in
      - 1
-     - in 0.60
+     - in 0.35
      - Synchronous reset from the spine, registered once in the slice
    * - ``upd_valid``, ``upd_data``
      - in
      - 1, 80
-     - in 0.60
+     - in 0.35
      - Push of one update (cycle 0), opcode MAP or UNMAP only
    * - ``upd_ready``
      - out
      - 1
-     - out 0.60
+     - out 0.35
      - Registered permission for ``UPD_LAG`` more pushes
    * - ``dlt_valid``, ``dlt_data``
      - out
      - 2, 96
-     - out 0.60
+     - out 0.35
      - Two delta lanes, lane 0 in bits 47:0
    * - ``dlt_ready``
      - in
      - 2
-     - in 0.50
+     - in 0.35
      - A lane transfers when valid and ready
    * - ``fill_req_valid``, ``fill_req_line``, ``fill_req_buffer``
      - out
      - 1, 38, 1
-     - out 0.60
+     - out 0.35
      - Read one line into a fill buffer
    * - ``fill_req_ready``
      - in
      - 1
-     - in 0.50
+     - in 0.35
      -
    * - ``fill_rsp_valid``, ``fill_rsp_buffer``, ``fill_rsp_data``,
        ``fill_rsp_error``
      - in
      - 1, 1, 256, 1
-     - in 0.60
+     - in 0.35
      - Fill data or error for one buffer, always accepted
    * - ``wb_req_valid``, ``wb_req_line``, ``wb_req_buffer``, ``wb_req_data``
      - out
      - 1, 38, 1, 256
-     - out 0.60
+     - out 0.35
      - Write one line from a write-back buffer
    * - ``wb_req_ready``
      - in
      - 1
-     - in 0.50
+     - in 0.35
      -
    * - ``wb_rsp_valid``, ``wb_rsp_buffer``, ``wb_rsp_error``
      - in
      - 1, 1, 1
-     - in 0.60
+     - in 0.35
      - Write acknowledgement or error, always accepted
    * - ``cfg_valid``, ``cfg_hold_cycles``, ``cfg_high_water``,
        ``cfg_retry_limit``, ``cfg_flush``, ``cfg_inject``
      - in
      - 1, 16, 6, 4, 1, 3
-     - in 0.60
+     - in 0.35
      - Configuration and one-cycle commands from the spine
    * - ``sts_event``, ``sts_log_valid``, ``sts_log_code``,
        ``sts_log_address``, ``sts_idle``
      - out
      - 8, 1, 3, 40, 1
-     - out 0.60
+     - out 0.35
      - Counter events, error records and the idle flag
    * - ``test_mode``
      - in
@@ -372,7 +411,7 @@ output delay relative to the 1.0 ns period, and are derived under Timing.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
-     - 5.0 ns
+     - 3.5 ns
      - Four scan chains, used in ``shift`` only
 
 The slice accepts ``upd_valid`` only while ``cfg_valid`` is high, which the
@@ -383,9 +422,8 @@ Spine
 
 The spine holds these units:
 
-* **Dispatch** (north). The ``upd_*`` input register with a skid buffer, the
-  opcode and range check, the hash to a slice and two register stages to the
-  slices.
+* **Dispatch** (north). The ``upd_*`` input register, the opcode and range
+  check, the hash to a slice and two register stages to the slices.
 * **Delta merge** (north). Round-robin over the four slices' delta outputs
   onto the two lanes, with the credit counter of the ``dlt_*`` output. It
   fills both lanes whenever two deltas are waiting and two credits are
@@ -488,6 +526,14 @@ leave reset together with the core, and the credit counter is out of reset
 before the first credit comes back. While a domain is in reset its ports
 accept nothing.
 
+After power-up the PLL is powered down, so the core clock does not run and
+the synchronous resets of the port registers cannot act. The spine therefore
+gates the core's control outputs (``upd_ready``, ``dlt_valid``, the AXI4
+valids, ``m_axi_rready`` and ``m_axi_bready``) with the core reset as it is
+asserted, the signal that also drives ``rst_out_n``. They are 0 from
+power-up, whether or not the clock runs. ``apb_pready`` and ``irq`` are gated
+by the APB reset in the same way.
+
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -495,9 +541,10 @@ What each reset alone does
 held updates, the coalescers with their pending counts, the line buffers, the
 counters and REJECT_COUNT, and the credit counter. Updates that were accepted
 but not yet applied are lost, dirty lines that were not written back are
-lost, and held deltas are never sent. The AXI transactions that are
-outstanding are abandoned, and it is the DRAM controller's job to drop them,
-which it does because ``rst_out_n`` resets it too. The register file keeps
+lost, and held deltas are never sent. Error records that are still on their
+way to the log are cleared and not counted in LOST. The AXI transactions that
+are outstanding are abandoned, and it is the DRAM controller's job to drop
+them, which it does because ``rst_out_n`` resets it too. The register file keeps
 its values, and it sends the configuration again when the core leaves reset.
 The PLL keeps running. Because the map cache and the coalescers lose state,
 software must reload or rebuild the map state and reference counts that it
@@ -561,23 +608,36 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is sized from its area at 53% utilization with an aspect ratio of
-1.5:1, long edge vertical. The plan estimate is 6,600 flip-flops and
-4,300 um\ :sup:`2` of standard cells beside nine macros of 16.72 x 42 um
-(702 um\ :sup:`2` each, 6,320 um\ :sup:`2` in all):
+The slice is sized from its measured cell area at 53% utilization with an
+aspect ratio of 1.5:1, long edge vertical, beside nine macros of
+16.72 x 42 um (702 um\ :sup:`2` each, 6,320 um\ :sup:`2` in all). The plan's
+first estimate of 6,600 flip-flops and 4,300 um\ :sup:`2` of cells gave
+(4,300 + 6,320) / 0.53 = 20,040 um\ :sup:`2`, or about 116 x 174 um. The
+measured cell area is about 1.8 times that estimate, so the outline grew. The
+floorplan of run slice-place was sized as follows:
 
-* total area (4,300 + 6,320) / 0.53 = 20,040 um\ :sup:`2`,
-* width sqrt(20,040 / 1.5) = 116 um, height 1.5 x 116 = 174 um.
+* cells 7,671 um\ :sup:`2` after synthesis, counting every flip-flop at the
+  size of its scan equivalent, and 6% more for taps, port buffers and repair,
+  which gives 8,131 um\ :sup:`2`,
+* core area (8,131 + 6,320) / 0.53 = 27,266 um\ :sup:`2`, height
+  sqrt(27,266 x 1.5) = 202.2 um and width 134.8 um,
+* width rounded up to a multiple of 0.432 um (eight sites and nine M5
+  tracks), and height to a multiple of two rows (0.54 um) so that mirrored
+  copies keep their rails in step, which gives a core of 135.216 x 202.5 um,
+* a margin of 0.54 um on every side, which gives an outline of
+  136.296 x 203.58 um.
 
-The outline will be recomputed from the synthesized cell area. A macro has
-its pins on M4 along one long side, and a rotated macro would lose access to
-them, so the macros stand upright in R0 or MY only. They form three
-columns of three, 3 x 42 = 126 um tall, which leaves 48 um of the height for
-logic. One column stands at the slice's outer edge facing inward, and the
-other two stand back to back in the middle and face logic on both sides. No
-macro's pins face another macro, and every plain channel is at most 12 um
-wide. The three columns take 3 x 16.72 = 50.2 um of the 116 um width, which
-leaves two logic strips of about 33 um each.
+After placement the slice holds 8,005 um\ :sup:`2` of cells, 52.3% of the
+core with the macros. A macro has its pins on M4 along one long side, and a
+rotated macro would lose access to them, so the macros stand upright in R0 or
+MY only. They form three columns of three, 3 x 42 = 126 um tall and flush
+with the north edge of the core, which leaves 76.5 um of the height for logic
+across the full width. One column stands at the slice's outer edge facing
+inward, and the other two stand back to back in the middle and face logic on
+both sides. No macro's pins face another macro, and every plain channel is at
+most 12 um wide. Beside the macro rows there is a logic strip of about 24 um
+between the outer column and the middle pair, and about 61 um on the spine
+side.
 
 All slice pins are on the spine-facing long edge, in the half nearest the
 die's centre line, with the clock pin in the middle of that group. Signals use
@@ -620,10 +680,20 @@ needs about 360 signals, so it fits in about half of them.
 With these orientations the four pin groups meet at the die's centre line,
 where the spill arbiter and the register file sit. NW and SW are separated by
 a plain channel of at most 12 um, through which APB enters from the west
-edge. The die is about 350 x 370 um. Across, two slices and the spine take
-2 x 116 + 100 = 332 um, and down, two slices and the channel take
-2 x 174 + 12 = 360 um. The rest is left at the edges for the pin rows. The
-top routes signals on M1 to M7 and power on M8 and M9.
+edge. The top routes signals on M1 to M7 and power on M8 and M9.
+
+The die is two slice columns beside the spine, with the channel between the
+north and south slices. The spine is 100.008 um wide (1,852 sites of
+0.054 um) and the channel 10.26 um (38 rows of 0.27 um), so the slices stay
+on the site and row grid:
+
+* die width = 2 x slice width + 100.008 um,
+* die height = 2 x slice height + 10.26 um.
+
+The plan estimated about 350 x 370 um from the first slice estimate of
+116 x 174 um. Run top-place used slice columns of 135.432 um by 202.5 um,
+which gave a die of 370.872 x 415.26 um. With the placed slice outline of
+136.296 x 203.58 um the same rule gives 372.6 x 417.42 um.
 
 .. list-table::
    :header-rows: 1
@@ -707,49 +777,55 @@ of the period (1,000 - 240 - 30 ps less OCV) before the register that takes it
 at once. The tag correction and compare get a cycle of their own, and the
 coalescer comparators get a full cycle before the merge.
 
-Slice port budgets
-~~~~~~~~~~~~~~~~~~
+Port budgets
+~~~~~~~~~~~~
 
 The slice is hardened once and placed four times, so one set of budgets must
-hold in every placement. The orientations put every slice's pins at the
-centre line next to the spine registers that face them, so the distance from
-a slice pin to its spine register is the same in all four placements, at most
-half the spine's width (50 um) plus the pin group's spread. Because the spine
-registers are balanced to the slice's internal latency, both ends of every
-boundary path see the clock at the same time and the budgets need no latency
-term.
+hold in every placement. Every input of the slice is constrained to arrive
+350 ps after the clock edge, and every output must be valid 350 ps before the
+next edge, which is 35% of the period outside the slice and 65% inside. The
+same share gives 3.5 ns in ``shift``. Minimum delays are 0, so hold is checked
+at the pin. Inputs are driven by a ``BUFx4`` and outputs carry 10 fF. The
+sign-off configuration of the slice states the same budgets as
+``input_pct`` and ``output_pct`` of [0, 35].
 
-Every slice output comes from a register at the pin, and every input goes to
-a register, except the ready inputs, which steer the output stage. We give
-the outside the larger share, because the spine side carries the wire and
-some logic:
+The figures follow from the top floorplan. With the orientations above, every
+slice pin faces a spine register near the die's centre line. In run
+slice-place the pins lie 9 to 93 um along the spine-facing edge from the
+slice's inner corner, so with half of the 10 um channel they are at most
+about 100 um from the centre line. A spine register is at most half the
+spine's width (50 um) across, so a boundary net runs up to about 150 um. The
+top drives and receives each such net through ``BUFx4`` repeaters, one within about 40 um of the slice pin,
+which is where the 10 fF load comes from (about 7 fF of wire and one buffer
+input). The plan figures for an input path at SS are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 60 40
 
-   * - Slice ports
-     - Budget outside
-     - Left inside
-     - Used inside for
-   * - Inputs into a register
-     - 0.60 ns input delay
-     - 0.40 ns
-     - buffering to the first register
-   * - Ready inputs (``dlt_ready``, ``fill_req_ready``, ``wb_req_ready``)
-     - 0.50 ns input delay
-     - 0.50 ns
-     - output stage select
-   * - Outputs
-     - 0.60 ns output delay
-     - 0.40 ns
-     - clock-to-output and buffering
-   * - Scan ports (``shift``)
-     - 5.0 ns
-     - 5.0 ns
-     - half of the 10 ns period
+   * - Outside the slice
+     - Plan figure
+   * - Spine register clock-to-output
+     - 60 ps
+   * - Two ``BUFx4`` repeaters
+     - 50 ps
+   * - Up to 150 um of M4 and M5 wire
+     - 60 ps
+   * - Skew between the top's clock branches
+     - 50 ps
+   * - Total, against the 350 ps budget
+     - 220 ps
 
-Flat timing across both levels on extracted parasitics confirms the budgets.
+An output path has the same wire, repeaters and skew, and ends in the spine
+register's setup time instead of starting with its clock-to-output. Either
+way about 130 ps is left for detours and OCV. The slice side keeps 650 ps,
+for the buffering from an input pin to its first register, for the
+clock-to-output and buffering of the register behind an output pin, and for
+the output-stage select that the ready inputs (``dlt_ready``,
+``fill_req_ready``, ``wb_req_ready``) drive. The spine registers are balanced
+to the slice's internal latency, so the budgets need no latency term beyond
+that skew. Flat timing across both levels on extracted parasitics confirms
+the budgets.
 
 Verification
 ------------
@@ -797,8 +873,8 @@ are these:
      - PLL writes with and without CTRL.CORE_RESET, bring-up and bypass.
 
 The bench cannot change parameters, so it runs at the default
-``COALESCE_DEPTH`` of 32. A slice bench repeats the table-filling case at
-depth 16. Our own scripts cover what sign-off does not measure: a scan shift
+``COALESCE_DEPTH`` of 36. No bench runs the other depths of the accepted
+range yet. Our own scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a four-state reset simulation in Icarus in
 which no control output is unknown after reset, insertion delay and skew flat
 across both levels, flat timing on extracted parasitics, the SLVT share, slice

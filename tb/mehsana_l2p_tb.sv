@@ -1447,6 +1447,9 @@ module mehsana_l2p_tb;
       end
     end
     model.irq_status[IRQ_WRITEBACK] = 1'b1;
+
+    // the lost line counts once in DROPPED_s
+    model.dropped[1]++;
     write_failures.delete(lost[39:2]);
     send(lost, fresh_chunk(), OPCODE_MAP);
     drain();

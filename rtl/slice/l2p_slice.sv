@@ -5,7 +5,7 @@
 module l2p_slice
   import l2p_pkg::*;
 #(
-  parameter int COALESCE_DEPTH = 32
+  parameter int COALESCE_DEPTH = 36
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -117,6 +117,7 @@ module l2p_slice
 
   // Pipeline
   logic                      slot_free;
+  logic                      replay_room;
   logic                      want_slots;
   logic [LINE_W-1:0]         lookup_line;
   logic [7:0]                lookup_match;
@@ -176,10 +177,9 @@ module l2p_slice
   logic                      event_tag_corrected;
   logic                      event_tag_uncorrectable;
   logic [1:0]                dirty_dropped;
-  logic                      tag_log_valid;
-  logic [SET_W-1:0]          tag_log_set;
-  logic                      entry_log_valid;
-  logic [LBA_W-1:0]          entry_log_lba;
+  logic                      record_valid;
+  logic                      record_tag;
+  logic [LBA_W-1:0]          record_address;
   logic [2:0]                entry_demand;
   logic [2:0]                slot_demand;
   logic [4:0]                delta_demand;
@@ -191,6 +191,7 @@ module l2p_slice
     .upd_valid                 (upd_valid),
     .upd_data                  (upd_data),
     .slot_free                 (slot_free),
+    .replay_room               (replay_room),
     .upd_ready                 (upd_ready),
     .want_slots                (want_slots),
     .cfg_inject                (cfg_inject),
@@ -271,10 +272,9 @@ module l2p_slice
     .event_tag_corrected       (event_tag_corrected),
     .event_tag_uncorrectable   (event_tag_uncorrectable),
     .dirty_dropped             (dirty_dropped),
-    .tag_log_valid             (tag_log_valid),
-    .tag_log_set               (tag_log_set),
-    .entry_log_valid           (entry_log_valid),
-    .entry_log_lba             (entry_log_lba),
+    .record_valid              (record_valid),
+    .record_tag                (record_tag),
+    .record_address            (record_address),
     .entry_demand              (entry_demand),
     .slot_demand               (slot_demand),
     .delta_demand              (delta_demand),
@@ -421,6 +421,7 @@ module l2p_slice
 
   // Coalescer
   logic [6:0] coalescer_free;
+  logic [6:0] coalescer_need;
   logic       coalescer_empty;
 
   slice_coalescer #(
@@ -428,6 +429,7 @@ module l2p_slice
   ) u_coalescer (
     .clk             (clk),
     .rst_n           (reset_n),
+    .test_mode       (test_mode),
     .delta_valid     (delta_valid),
     .delta_chunk     (delta_chunk),
     .delta_count     (delta_count),
@@ -437,6 +439,7 @@ module l2p_slice
     .cfg_hold_cycles (cfg_hold_cycles),
     .cfg_high_water  (cfg_high_water),
     .cfg_flush       (cfg_flush),
+    .reserve_need    (coalescer_need),
     .free_entries    (coalescer_free),
     .empty           (coalescer_empty)
   );
@@ -447,6 +450,7 @@ module l2p_slice
     .rst_n          (reset_n),
     .cfg_valid      (cfg_valid),
     .want_slots     (want_slots),
+    .replay_launch  (replay_launch),
     .entries_free   (entries_free),
     .slots_used     (slots_used),
     .coalescer_free (coalescer_free),
@@ -454,7 +458,9 @@ module l2p_slice
     .slot_demand    (slot_demand),
     .delta_demand   (delta_demand),
     .upd_ready      (upd_ready),
-    .slot_free      (slot_free)
+    .slot_free      (slot_free),
+    .replay_room    (replay_room),
+    .coalescer_need (coalescer_need)
   );
 
   // Status
@@ -470,10 +476,10 @@ module l2p_slice
     .event_tag_corrected       (event_tag_corrected),
     .event_tag_uncorrectable   (event_tag_uncorrectable),
     .dirty_dropped             (dirty_dropped),
-    .tag_log_valid             (tag_log_valid),
-    .tag_log_set               (tag_log_set),
-    .entry_log_valid           (entry_log_valid),
-    .entry_log_lba             (entry_log_lba),
+    .wb_failed                 (wb_failed),
+    .record_valid              (record_valid),
+    .record_tag                (record_tag),
+    .record_address            (record_address),
     .fail_log_valid            (fail_log_valid),
     .fail_log_code             (fail_log_code),
     .fail_log_line             (fail_log_line),

@@ -4,10 +4,11 @@
 // and the registered one-hot matches drive the merge or allocation in the next cycle.
 // An entry that leaves is closed in place until one of the two delta lanes takes it.
 module slice_coalescer #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 36
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [1:0]       delta_valid,
   input  logic [1:0][35:0] delta_chunk,
   input  logic [1:0][11:0] delta_count,
@@ -17,6 +18,7 @@ module slice_coalescer #(
   input  logic [15:0]      cfg_hold_cycles,
   input  logic [5:0]       cfg_high_water,
   input  logic             cfg_flush,
+  input  logic [6:0]       reserve_need,
   output logic [6:0]       free_entries,
   output logic             empty
 );
@@ -69,6 +71,7 @@ module slice_coalescer #(
 
   // Eviction picks
   logic [DEPTH-1:0] evict_pick [2];
+  logic [1:0]       evict_found;
   logic [1:0]       evict_active;
 
   // Configuration
@@ -243,35 +246,84 @@ module slice_coalescer #(
   end
 
   // Oldest open entries
-  logic [DEPTH-1:0] oldest;
-  logic [DEPTH-1:0] younger_bit_clear;
-  logic [6:0]       open_count;
+  // The smallest age left among open entries is registered, so the pick needs one compare per entry.
+  // Entries within one tick of it count as oldest. In a cycle after all of those have been picked
+  // the registered limit is stale, and any open entry is taken instead.
+  localparam int AGE_VALUES = 10;
+
+  logic [AGE_VALUES-1:0] age_present;
+  logic [AGE_W-1:0]      oldest_limit;
+  logic [DEPTH-1:0]      available;
+  logic [DEPTH-1:0]      old_enough;
+  logic [DEPTH-1:0]      candidates;
+  logic [DEPTH-1:0]      first_pick;
 
   always_comb begin
-    oldest = entry_valid & entry_open;
-    for (int b = AGE_W - 1; b >= 0; b--) begin
+    for (int v = 0; v < AGE_VALUES; v++) begin
+      age_present[v] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        younger_bit_clear[i] = !entry_remaining[i][b];
-      end
-      if (|(oldest & younger_bit_clear)) begin
-        oldest = oldest & younger_bit_clear;
+        age_present[v] = age_present[v] | (entry_valid[i] && entry_open[i] && entry_remaining[i] == AGE_W'(v));
       end
     end
   end
 
-  // High water counts open entries only, since closing more entries during a lane stall frees nothing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_limit <= '0;
+    end else begin
+      oldest_limit <= AGE_W'(AGE_VALUES);
+      for (int v = AGE_VALUES - 1; v >= 0; v--) begin
+        if (age_present[v]) begin
+          oldest_limit <= AGE_W'(v + 1);
+        end
+      end
+    end
+  end
+
+  assign available = entry_valid & entry_open & ~evicting;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      old_enough[i] = entry_remaining[i] <= oldest_limit;
+    end
+  end
+
+  assign candidates = |(available & old_enough) ? available & old_enough : available;
+  assign first_pick = lowest_one(candidates);
+
+  // Room for the slice's reservation
+  // Open entries are counted for the next cycle, so the closes and allocations of this cycle are
+  // applied to the registered count. Closed entries count as room, because closing more entries
+  // during a lane stall frees nothing. We close twelve entries ahead of the reservation: six for the
+  // deltas that the room report still holds back, four for the two cycles from a close to a free
+  // entry at the lane rate, and two for the cycle that the reservation spends in its register.
+  localparam int LEAVE_AHEAD = 12;
+
+  logic [6:0] open_count;
+  logic [1:0] evict_now;
+  logic [6:0] open_total;
+  logic [7:0] open_needed;
+
+  assign evict_now = evict_active & evict_found;
+  assign open_total = open_count - 7'(evict_now[0]) - 7'(evict_now[1]) + 7'(merge_valid[0] && !merge_hit[0])
+                   + 7'(merge_valid[1] && !merge_hit[1]);
+  assign open_needed = 8'(open_total) + 8'(reserve_need);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_pick[0] <= '0;
       evict_pick[1] <= '0;
+      evict_found <= '0;
       evict_active <= '0;
       open_count <= '0;
     end else begin
-      evict_pick[0] <= lowest_one(oldest);
-      evict_pick[1] <= highest_one(oldest) & ~lowest_one(oldest);
-      open_count <= population(entry_valid & entry_open);
-      evict_active[0] <= open_count > {1'b0, cfg_high_water};
-      evict_active[1] <= open_count > {1'b0, cfg_high_water} + 7'd1;
+      evict_pick[0] <= first_pick;
+      evict_pick[1] <= highest_one(candidates) & ~first_pick;
+      evict_found[0] <= |candidates;
+      evict_found[1] <= |(candidates & ~first_pick);
+      open_count <= population(available) + 7'(merge_valid[0] && !merge_hit[0]) + 7'(merge_valid[1] && !merge_hit[1]);
+      evict_active[0] <= open_total > 7'(cfg_high_water) || open_needed > 8'(DEPTH - LEAVE_AHEAD);
+      evict_active[1] <= open_total > 7'(cfg_high_water) + 7'd1 || open_needed > 8'(DEPTH - LEAVE_AHEAD + 1);
     end
   end
 
@@ -382,18 +434,57 @@ module slice_coalescer #(
       if (age_tick && entry_remaining[i] != '0) begin
         entry_remaining[i] <= entry_remaining[i] - 1'b1;
       end
-
       for (int l = 0; l < 2; l++) begin
-        if (merge_match[l][i]) begin
-          entry_count[i] <= merge_keep[l];
-        end
         if (alloc_pick[l][i] && merge_valid[l]) begin
-          entry_chunk[i] <= merge_chunk[l];
-          entry_count[i] <= merge_hit[l] ? merge_spill[l] : merge_keep[l];
           entry_remaining[i] <= age_limit;
         end
       end
     end
+  end
+
+  // Chunk and count behind clock gates, so neither needs a hold path
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [1:0]  allocate;
+    logic        chunk_clk;
+    logic        count_clk;
+    logic [35:0] chunk_q;
+    logic [11:0] count_q;
+
+    assign allocate[0] = alloc_pick[0][i] && merge_valid[0];
+    assign allocate[1] = alloc_pick[1][i] && merge_valid[1];
+
+    clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (|allocate),
+      .test_enable (test_mode),
+      .gated_clk   (chunk_clk)
+    );
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((|allocate) || merge_match[0][i] || merge_match[1][i]),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      chunk_q <= allocate[1] ? merge_chunk[1] : merge_chunk[0];
+    end
+
+    always_ff @(posedge count_clk) begin
+      if (allocate[1]) begin
+        count_q <= merge_hit[1] ? merge_spill[1] : merge_keep[1];
+      end else if (merge_match[1][i]) begin
+        count_q <= merge_keep[1];
+      end else if (allocate[0]) begin
+        count_q <= merge_hit[0] ? merge_spill[0] : merge_keep[0];
+      end else begin
+        count_q <= merge_keep[0];
+      end
+    end
+
+    assign entry_chunk[i] = chunk_q;
+    assign entry_count[i] = count_q;
   end
 
   // Room report
@@ -420,38 +511,47 @@ module slice_coalescer #(
     end
   end
 
-`ifndef SYNTHESIS
   // Assertions
   logic duplicate_open;
 
   always_comb begin
     duplicate_open = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      for (int j = i + 1; j < DEPTH; j++) begin
-        if (entry_valid[i] && entry_open[i] && entry_valid[j] && entry_open[j] && entry_chunk[i] == entry_chunk[j]) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j > i && entry_valid[i] && entry_open[i] && entry_valid[j] && entry_open[j] && entry_chunk[i] == entry_chunk[j]) begin
           duplicate_open = 1'b1;
         end
       end
     end
   end
 
-  one_open_entry_per_chunk: assert property (@(posedge clk) disable iff (!rst_n) !duplicate_open);
+  // Checks start once the reset has been seen, since every flop is random before it
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
 
-  pair_chunks_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_open_entry_per_chunk: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !duplicate_open);
+
+  pair_chunks_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(delta_valid[0] && delta_valid[1] && delta_chunk[0] == delta_chunk[1]));
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_checks
-    match_is_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(merge_match[l]));
+    match_is_onehot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(merge_match[l]));
 
-    match_is_open: assert property (@(posedge clk) disable iff (!rst_n)
+    match_is_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (merge_match[l] & ~(entry_valid & entry_open)) == '0);
 
-    born_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    born_has_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !merge_born[l] || (alloc_pick[l] & ~entry_valid) != '0);
   end
 
-  born_entries_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  born_entries_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     merge_born != 2'b11 || (alloc_pick[0] & alloc_pick[1]) == '0);
-`endif
 
 endmodule

@@ -12,11 +12,11 @@ module slice_error_log
   input  logic               event_tag_corrected,
   input  logic               event_tag_uncorrectable,
   input  logic [1:0]         dirty_dropped,
+  input  logic               wb_failed,
 
-  input  logic               tag_log_valid,
-  input  logic [SET_W-1:0]   tag_log_set,
-  input  logic               entry_log_valid,
-  input  logic [LBA_W-1:0]   entry_log_lba,
+  input  logic               record_valid,
+  input  logic               record_tag,
+  input  logic [LBA_W-1:0]   record_address,
   input  logic               fail_log_valid,
   input  logic [2:0]         fail_log_code,
   input  logic [LINE_W-1:0]  fail_log_line,
@@ -35,72 +35,58 @@ module slice_error_log
   localparam logic [2:0] LOG_ENTRY = 3'd1;
   localparam logic [2:0] LOG_TAG = 3'd2;
   localparam logic [2:0] LOG_DROP = 3'd5;
-  localparam int DEPTH = 4;
 
+  // Every record raised here reaches sts_log, where the spine counts those it cannot keep
   typedef struct packed {
     logic [2:0]       code;
     logic [LBA_W-1:0] address;
   } record_t;
 
-  record_t [DEPTH-1:0] queue;
-  logic    [2:0]       count;
+  record_t [1:0] queue;
+  logic    [1:0] count;
 
-  // Records that cannot wait go in unconditionally, so the others only enter a nearly empty queue
+  // The pipeline raises at most one record a cycle and one leaves each cycle. Failure and drop
+  // records enter only when at most one is queued, so two places always suffice.
   logic    mgmt_room;
   logic    fail_push;
   logic    drop_push;
   logic    pop;
-  record_t [2:0] push_record;
-  logic    [2:0] push_valid;
+  record_t pipeline_record;
+  record_t mgmt_record;
 
-  assign mgmt_room = count <= 3'd1;
+  assign mgmt_room = count <= 2'd1;
   assign fail_log_ready = mgmt_room;
   assign drop_ready = mgmt_room && !fail_log_valid;
   assign fail_push = fail_log_valid && fail_log_ready;
   assign drop_push = drop_valid && drop_ready;
-  assign pop = count != 3'd0;
+  assign pop = count != 2'd0;
 
-  always_comb begin
-    push_valid[0] = tag_log_valid;
-    push_record[0].code = LOG_TAG;
-    push_record[0].address = LBA_W'(tag_log_set);
-    push_valid[1] = entry_log_valid;
-    push_record[1].code = LOG_ENTRY;
-    push_record[1].address = entry_log_lba;
-    push_valid[2] = fail_push || drop_push;
-    if (fail_push) begin
-      push_record[2].code = fail_log_code;
-      push_record[2].address = LBA_W'(fail_log_line);
-    end else begin
-      push_record[2].code = LOG_DROP;
-      push_record[2].address = drop_lba;
-    end
-  end
+  assign pipeline_record = {record_tag ? LOG_TAG : LOG_ENTRY, record_address};
+  assign mgmt_record = fail_push ? {fail_log_code, LBA_W'(fail_log_line)} : {LOG_DROP, drop_lba};
 
   // Queue
-  record_t [DEPTH-1:0] queue_next;
-  logic    [2:0]       count_next;
+  record_t [1:0] queue_next;
+  logic    [1:0] count_next;
+  logic    [1:0] kept;
 
   always_comb begin
     queue_next = queue;
-    count_next = count;
     if (pop) begin
-      for (int index = 0; index < DEPTH - 1; index++) begin
-        queue_next[index] = queue[index + 1];
-      end
-      count_next = count - 3'd1;
+      queue_next[0] = queue[1];
     end
-    for (int source = 0; source < 3; source++) begin
-      if (push_valid[source] && count_next < 3'(DEPTH)) begin
-        queue_next[count_next[1:0]] = push_record[source];
-        count_next = count_next + 3'd1;
-      end
+    kept = pop ? count - 2'd1 : count;
+    if (record_valid) begin
+      queue_next[kept[0]] = pipeline_record;
     end
+    if (fail_push || drop_push) begin
+      queue_next[kept[0] ^ record_valid] = mgmt_record;
+    end
+    count_next = kept + 2'(record_valid) + 2'(fail_push || drop_push);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= 2'd0;
     end else begin
       count <= count_next;
     end
@@ -126,11 +112,12 @@ module slice_error_log
     end
   end
 
-  // Two dirty ways can be dropped in one cycle; the second pulse follows a cycle later
+  // Dirty lines lost in one cycle are counted out one pulse a cycle
   logic [2:0] dirty_pending;
   logic [2:0] dirty_total;
 
-  assign dirty_total = dirty_pending + 3'(dirty_dropped[0]) + 3'(dirty_dropped[1]);
+  // A write-back that fails for the last time loses its dirty line
+  assign dirty_total = dirty_pending + 3'(dirty_dropped[0]) + 3'(dirty_dropped[1]) + 3'(wb_failed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,6 +130,20 @@ module slice_error_log
     end
   end
 
-  assign pending = count != 3'd0 || dirty_pending != 3'd0;
+  assign pending = count != 2'd0 || dirty_pending != 3'd0;
+
+  // Checks start once the reset has been seen, since every flop is random before it
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    count_next <= 2'd2);
 
 endmodule

@@ -1,7 +1,8 @@
 // Line buffers: two fill buffers and two write-back buffers of one map line each.
 // A fill buffer requests its line, retries on an error response up to the programmed count and then
 // reports the fill as failed. A write-back buffer is claimed by a fill with the victim's line address,
-// receives the victim's words after the map write and is released only by a successful response.
+// receives the victim's words after the map write and is released by a successful response or after
+// its last failed retry.
 module slice_line_buffers
   import l2p_pkg::*;
 (
@@ -367,9 +368,11 @@ module slice_line_buffers
     end
   end
 
+  // A free buffer follows the victim line on every cycle, so the dirty check of a claim (a read of the
+  // way state) only steers the buffer state and not its 38 address flops
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (wb_state[buffer] == BUFFER_FREE && wb_claim && wb_claim_buffer == buffer[0]) begin
+      if (wb_state[buffer] == BUFFER_FREE) begin
         wb_line[buffer] <= wb_claim_line;
         wb_retries[buffer] <= 4'd0;
       end else if (wb_retry[buffer]) begin
@@ -400,10 +403,21 @@ module slice_line_buffers
 
   assign idle = fill_free == 2'b11 && wb_free_each == 2'b11 && !fill_req_valid && !wb_req_valid;
 
-  a_claim_has_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has been seen, since every flop is random before it
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_claim_has_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !wb_claim || wb_free);
 
-  a_victim_has_claim: assert property (@(posedge clk) disable iff (!rst_n)
+  a_victim_has_claim: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !victim_valid || (|wb_claimed));
 
 endmodule

@@ -60,20 +60,31 @@ module slice_map_cache
   logic [SETS-1:0][1:0] dirty_q;
   logic [SETS-1:0]      lru_q;
 
-  // Dirty and LRU carry no reset because they are only read together with a valid way
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= '0;
-    end else if (state_write) begin
-      valid_q[state_write_set] <= (valid_q[state_write_set] & ~valid_write) | (valid_value & valid_write);
-    end
-  end
+  // Each bit has its own write enable, so a write needs no read of the set it writes.
+  // Dirty and LRU carry no reset because they are only read together with a valid way.
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    logic selected;
 
-  always_ff @(posedge clk) begin
-    if (state_write) begin
-      dirty_q[state_write_set] <= (dirty_q[state_write_set] & ~dirty_write) | (dirty_value & dirty_write);
-      if (lru_write) begin
-        lru_q[state_write_set] <= lru_value;
+    assign selected = state_write && state_write_set == SET_W'(set);
+
+    always_ff @(posedge clk) begin
+      for (int way = 0; way < 2; way++) begin
+        if (!rst_n) begin
+          valid_q[set][way] <= 1'b0;
+        end else if (selected && valid_write[way]) begin
+          valid_q[set][way] <= valid_value[way];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int way = 0; way < 2; way++) begin
+        if (selected && dirty_write[way]) begin
+          dirty_q[set][way] <= dirty_value[way];
+        end
+      end
+      if (selected && lru_write) begin
+        lru_q[set] <= lru_value;
       end
     end
   end

@@ -6,6 +6,7 @@ module slice_reservation
   input  logic       rst_n,
   input  logic       cfg_valid,
   input  logic       want_slots,
+  input  logic       replay_launch,
 
   input  logic [3:0] entries_free,
   input  logic [4:0] slots_used,
@@ -15,7 +16,9 @@ module slice_reservation
   input  logic [4:0] delta_demand,
 
   output logic       upd_ready,
-  output logic       slot_free
+  output logic       slot_free,
+  output logic       replay_room,
+  output logic [6:0] coalescer_need
 );
 
   // Pushes still possible when the new promise is made: this cycle's and UPD_LAG + 1 more
@@ -29,6 +32,25 @@ module slice_reservation
   assign entries_enough = 5'(entries_free) >= 5'(entry_demand) + 5'(ARRIVALS);
   assign slots_enough = 6'(slots_used) + 6'(slot_demand) + 6'(ARRIVALS) <= 6'(SLOTS);
   assign coalescer_enough = 7'(coalescer_free) >= 7'(delta_demand) + 7'(2 * ARRIVALS);
+
+  // A replay brings two deltas that no push has reserved. The launch in this cycle is counted
+  // because the demand sees it only from the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_room <= 1'b0;
+    end else begin
+      replay_room <= 7'(coalescer_free) >= 7'(delta_demand) + 7'(replay_launch ? 4 : 2);
+    end
+  end
+
+  // The coalescer sends its oldest entries while its room falls short of this
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coalescer_need <= '0;
+    end else begin
+      coalescer_need <= 7'(delta_demand) + 7'(2 * ARRIVALS);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

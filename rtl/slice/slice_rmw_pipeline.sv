@@ -12,6 +12,7 @@ module slice_rmw_pipeline
   input  logic                       upd_valid,
   input  logic [UPD_W-1:0]           upd_data,
   input  logic                       slot_free,
+  input  logic                       replay_room,
   input  logic                       upd_ready,
   output logic                       want_slots,
   input  logic [2:0]                 cfg_inject,
@@ -100,10 +101,9 @@ module slice_rmw_pipeline
   output logic                       event_tag_corrected,
   output logic                       event_tag_uncorrectable,
   output logic [1:0]                 dirty_dropped,
-  output logic                       tag_log_valid,
-  output logic [SET_W-1:0]           tag_log_set,
-  output logic                       entry_log_valid,
-  output logic [LBA_W-1:0]           entry_log_lba,
+  output logic                       record_valid,
+  output logic                       record_tag,
+  output logic [LBA_W-1:0]           record_address,
 
   output logic [2:0]                 entry_demand,
   output logic [2:0]                 slot_demand,
@@ -144,7 +144,7 @@ module slice_rmw_pipeline
   logic                launch_tag_read;
 
   assign launch_tag_write = slot_free && sequence_phase == SEQUENCE_WAIT && sequence_count == 2'd0;
-  assign launch_replay = slot_free && sequence_phase == SEQUENCE_IDLE && replay_valid;
+  assign launch_replay = slot_free && replay_room && sequence_phase == SEQUENCE_IDLE && replay_valid;
   // The tag read waits until upd_ready is low as well, so the four slots behind it stay free for the tag write
   assign launch_tag_read = slot_free && !upd_ready && sequence_phase == SEQUENCE_IDLE && !replay_valid && install_valid
                        && wb_free && !claim_ahead;
@@ -293,10 +293,15 @@ module slice_rmw_pipeline
   logic                s2_way;
   logic                s2_buffer;
   logic [WORD_W-1:0]   s2_tag_word;
-  logic [WORD_W-1:0]   s2_new_word;
+  logic [6:0]          s2_new_check;
   logic [7:0]          s2_match;
   logic                s2_same_line_1;
   logic                s2_same_line_2;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [WORD_W-1:0]   new_word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign new_word = secded_encode(entry_data(s1_unmap ? '0 : s1_chunk, !s1_unmap));
 
   logic                s3_valid;
   op_kind_t            s3_kind;
@@ -313,14 +318,14 @@ module slice_rmw_pipeline
   always_ff @(posedge clk) begin
     s2_kind <= s1_kind;
     s2_lba <= s1_lba;
-    s2_chunk <= s1_chunk;
+    s2_chunk <= s1_unmap ? '0 : s1_chunk;
     s2_unmap <= s1_unmap;
     s2_slot <= s1_slot;
     s2_entry <= s1_entry;
     s2_way <= s1_way;
     s2_buffer <= s1_buffer;
     s2_tag_word <= tag_read_word;
-    s2_new_word <= secded_encode(entry_data(s1_unmap ? '0 : s1_chunk, !s1_unmap));
+    s2_new_check <= new_word[WORD_W-1:DATA_W];
     s2_match <= lookup_match;
     s2_same_line_1 <= s2_valid && s2_lba[LBA_W-1:2] == s1_lba[LBA_W-1:2];
     s2_same_line_2 <= s3_valid && s3_lba[LBA_W-1:2] == s1_lba[LBA_W-1:2];
@@ -376,6 +381,7 @@ module slice_rmw_pipeline
   logic [2:0]          s3_entry;
   logic                s3_way;
   logic                s3_buffer;
+  logic [6:0]          s3_new_check;
   logic [WORD_W-1:0]   s3_new_word;
   logic [1:0]          s3_tag_hit;
   logic                s3_tag_corrected;
@@ -408,7 +414,7 @@ module slice_rmw_pipeline
     s3_way <= s2_way;
     s3_buffer <= s2_buffer;
     s3_claimed <= wb_claim;
-    s3_new_word <= s2_new_word;
+    s3_new_check <= s2_new_check;
     s3_tag_hit <= tag_hit;
     s3_tag_corrected <= tag_decoded.corrected;
     s3_tag_uncorrectable <= tag_decoded.uncorrectable;
@@ -535,21 +541,19 @@ module slice_rmw_pipeline
 
   // Entry macros: one word on a hit, the four words of the victim way on a fill
   logic [LINE_BITS-1:0] fill_line;
-  logic                 entry_written;
 
   assign fill_line = fill_data[s3_buffer];
   assign entry_set = s3_set;
-  assign entry_written = hit || s3_tag_write;
-  assign inject_entry_used = entry_written && inject_pending && !inject_tag;
+  assign s3_new_word = {s3_new_check, 20'b0, !s3_unmap, s3_chunk};
+
+  // Only an update's own map write takes an injected entry error, never the four words of a fill
+  assign inject_entry_used = hit && inject_pending && !inject_tag;
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
       if (s3_tag_write) begin
         entry_enable[macro] = s3_way == macro[2];
         entry_write_word[macro] = fill_line[64*macro[1:0] +: 64];
-        if (inject_entry_used && macro[1:0] == 2'd0) begin
-          entry_write_word[macro] = entry_write_word[macro] ^ inject_mask;
-        end
       end else begin
         entry_enable[macro] = hit && hit_index == macro[2] && s3_lba[1:0] == macro[1:0];
         entry_write_word[macro] = inject_entry_used ? s3_new_word ^ inject_mask : s3_new_word;
@@ -587,8 +591,8 @@ module slice_rmw_pipeline
   logic                s4_port_hit;
   logic                s4_tag_write;
   logic                s4_claimed;
-  logic                s4_way;
-  logic [1:0]          s4_offset;
+  logic [7:0]          s4_word_select;
+  logic [7:0]          s4_first_select;
   logic [LBA_W-1:0]    s4_lba;
   logic [CHUNK_W-1:0]  s4_chunk;
   logic                s4_unmap;
@@ -616,14 +620,14 @@ module slice_rmw_pipeline
   always_ff @(posedge clk) begin
     s4_entry <= append_entry;
     s4_claimed <= s3_claimed;
-    s4_way <= s3_tag_write ? s3_way : hit_index;
-    s4_offset <= s3_lba[1:0];
+    s4_word_select <= entry_enable;
+    s4_first_select <= s3_tag_write ? entry_enable & 8'h11 : entry_enable;
     s4_lba <= s3_lba;
     s4_chunk <= s3_chunk;
     s4_unmap <= s3_unmap;
   end
 
-  // Events and tag log
+  // Events
   logic [1:0] dropped_ways;
 
   assign dropped_ways = invalidate ? (s3_ways_valid_now & s3_dirty_ways) : 2'b00;
@@ -635,33 +639,49 @@ module slice_rmw_pipeline
       event_tag_corrected <= 1'b0;
       event_tag_uncorrectable <= 1'b0;
       dirty_dropped <= 2'b00;
-      tag_log_valid <= 1'b0;
     end else begin
       event_hit <= s3_port && hit;
       event_miss <= s3_port && !hit;
       event_tag_corrected <= tag_checked && s3_tag_corrected && any_way_valid;
       event_tag_uncorrectable <= invalidate;
       dirty_dropped <= dropped_ways;
-      tag_log_valid <= invalidate;
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_log_set <= s3_set;
-  end
-
-  // Cycle 4: old words registered straight off the macros
+  // Cycle 4: old words selected by the registered macro enables
+  // A hit lands in word 0 whatever its offset, and its syndrome and parity are formed here, so cycle 5
+  // starts at the correction. This spends about 10 gates of the 700 ps that the macro read leaves. A
+  // fill gets the four words of its way in order. Macros that were not enabled read as unknown, and
+  // the enables mask them.
   logic                s5_valid;
   logic                s5_hit;
   logic                s5_port_hit;
   logic                s5_tag_write;
   logic                s5_claimed;
-  logic                s5_way;
-  logic [1:0]          s5_offset;
+  logic                s5_invalidated;
   logic [LBA_W-1:0]    s5_lba;
   logic [CHUNK_W-1:0]  s5_chunk;
   logic                s5_unmap;
-  logic [7:0][WORD_W-1:0] s5_old_words;
+  logic [3:0][WORD_W-1:0] s5_old_words;
+  logic [5:0]          s5_syndrome;
+  logic                s5_parity;
+  logic [3:0][WORD_W-1:0] selected_words;
+  logic [5:0]          selected_syndrome;
+
+  always_comb begin
+    selected_words[0] = '0;
+    for (int macro = 0; macro < 8; macro++) begin
+      selected_words[0] = selected_words[0] | (entry_read_word[macro] & {WORD_W{s4_first_select[macro]}});
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      selected_words[offset] = (entry_read_word[offset] & {WORD_W{s4_word_select[offset]}})
+                             | (entry_read_word[4 + offset] & {WORD_W{s4_word_select[4 + offset]}});
+    end
+    for (int b = 0; b < 6; b++) begin
+      selected_syndrome[b] = selected_words[0][DATA_W + b]
+                           ^ (^(selected_words[0][DATA_W-1:0] & CHECK_MASKS[DATA_W*b +: DATA_W]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -669,45 +689,84 @@ module slice_rmw_pipeline
       s5_hit <= 1'b0;
       s5_port_hit <= 1'b0;
       s5_tag_write <= 1'b0;
+      s5_invalidated <= 1'b0;
     end else begin
       s5_valid <= s4_valid;
       s5_hit <= s4_hit;
       s5_port_hit <= s4_port_hit;
       s5_tag_write <= s4_tag_write;
+      s5_invalidated <= s4_invalidated;
     end
   end
 
   always_ff @(posedge clk) begin
     s5_claimed <= s4_claimed;
-    s5_way <= s4_way;
-    s5_offset <= s4_offset;
     s5_lba <= s4_lba;
     s5_chunk <= s4_chunk;
     s5_unmap <= s4_unmap;
-    s5_old_words <= entry_read_word;
+    s5_old_words <= selected_words;
+    s5_syndrome <= selected_syndrome;
+    s5_parity <= ^selected_words[0];
   end
 
   // Cycle 5: old entry decode and delta pair
+  // The new chunk is compared with the raw old chunk while the syndrome is decoded. A single error
+  // flips one bit, so the corrected chunk equals the new one when the raw mismatch is exactly the
+  // bit that the syndrome names. This keeps the correction off the compare.
   logic [WORD_W-1:0]   old_word;
-  decoded_t            old_decoded;
-  logic                old_mapped;
+  logic [5:0]          syndrome;
+  logic                parity;
+  logic [DATA_W-1:0]   syndrome_bit;
   logic [CHUNK_W-1:0]  old_chunk;
-  logic                same_chunk;
+  logic                old_corrected;
+  logic                old_uncorrectable;
+  logic [CHUNK_W-1:0]  chunk_mismatch;
+  logic                same_if_clean;
+  logic                same_if_single;
   logic [1:0]          new_delta_valid;
 
-  assign old_word = s5_old_words[{s5_way, s5_offset}];
-  assign old_decoded = secded_decode(old_word);
-  assign old_mapped = old_decoded.data[CHUNK_W] && !old_decoded.uncorrectable;
-  assign old_chunk = old_decoded.data[CHUNK_W-1:0];
+  assign old_word = s5_old_words[0];
 
-  // Equal chunks cancel, so the coalescer never sees one chunk twice in a cycle
-  assign same_chunk = !s5_unmap && old_mapped && old_chunk == s5_chunk;
-  assign new_delta_valid[0] = s5_hit && old_mapped && !same_chunk;
-  assign new_delta_valid[1] = s5_hit && !s5_unmap && !same_chunk;
+  assign syndrome = s5_syndrome;
+  assign parity = s5_parity;
+
+  always_comb begin
+    for (int index = 0; index < DATA_W; index++) begin
+      syndrome_bit[index] = syndrome == POSITIONS[6*index +: 6];
+    end
+  end
+
+  assign old_corrected = parity;
+  assign old_uncorrectable = !parity && syndrome != 6'b0;
+  assign old_chunk = parity ? old_word[CHUNK_W-1:0] ^ syndrome_bit[CHUNK_W-1:0] : old_word[CHUNK_W-1:0];
+
+  // Equal chunks cancel, so the coalescer never sees one chunk twice in a cycle. Each delta valid is
+  // formed for both parity outcomes and the parity picks one, which keeps the slow single-error
+  // compare two gates from the register.
+  logic mapped_if_clean;
+  logic mapped_if_single;
+  logic decrement_if_clean;
+  logic decrement_if_single;
+  logic increment_if_clean;
+  logic increment_if_single;
+
+  assign chunk_mismatch = old_word[CHUNK_W-1:0] ^ s5_chunk;
+  assign same_if_clean = chunk_mismatch == '0;
+  assign same_if_single = chunk_mismatch == syndrome_bit[CHUNK_W-1:0];
+  assign mapped_if_clean = old_word[CHUNK_W] && syndrome == 6'b0;
+  assign mapped_if_single = old_word[CHUNK_W] ^ syndrome_bit[CHUNK_W];
+  assign decrement_if_clean = mapped_if_clean && (s5_unmap || !same_if_clean);
+  assign decrement_if_single = mapped_if_single && (s5_unmap || !same_if_single);
+  assign increment_if_clean = !s5_unmap && !(mapped_if_clean && same_if_clean);
+  assign increment_if_single = !s5_unmap && !(mapped_if_single && same_if_single);
+  assign new_delta_valid[0] = s5_hit && (parity ? decrement_if_single : decrement_if_clean);
+  assign new_delta_valid[1] = s5_hit && (parity ? increment_if_single : increment_if_clean);
 
   assign victim_valid = s5_tag_write && s5_claimed;
-  assign victim_data = s5_way ? s5_old_words[7:4] : s5_old_words[3:0];
+  assign victim_data = s5_old_words;
 
+  // The tag record of cycle 3 is carried to cycle 5, where it meets the entry record of the same
+  // operation. One operation raises at most one of them, so the error log takes one record a cycle.
   logic                s6_port_hit;
   logic [LBA_W-1:0]    s6_lba;
 
@@ -717,13 +776,13 @@ module slice_rmw_pipeline
       s6_port_hit <= 1'b0;
       event_entry_corrected <= 1'b0;
       event_entry_uncorrectable <= 1'b0;
-      entry_log_valid <= 1'b0;
+      record_valid <= 1'b0;
     end else begin
       delta_valid <= new_delta_valid;
       s6_port_hit <= s5_port_hit;
-      event_entry_corrected <= s5_hit && old_decoded.corrected;
-      event_entry_uncorrectable <= s5_hit && old_decoded.uncorrectable;
-      entry_log_valid <= s5_hit && old_decoded.uncorrectable;
+      event_entry_corrected <= s5_hit && old_corrected;
+      event_entry_uncorrectable <= s5_hit && old_uncorrectable;
+      record_valid <= (s5_hit && old_uncorrectable) || s5_invalidated;
     end
   end
 
@@ -732,7 +791,8 @@ module slice_rmw_pipeline
     delta_chunk[1] <= s5_chunk;
     delta_count[0] <= {COUNT_W{1'b1}};
     delta_count[1] <= COUNT_W'(1);
-    entry_log_lba <= s5_lba;
+    record_tag <= s5_invalidated;
+    record_address <= s5_invalidated ? LBA_W'(s5_lba[11:4]) : s5_lba;
     s6_lba <= s5_lba;
   end
 
@@ -757,18 +817,29 @@ module slice_rmw_pipeline
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || (|delta_valid)
              || sequence_phase != SEQUENCE_IDLE;
 
+  // Checks start once the reset has been seen, since every flop is random before it
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A hit handshaked in cycle 0 has its deltas at the coalescer inputs in cycle 6
-  a_hit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hit_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !s6_port_hit || ($past(upd_valid && !slot_free, 6) && $past(upd_lba(upd_data), 6) == s6_lba));
 
-  a_hit_reaches_coalescer: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hit_reaches_coalescer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(s3_port && hit, 3) || s6_port_hit);
 
   // Internal operations own the slots that upd_ready kept free
-  a_push_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(upd_valid && slot_free));
 
-  a_single_state_writer: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_state_writer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(fill_write_state && s3_valid));
 
 endmodule

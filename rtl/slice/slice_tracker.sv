@@ -194,13 +194,26 @@ module slice_tracker
   end
 
   // Fill start, held back while the line waits in a write-back buffer
+  // The line compare is registered, which delays a new entry by one cycle. A buffer claimed since
+  // cannot hold the line of an entry that needs a fill, because a claimed victim was cached.
+  logic [ENTRIES-1:0] line_unblocked;
   logic [ENTRIES-1:0] start_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_unblocked <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        line_unblocked[entry] <= entry_valid[entry]
+                              && !(wb_busy[0] && wb_busy_line[0] == entry_line[entry])
+                              && !(wb_busy[1] && wb_busy_line[1] == entry_line[entry]);
+      end
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      start_ready[entry] = entry_valid[entry] && entry_state[entry] == NEED_FILL
-                        && !(wb_busy[0] && wb_busy_line[0] == entry_line[entry])
-                        && !(wb_busy[1] && wb_busy_line[1] == entry_line[entry]);
+      start_ready[entry] = entry_valid[entry] && entry_state[entry] == NEED_FILL && line_unblocked[entry];
     end
   end
 
@@ -495,14 +508,25 @@ module slice_tracker
     end
   end
 
+  // Checks start once the reset has been seen, since every flop is random before it
+  // verilator lint_off PROCASSINIT
+  logic reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No update is lost: the reservation behind upd_ready keeps an entry and a slot for every miss
-  a_entry_available: assert property (@(posedge clk) disable iff (!rst_n)
+  a_entry_available: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !alloc_valid || !entry_valid[free_entry]);
 
-  a_slot_available: assert property (@(posedge clk) disable iff (!rst_n)
+  a_slot_available: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !append_valid || !slot_valid[append_slot]);
 
-  a_append_to_live_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_append_to_live_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !append_valid || alloc_valid || entry_valid[append_entry]);
 
   logic [ENTRIES-1:0] alloc_duplicate;
@@ -513,7 +537,7 @@ module slice_tracker
     end
   end
 
-  a_one_entry_per_line: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_entry_per_line: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !alloc_valid || !(|alloc_duplicate));
 
 endmodule
