@@ -19,13 +19,13 @@ include model/model.mk
 
 # Function checks at both levels
 signoff-function:
-	signoff run signoff/l2p_slice.toml --only lock,design,bench
-	signoff run signoff/mehsana_l2p.toml --only lock,design,bench
+	signoff run signoff/l2p_slice.toml --only lock,design,bench --out $(BUILD)/signoff/l2p_slice.function
+	signoff run signoff/mehsana_l2p.toml --only lock,design,bench --out $(BUILD)/signoff/mehsana_l2p.function
 
-# Constraints and taps before routing
-signoff-early: slice-place top-synth
-	signoff run signoff/l2p_slice.toml --early $(BUILD)/slice/3_place.odb
-	signoff run signoff/mehsana_l2p.toml --early $(BUILD)/top/synth.v
+# Constraints and taps before routing: the placed slice, and the top's netlist against the slice abstract
+signoff-early: slice-place slice-abstract top-synth
+	signoff run signoff/l2p_slice.toml --early $(BUILD)/slice/3_place.odb --out $(BUILD)/signoff/l2p_slice.early
+	signoff run signoff/mehsana_l2p.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/mehsana_l2p.early
 
 reset-xcheck:
 	scripts/xcheck_reset.sh

@@ -335,6 +335,17 @@ dict for {flop chain} $scan_flops {
 result [expr {$orphans == 0 && [dict size $scan_flops] > 0}] \
   "every one of [dict size $scan_flops] scan flops is on exactly one chain ($orphans on none)"
 
+# Supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+result [expr {$unconnected == 0}] "every supply pin is on a supply net ($unconnected unconnected)"
+
 if {$failures} {
   puts "slice floorplan check: $failures failed"
   exit 1

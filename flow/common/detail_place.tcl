@@ -21,6 +21,9 @@ if {[stage_env SETUP_REPAIR]} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Swapped flops and repair buffers join the supply nets
+global_connect
 write_db [stage_env OUTPUT_DB]
 
 # Timing with parasitics estimated from placement

@@ -59,7 +59,7 @@ define top_stage
 endef
 
 # Synthesis
-$(TOP_BUILD)/synth.v: flow/top/config.mk constraints/mehsana_l2p_func.sdc $(wildcard rtl/spine/*.sv rtl/common/*.sv)
+$(TOP_BUILD)/synth.v: flow/top/config.mk constraints/mehsana_l2p_func.sdc $(wildcard rtl/spine/*.sv rtl/common/*.sv) $(SLICE_LEF) $(SLICE_LIB_SS)
 	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME does not name the ORFS flow folder"; exit 1; }
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_ORFS) clean_synth > /dev/null
