@@ -11,7 +11,6 @@ export THREADS
 help:
 	@echo "make test      checks run in CI (bench, constraints, slice through placement)"
 	@echo "make model     Murphi models of the ordering rules (outside CI)"
-	@echo "make signoff   every level from RTL to GDS, then the sign-off runs (hours)"
 
 include flow/slice/rules.mk
 include flow/top/rules.mk

@@ -51,17 +51,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=same_lba",
-      "+test=miss_fill",
-      "+test=full_tables",
-      "+test=ecc_errors",
-      "+test=axi_errors",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_ref",
-      "+test=reset_min",
-      "+test=pll_program"
+      "+test=workload +ref_period_ns=10",
+      "+test=same_lba +ref_period_ns=10",
+      "+test=miss_fill +ref_period_ns=10",
+      "+test=full_tables +ref_period_ns=10",
+      "+test=ecc_errors +ref_period_ns=10",
+      "+test=axi_errors +ref_period_ns=10",
+      "+test=reset_core +ref_period_ns=10",
+      "+test=reset_apb +ref_period_ns=10",
+      "+test=reset_ref +ref_period_ns=10",
+      "+test=reset_min +ref_period_ns=10",
+      "+test=pll_program +ref_period_ns=10"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -34,3 +34,8 @@ input_pct = [0, 35]
 output_pct = [0, 35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The slice is tested where it stands, in the top's bench, whose PLL is a black box
+[[macro]]
+name = "clk_pll"
+model = ["views/clk_pll_model.sv"]

@@ -1706,6 +1706,11 @@ module mehsana_l2p_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 10.0;
     end
+
+    // Where the bench runs for a slice, period_ns is the core clock's, so the reference comes apart
+    if ($value$plusargs("ref_period_ns=%f", period_ns)) begin
+      $display("reference period %0.3f ns", period_ns);
+    end
     void'($urandom(seed));
     pclk_period_ns = period_ns * 0.995;
 

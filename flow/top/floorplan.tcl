@@ -170,7 +170,8 @@ set_io_pin_constraint -pin_names [port_names {m_axi_aw* m_axi_w* m_axi_b*}] \
   -region bottom:[expr {$spine_west - 20}]-[expr {$keepout_x1 - 7}]
 set_io_pin_constraint -pin_names [port_names {m_axi_ar* m_axi_r*}] \
   -region bottom:[expr {$keepout_x2 + 1}]-[expr {$spine_east + 20}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# The 256-bit W and R buses need every track of their corridors, alternating between M5 and M7
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 
 # Signals on M2 to M7, so M8 and M9 carry power only
 $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
