@@ -1,0 +1,123 @@
+Runs
+====
+
+Each row is one run of the flow or the bench. Placement figures are at the SS corner with 5% OCV
+derates, 30 ps of setup uncertainty, scan flops in and ideal clocks, with parasitics estimated from
+placement. No run has reached routing yet, so overflow and DRC counts are not measured (n/m).
+The records below explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS, FF (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - slice-place-1
+     - 2703506
+     - slice
+     - placement
+     - -204.7
+     - -32.0
+     - -7.1
+     - n/m
+     - n/m
+     - 8,039
+   * - slice-place-2
+     - between 2703506 and fd7e132
+     - slice
+     - placement
+     - -193.9
+     - -102.1
+     - +2.3
+     - n/m
+     - n/m
+     - 8,005
+   * - top-place-1
+     - 2703506, stand-in slice views
+     - top
+     - placement
+     - +3.3
+     - 0
+     - -11.7
+     - n/m
+     - n/m
+     - 3,920
+   * - top-place-2
+     - between 3976502 and fd7e132
+     - top
+     - floorplan (failed)
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+   * - top-place-3
+     - between 3976502 and fd7e132
+     - top
+     - placement
+     - -19.2
+     - -0.038
+     - -3.6
+     - n/m
+     - n/m
+     - 3,438
+   * - slice-place-4
+     - ac18a8d
+     - slice
+     - placement
+     - -3.1
+     - -0.010
+     - +2.4
+     - n/m
+     - n/m
+     - 8,109
+   * - top-place-4
+     - fba32b5
+     - top
+     - placement
+     - -19.0
+     - -0.038
+     - +2.3
+     - n/m
+     - n/m
+     - 3,424
+   * - bench-1
+     - 2703506
+     - top bench
+     - 0 of 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - bench-2
+     - ac18a8d
+     - top bench
+     - 11 of 11 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Records: bench-1_, bench-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
+top-place-3_, top-place-4_.
+
+.. _bench-1: bench-1.rst
+.. _bench-2: bench-2.rst
+.. _slice-place-1: slice-place-1.rst
+.. _slice-place-2: slice-place-2.rst
+.. _slice-place-4: slice-place-4.rst
+.. _top-place-2: top-place-2.rst
+.. _top-place-3: top-place-3.rst
+.. _top-place-4: top-place-4.rst
