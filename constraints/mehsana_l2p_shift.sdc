@@ -34,7 +34,9 @@ constrain_ports $apb {apb_* irq presetn scan_in[20] scan_out[20]} 3000 3000
 
 # The PLL's lock output has no timing arc. We bound it as an asynchronous signal into its synchronizers.
 set_max_delay -ignore_clock_latency 5000 -from [get_pins u_pll/LOCK] ;# half a shift period
-set_false_path -hold -from [get_pins u_pll/LOCK] ;# no phase relation to the capturing clocks
+# LOCK comes from the PLL's lock detector with no arc to REFCLK and feeds only synchronizer first stages,
+# so it has no hold relation to the bypassed core clock either.
+set_false_path -hold -from [get_pins u_pll/LOCK]
 
 # pclk stays asynchronous to ref_clk, which now clocks the core as well. Every crossing is a synchronizer
 # or handshake, bounded to one period with hold dropped.

@@ -37,3 +37,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the own placement scripts; the RTL declares the ports only"
+
+# Ports that the locked budgets leave out, and drivers and loads for every port. The interrupt is an
+# APB-domain output; the rest of func follows the core budget of the update port's side; shift times
+# every port at 30% of its 10 ns period, as constraints/mehsana_l2p_shift.sdc writes them.
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
