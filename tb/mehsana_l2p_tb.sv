@@ -251,10 +251,14 @@ module mehsana_l2p_tb;
   longint      last_transfer_cycle;
   longint      ready_low_cycles;
 
+  // Lines that some accepted update may have made dirty
+  bit          line_updated[line_t];
+
   always @(posedge clk_out) begin
     model.now = core_cycle;
     if (upd_valid && upd_ready) begin
       model.accept(upd_data);
+      line_updated[upd_data[39:2]] = 1'b1;
       transfers++;
       last_transfer_cycle = core_cycle;
       void'(update_queue.pop_front());
@@ -488,6 +492,9 @@ module mehsana_l2p_tb;
         end
         if (slice_of({item.line, 2'b00}) != int'(item.id[3:2])) begin
           fail($sformatf("write of line %h carries ID %h of another slice", item.line, item.id));
+        end
+        if (!line_updated.exists(item.line)) begin
+          fail($sformatf("write-back of line %h, which no update has made dirty", item.line));
         end
         write_id_busy[item.id] = 1'b1;
         outstanding_on_line[item.line] = 1;
@@ -1087,6 +1094,7 @@ module mehsana_l2p_tb;
   task automatic run_miss_fill();
     line_t warm[$];
     line_t touched[$];
+    line_t every_set[$];
     logic [27:0] tags[4][16][4];
     write_latency_min = 30;
     write_latency_max = 120;
@@ -1136,6 +1144,28 @@ module mehsana_l2p_tb;
     sweep(touched);
     drain();
     check_dram(touched);
+    check_all('0);
+
+    // Every set of every slice
+    read_latency_min = 2;
+    read_latency_max = 6;
+    write_latency_min = 2;
+    write_latency_max = 6;
+    axi_ready_percent = 100;
+    for (int set = 0; set < 256; set++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 2; t++) begin
+          lba_t lba;
+          lba = make_lba(s, set, random_tag(), $urandom_range(3));
+          every_set.push_back(lba[39:2]);
+          send(lba, fresh_chunk(), OPCODE_MAP);
+        end
+      end
+    end
+    drain();
+    sweep(every_set);
+    drain();
+    check_dram(every_set);
     check_all('0);
   endtask
 
@@ -1773,8 +1803,9 @@ module mehsana_l2p_tb;
     credit_backlog = RECEIVER_SLOTS;
     sweep_tag = 28'h20_0000;
 
-    // A map that wraps at 2^40 and holds 2^32 lines
-    map_base = 40'hFF_F000_0000;
+    // A map that wraps at 2^40 and holds 2^32 lines, with bit 28 of the base set in some runs and clear in others
+    map_base = test_name inside {"same_lba", "miss_fill", "ecc_errors", "reset_core", "reset_ref"} ?
+               40'hFE_E000_0000 : 40'hFF_F000_0000;
     map_lines = 38'h1_0000_0000;
     coal_hold = 16'h100;
     high_water = 6'h18;
@@ -1789,7 +1820,7 @@ module mehsana_l2p_tb;
       end
     join_none
 
-    watchdog_us = test_name == "reset_min" ? 400 : 120;
+    watchdog_us = test_name inside {"reset_min", "miss_fill"} ? 400 : 120;
     fork
       begin
         #(watchdog_us * 1000.0);

@@ -26,6 +26,7 @@ and the sign-off command has only run its function and early checks. The RTL is 
 |---|---|---|---|
 | hit updates accepted per 1,000 cycles | 1,000 | 1,000 | bench-2 (ac18a8d) |
 | bench runs passing | 11 of 11 | 11 of 11 | bench-2 (ac18a8d) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 20 of 30 and 11 of 20 | mutants-1 (ac18a8d) |
 | slice setup WNS at SS, placement | 0 (at placement: -50 ps) | -3.1 ps, TNS -10 ps | slice-place-4 (ac18a8d) |
 | top setup WNS at SS, func, placement | 0 (at placement: -50 ps) | -19.0 ps, TNS -37.5 ps | top-place-4 (fba32b5) |
 | hold WNS at FF, placement, ideal clocks | 0 | slice +2.4 ps, top +2.3 ps | slice-place-4, top-place-4 |
@@ -54,7 +55,7 @@ Verilog; KLayout (layout pictures); and rumur for the protocol models (Debian pa
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: bench at both levels, the four-state reset simulation, the slice through placement with its floorplan check and abstract, the top's synthesis, and `signoff --early` at both levels |
+| `make test` | the CI checks: bench and mutants at both levels, the four-state reset simulation, the slice through placement with its floorplan check and abstract, the top's synthesis, and `signoff --early` at both levels |
 | `make slice-place`, `make slice-check` | slice synthesis, floorplan, power grid, scan, placement; the floorplan and scan targets |
 | `make top-place`, `make top-check` | the same for the top, against the slice abstract |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
