@@ -110,12 +110,13 @@ The records below explain the runs that decided something.
      - n/a
      - n/a
 
-Records: bench-1_, bench-2_, mutants-1_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
+Records: bench-1_, bench-2_, mutants-1_, mutants-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
 top-place-3_, top-place-4_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
 .. _mutants-1: mutants-1.rst
+.. _mutants-2: mutants-2.rst
 .. _slice-place-1: slice-place-1.rst
 .. _slice-place-2: slice-place-2.rst
 .. _slice-place-4: slice-place-4.rst

@@ -18,7 +18,8 @@ south end.
 
 Not signed off. Both levels are synthesized at full size and placed; no clock tree, routing or GDS
 exists yet, so every timing figure below is from placement with ideal clocks and estimated parasitics,
-and the sign-off command has only run its function and early checks. The RTL is not frozen.
+and the sign-off command has only run its function, mutant and early checks. The mutant bars are not met
+and stand in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ and the sign-off command has only run its function and early checks. The RTL is 
 |---|---|---|---|
 | hit updates accepted per 1,000 cycles | 1,000 | 1,000 | bench-2 (ac18a8d) |
 | bench runs passing | 11 of 11 | 11 of 11 | bench-2 (ac18a8d) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 20 of 30 and 11 of 20 | mutants-1 (ac18a8d) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 22 of 30 and 12 of 20; slice 21 of 30, control met | mutants-2 (7a08ba2) |
 | slice setup WNS at SS, placement | 0 (at placement: -50 ps) | -3.1 ps, TNS -10 ps | slice-place-4 (ac18a8d) |
 | top setup WNS at SS, func, placement | 0 (at placement: -50 ps) | -19.0 ps, TNS -37.5 ps | top-place-4 (fba32b5) |
 | hold WNS at FF, placement, ideal clocks | 0 | slice +2.4 ps, top +2.3 ps | slice-place-4, top-place-4 |
@@ -60,7 +61,7 @@ Verilog; KLayout (layout pictures); and rumur for the protocol models (Debian pa
 | `make top-place`, `make top-check` | the same for the top, against the slice abstract |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 
-CI runs `.ci/run`, which installs what is missing and calls `make test`. `make signoff`, the full
+CI runs `.ci/run`, which installs what is missing and calls `make test`. It took 18 minutes in a clean clone before mutants joined it (commit dab4684); the two mutant draws add about 23 minutes (run mutants-2). `make signoff`, the full
 rebuild to GDS with the sign-off runs, does not exist yet, because no stage past placement exists.
 
 Build output goes to `build/`. Documents are in `doc/` (reStructuredText), run records in `runs/`.
