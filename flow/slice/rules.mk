@@ -155,9 +155,18 @@ SLICE_ROUTE_SETTINGS = \
   RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules
 
 # Global route settings reach only the stages from global route on
+# The layer RC is fitted to the extraction of slice-route-13 per length of global route, where the
+# platform's values read 1.18 times too little wire capacitance. The coalescer's registers keep 20 ps
+# more setup margin, because its wires stayed 23 ps slower than estimated even with the fitted RC,
+# and the slew margin covers the 16% by which the routed slews of wide nets came out above their
+# estimates (slice-rc-1).
 SLICE_GRT_SETTINGS = \
   LAYER_ADJUSTMENTS="M2 0.25 M3 0.2 M4 0.1 M5 0.05" \
-  GRT_ITERATIONS=10
+  GRT_ITERATIONS=10 \
+  LAYER_RC="M2 0.0367 0.1745 M3 0.0373 0.1856 M4 0.0222 0.2111 M5 0.0187 0.2074" \
+  BLOCK_SETUP_MARGIN="u_coalescer 20" \
+  CLOCK_UNCERTAINTY="30 8" \
+  SLEW_MARGIN=10
 
 # The detailed router stops after 21 rounds, and the ECO stage routes the nets at its last markers
 # again. Left unbounded, it spent over an hour in its late rounds on three markers, up to 22 minutes a

@@ -71,6 +71,8 @@ module slice_coalescer #(
   logic [DEPTH-1:0] entry_below_max;
   logic [DEPTH-1:0] entry_above_min;
   logic [AGE_W-1:0] entry_remaining [DEPTH];
+  logic [DEPTH-1:0] entry_expired;
+  logic [DEPTH-1:0] entry_closed;
 
   // Merge stage
   logic [1:0]       merge_valid;
@@ -152,7 +154,7 @@ module slice_coalescer #(
       above_min[i] = entry_above_min[i];
       limit_reached[i] = merge_target[i] && (merge_down[i] ? above_min[i] : below_max[i]);
       merged_zero[i] = merge_down[i] ? entry_is_one[i] : entry_is_minus_one[i];
-      expired[i] = entry_remaining[i] == '0;
+      expired[i] = entry_expired[i];
     end
 
     // The same test for each lane's destination, reduced before the lane's direction is applied
@@ -176,26 +178,39 @@ module slice_coalescer #(
   logic [DEPTH-1:0] merge_destination [2];
   logic [1:0]       destination_closes;
 
+  logic [1:0][1:0]  forward;
+  logic [DEPTH-1:0] table_match [2];
+
+  // The eviction enables are applied after each lane's reduction, and the hit is reduced from the
+  // table matches and the two forwards separately, so that neither waits for the 40-bit forward mask
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       merge_destination[l] = merge_hit[l] ? merge_match[l] : alloc_pick[l];
-      destination_closes[l] = lane_limit[l] || |(merge_match[l] & ({DEPTH{flush_request}} | expired | evicting));
+      destination_closes[l] = lane_limit[l]
+                           || (flush_request && |merge_match[l])
+                           || |(merge_match[l] & expired)
+                           || (evict_active[0] && |(merge_match[l] & evict_pick[0]))
+                           || (evict_active[1] && |(merge_match[l] & evict_pick[1]));
     end
 
     for (int k = 0; k < 2; k++) begin
       probe_valid[k] = delta_valid[k] && delta_count[k] != 12'd0;
       for (int i = 0; i < DEPTH; i++) begin
-        probe_match[k][i] = matchable[i] && entry_chunk[i] == delta_chunk[k];
+        table_match[k][i] = matchable[i] && entry_chunk[i] == delta_chunk[k];
       end
+      probe_match[k] = table_match[k];
       for (int l = 0; l < 2; l++) begin
-        if (merge_valid[l] && !destination_closes[l] && merge_chunk[l] == delta_chunk[k]) begin
+        forward[k][l] = merge_valid[l] && !destination_closes[l] && merge_chunk[l] == delta_chunk[k];
+        if (forward[k][l]) begin
           probe_match[k] = probe_match[k] | merge_destination[l];
         end
       end
       if (!probe_valid[k]) begin
         probe_match[k] = '0;
       end
-      probe_hit[k] = |probe_match[k];
+      probe_hit[k] = probe_valid[k] && (|table_match[k]
+                                        || (forward[k][0] && (merge_hit[0] || |alloc_pick[0]))
+                                        || (forward[k][1] && (merge_hit[1] || |alloc_pick[1])));
     end
   end
 
@@ -333,7 +348,7 @@ module slice_coalescer #(
   logic [47:0]      high_delta;
   logic [DEPTH-1:0] send_done;
 
-  assign closed = entry_valid & ~entry_open;
+  assign closed = entry_closed;
   assign send_low = lowest_one(closed);
   assign send_high = highest_one(closed) & ~send_low;
   assign send_any = |closed;
@@ -410,25 +425,31 @@ module slice_coalescer #(
     end
   end
 
+  // The closed flags are registered beside valid and open to keep two gates off the send path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_open <= '0;
+      entry_closed <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_open <= open_next;
+      entry_closed <= valid_next & ~open_next;
     end
   end
 
   // Entry fields
+  // The expired flag is the registered compare of the age with zero, because the probe reads it
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (age_tick && entry_remaining[i] != '0) begin
         entry_remaining[i] <= entry_remaining[i] - 1'b1;
+        entry_expired[i] <= entry_remaining[i] == AGE_W'(1);
       end
       for (int l = 0; l < 2; l++) begin
         if (alloc_pick[l][i] && merge_valid[l]) begin
           entry_remaining[i] <= age_limit;
+          entry_expired[i] <= age_limit == '0;
         end
       end
     end
@@ -529,6 +550,13 @@ module slice_coalescer #(
 
   // Assertions
   logic duplicate_open;
+  logic [DEPTH-1:0] expired_compare;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      expired_compare[i] = entry_remaining[i] == '0;
+    end
+  end
 
   always_comb begin
     duplicate_open = 1'b0;
@@ -571,6 +599,12 @@ module slice_coalescer #(
     born_has_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !merge_born[l] || (alloc_pick[l] & ~entry_valid) != '0);
   end
+
+  expired_flags_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (entry_valid & entry_open & (entry_expired ^ expired_compare)) == '0);
+
+  closed_flags_match: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    entry_closed == (entry_valid & ~entry_open));
 
   born_entries_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     merge_born != 2'b11 || (alloc_pick[0] & alloc_pick[1]) == '0);

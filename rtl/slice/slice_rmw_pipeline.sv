@@ -668,7 +668,8 @@ module slice_rmw_pipeline
   logic                s4_port_hit;
   logic                s4_victim;
   logic                s4_victim_buffer;
-  logic [7:0]          s4_word_select;
+  logic [3:1]          s4_lower_select;
+  logic [3:1]          s4_upper_select;
   logic [7:0]          s4_first_select;
   logic [LBA_W-1:0]    s4_lba;
   logic [CHUNK_W-1:0]  s4_chunk;
@@ -697,7 +698,8 @@ module slice_rmw_pipeline
   always_ff @(posedge clk) begin
     s4_entry <= append_entry;
     s4_victim_buffer <= walk_claim ? wb_claim_buffer : s3_claim_buffer;
-    s4_word_select <= entry_enable;
+    s4_lower_select <= entry_enable[3:1];
+    s4_upper_select <= entry_enable[7:5];
     s4_first_select <= (s3_tag_write || s3_walk) ? entry_enable & 8'h11 : entry_enable;
     s4_lba <= s3_lba;
     s4_chunk <= s3_chunk;
@@ -751,8 +753,8 @@ module slice_rmw_pipeline
       selected_words[0] = selected_words[0] | (entry_read_word[macro] & {WORD_W{s4_first_select[macro]}});
     end
     for (int offset = 1; offset < 4; offset++) begin
-      selected_words[offset] = (entry_read_word[offset] & {WORD_W{s4_word_select[offset]}})
-                             | (entry_read_word[4 + offset] & {WORD_W{s4_word_select[4 + offset]}});
+      selected_words[offset] = (entry_read_word[offset] & {WORD_W{s4_lower_select[offset]}})
+                             | (entry_read_word[4 + offset] & {WORD_W{s4_upper_select[offset]}});
     end
     for (int b = 0; b < 6; b++) begin
       selected_syndrome[b] = selected_words[0][DATA_W + b]
