@@ -203,18 +203,23 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/stamps/route
 
 # Repair of the last setup, hold and slew misses on the routed wires, then the router on the nets that
 # changed and on the nets at the detailed router's last markers
+# Repaired nets come out slower once routed than the repair's estimate, so the ECO keeps 15 ps of
+# setup margin.
+SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=15
+
 $(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(SLICE_LOAD) slice-always
-	$(call slice_route_stamp,$(SLICE_DRT_SETTINGS))
+	$(call slice_route_stamp,$(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS))
 
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/stamps/eco
 	$(call slice_stage,5_3_extract,flow/common/extract.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb OUTPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef)
-	$(call slice_stage,5_3_eco,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_DRT_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb \
+	$(call slice_stage,5_3_eco,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb \
 	  INPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef ECO_MARKERS=$(SLICE_BUILD)/reports/route_drc.rpt OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
-# The ECO stage joins the chain with SLICE_ECO=1. On slice-route-13 its detailed route did not converge
-# in the coalescer, where the repair had resized and added cells among dense wiring (1,973 markers
-# after ten rounds), so by default the final stage reads the routed database.
+# The ECO stage joins the chain with SLICE_ECO=1. Its detailed route has not converged in the
+# coalescer, where the repair resizes and adds cells among dense wiring: 1,973 markers after ten rounds
+# on slice-route-13, and 227 after fourteen on slice-route-14, where a scan enable net had lost its
+# wires. By default the final stage therefore reads the routed database.
 slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco,5_2_route).odb
 
 $(SLICE_BUILD)/stamps/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) slice-always
