@@ -1157,7 +1157,8 @@ are these:
        chunks, and one entry remapped twice.
    * - ``miss_fill``
      - Misses, evictions, misses on a line in the cycles after its eviction,
-       and the DRAM image after write-back.
+       the DRAM image after write-back, and the window in which held deltas
+       leave, with COAL_HOLD counted in ticks (600) and in cycles (6).
    * - ``full_tables``
      - Fills the tracker, the held buffer and, in each slice, the coalescer
        from both ends, and withholds credits. A chunk that already holds an

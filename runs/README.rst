@@ -381,11 +381,22 @@ The records below explain the runs that decided something.
      - 0 router markers; 4 deck markers of the slice
      - 3,811.8 (sign-off)
 
+   * - slice-route-14
+     - 729372f
+     - slice
+     - GDS and sign-off
+     - -12.2 (sign-off)
+     - -0.06
+     - +5.9
+     - 0
+     - 145 router markers; deck clean in 59 of 294 windows
+     - 8,632.1 (placement)
+
 Records: bench-1_, bench-2_, mutants-1_, mutants-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
 top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top-cts-2), bench-3_, scan-1_,
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
-top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_.
+top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -426,3 +437,4 @@ top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_.
 .. _slice-eco-1: slice-eco-1.rst
 .. _top-route-7: top-route-7.rst
 .. _slice-rc-1: slice-rc-1.rst
+.. _slice-route-14: slice-route-14.rst

@@ -1,18 +1,18 @@
 name,figure,value
 l2p_slice,bench_hit_updates_per_kcycle,1000
 l2p_slice,bench_one_slice_hit_updates_per_kcycle,1000
-l2p_slice,cell_area_um2,8921.68
+l2p_slice,cell_area_um2,8972.69
 l2p_slice,core_area_um2,28665.4
 l2p_slice,die_area_um2,29039.9
 l2p_slice,excepted_endpoints,0
 l2p_slice,exceptions,4
-l2p_slice,hold_slack_ns,0.007116
+l2p_slice,hold_slack_ns,0.00585
 l2p_slice,period_ns,1
-l2p_slice,power_mw,62.1824
-l2p_slice,setup_slack_ns,-0.048388
-l2p_slice,synth_cells,56342
-l2p_slice,timed_endpoints,40334
-l2p_slice,wire_length_um,661367
+l2p_slice,power_mw,62.2622
+l2p_slice,setup_slack_ns,-0.012237
+l2p_slice,synth_cells,56565
+l2p_slice,timed_endpoints,40646
+l2p_slice,wire_length_um,649716
 mehsana_l2p,bench_hit_updates_per_kcycle,1000
 mehsana_l2p,bench_one_slice_hit_updates_per_kcycle,1000
 mehsana_l2p,cell_area_um2,3811.82

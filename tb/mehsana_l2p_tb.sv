@@ -1340,13 +1340,11 @@ module mehsana_l2p_tb;
 
   // With a few entries, a quiet pipeline and no flush, both deltas of each update leave after more
   // than COAL_HOLD cycles and within the stated bound. Every old and new chunk is distinct.
-  task automatic held_deltas(line_t lines[$]);
-    int hold;
+  task automatic held_deltas(line_t lines[$], int hold);
     int late;
     chunk_t chunks[$];
     longint sent_at[$];
 
-    hold = 600;
     late = hold + (hold + 7) / 8 + 7 + 32;
     apb_write(REG_COAL_HOLD, hold);
     wait_configured();
@@ -1447,7 +1445,9 @@ module mehsana_l2p_tb;
     check_all('0);
 
     lru_order(lines, reused);
-    held_deltas(reused);
+    // A hold of up to 8 cycles is counted in cycles and a longer one in ticks, so both are run
+    held_deltas(reused, 600);
+    held_deltas(reused, 6);
 
     // rejected updates
     send(make_lba(0, 5, random_tag(), 1), fresh_chunk(), 4'h0);

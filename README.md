@@ -31,13 +31,13 @@ failing check with its figure.
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-7 (8ce3b0b) |
-| hit updates per 1,000 cycles into one slice | 1,000 | 1,000 in each of the four slices, coalescer depth 40 | slice-route-13 (0261a6c bench) |
-| bench runs passing | all | 16 of 16 at the top, 15 of 15 at the slice | top-route-7, slice-route-13 |
-| line and branch coverage | 90% each | slice 99.80% and 98.20%; top 99.87% and 98.37% | slice-route-13, top-route-7 |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 26 of 30 (2 more proved equivalent) and 16 of 20; top 26 of 30 and 16 of 20 | slice-route-13, top-route-7 |
-| slice setup and hold, routed, sign-off | 0 | setup -48.4 ps at SS (50 endpoints, TNS -0.98 ns, the coalescer's probe and leave paths), hold +7.1 ps | slice-route-13 (b6ea04d) |
-| slice global route overflow | 0 | 0 | slice-route-13 |
-| slice detailed route violations | 0 | 15 after 21 iterations; at sign-off 15 router markers, 2 deck violations and 2 shorts | slice-route-13 |
+| hit updates per 1,000 cycles into one slice | 1,000 | 1,000 in each of the four slices, coalescer depth 40 | slice-route-14 (729372f) |
+| bench runs passing | all | 16 of 16 at the top, 15 of 15 at the slice | top-route-7, slice-route-14 |
+| line and branch coverage | 90% each | slice 99.8% and 98.2%; top 99.87% and 98.37% | slice-route-14, top-route-7 |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 26 of 30 (2 more proved equivalent) and 16 of 20; top 26 of 30 and 16 of 20 | slice-route-14, top-route-7 |
+| slice setup and hold, routed, sign-off | 0 | setup -12.2 ps at SS (8 endpoints, TNS -0.056 ns: the coalescer's send path, the write-back guard, one probe path), hold +5.9 ps; -48.4 ps in slice-route-13 | slice-route-14 (729372f) |
+| slice global route overflow | 0 | 0 | slice-route-14 |
+| slice detailed route violations | 0 | 144 after 21 iterations, 131 of them in one 16 x 30 um spot of the coalescer; at sign-off 145 router markers and 19 shorts, and no deck marker in the 59 of 294 windows sampled (slice-route-13: 15 markers) | slice-route-14 |
 | top setup WNS at SS, func, sign-off | 0 | +17.8 ps (upd_valid to the dispatch's upd_ready register); -21.2 ps in top-route-6 | top-route-7 (8ce3b0b) |
 | top hold WNS at FF, sign-off | 0 | +10.1 ps in func and shift; -16.6 ps in top-route-6 | top-route-7 |
 | top global route overflow | 0 | 0 | top-route-7 |
@@ -45,12 +45,12 @@ failing check with its figure.
 | insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 431.8 to 535.5 ps at SS, flat on the routed netlists (scripts/clock_tree.tcl) | top-route-7 with slice-route-13 |
 | skew | at most 100 ps | 103.7 ps flat over 40,971 flops and 36 SRAMs (85.7 ps inside each slice, 59.8 ps in the spine) | top-route-7 with slice-route-13 |
 | PLL configuration paths, setup and hold | 0 | worst of the 44 checks a hold of +310.9 ps at FF (+598.9 ps at SS), flat on the routed netlists | top-route-7 with slice-route-13 |
-| slice utilization | 53% | 53.6% of the core on the final database (floorplan check) | slice-route-13 |
-| slice aspect ratio and outline | 1.5:1 | 1.500; die 139.320 x 208.440 um (29,040 um2), core 138.240 x 207.360 um, on the final database | slice-route-13 |
-| plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-13 |
-| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks | slice-route-13 |
+| slice utilization | 53% | 53.7% of the core on the final database (floorplan check) | slice-route-14 |
+| slice aspect ratio and outline | 1.5:1 | 1.500; die 139.320 x 208.440 um (29,040 um2), core 138.240 x 207.360 um, on the final database | slice-route-14 |
+| plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-14 |
+| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks | slice-route-14, top-route-7 |
 | SLVT share of cells | at most 28% | 0% of 260,276 cells (the top once and four slices; scripts/vt_share.tcl on the final netlists); the flow uses LVT and RVT only | top-route-7 with slice-route-13 |
-| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 56,351 at coalescer depth 40 | slice-route-13 |
+| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 56,565 at coalescer depth 40 (sign-off's count) | slice-route-14 |
 | spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 20,513 (18,531 without buffers and ties, sign-off's size check) | top-route-7 |
 | scan shift through every chain | all pass | slice 4 of 4 on its final netlist; top 22 of 22 on the final netlists of both levels, 4,772 shift cycles (scripts/scan_shift.sh) | slice-route-13, top-route-7 |
 | static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.42%, VSS 0.38% (62.2 mW on the workload); top VDD 1.14%, VSS 1.14%, VDDPLL 0.59% with the bump feed points; 1.56% from bump to slice cell against 2% (scripts/ir_rails.py) | slice-route-13, top-route-7 |
