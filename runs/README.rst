@@ -392,11 +392,22 @@ The records below explain the runs that decided something.
      - 145 router markers; deck clean in 59 of 294 windows
      - 8,632.1 (placement)
 
+   * - top-route-8
+     - 158d0c0 (top flow of 8ce3b0b)
+     - top
+     - ECO against slice-route-14, GDS and sign-off
+     - +18.2 (sign-off)
+     - 0
+     - +10.1
+     - 0 (top-route-7)
+     - 0 router markers; 6 deck markers of the slice
+     - 3,811.7 (sign-off)
+
 Records: bench-1_, bench-2_, mutants-1_, mutants-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
 top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top-cts-2), bench-3_, scan-1_,
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
-top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_.
+top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -438,3 +449,4 @@ top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route
 .. _top-route-7: top-route-7.rst
 .. _slice-rc-1: slice-rc-1.rst
 .. _slice-route-14: slice-route-14.rst
+.. _top-route-8: top-route-8.rst

@@ -15,7 +15,7 @@ l2p_slice,timed_endpoints,40646
 l2p_slice,wire_length_um,649716
 mehsana_l2p,bench_hit_updates_per_kcycle,1000
 mehsana_l2p,bench_one_slice_hit_updates_per_kcycle,1000
-mehsana_l2p,cell_area_um2,3811.82
+mehsana_l2p,cell_area_um2,3811.72
 mehsana_l2p,core_area_um2,40912.6
 mehsana_l2p,die_area_um2,161736
 mehsana_l2p,excepted_endpoints,4224
@@ -23,8 +23,8 @@ mehsana_l2p,exceptions,27
 mehsana_l2p,hold_slack_ns,0.010064
 mehsana_l2p,max_delays_ns,16
 mehsana_l2p,period_ns,10
-mehsana_l2p,power_mw,260.816
-mehsana_l2p,setup_slack_ns,0.017825
+mehsana_l2p,power_mw,261.135
+mehsana_l2p,setup_slack_ns,0.018207
 mehsana_l2p,synth_cells,20513
 mehsana_l2p,timed_endpoints,22266
-mehsana_l2p,wire_length_um,589073
+mehsana_l2p,wire_length_um,589076

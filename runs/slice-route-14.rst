@@ -107,14 +107,14 @@ all others         pass     placement, size, structure, design, grid, macros, cr
 Mutants
 -------
 
-Of the four survivors of the sign-off's draw, one lies in the new logic:
+Of the four survivors of the sign-off's draw, one lies in the new logic::
 
     survivor 12 (all): rtl/slice/slice_coalescer.sv:445: 'age_tick && entry_remaining[i] != '0'
     inverted as the condition of 'if (...)', in the logic of u_coalescer.entry_expired
 
 We wrote two versions of that change into scratch copies of the RTL, with the flag assertion taken
-out because the mutated netlist has none. Updating the flags only off the ticks failed 2 of 15 bench
-runs, and never updating them on a tick failed 5. The old bench caught the second as well (5 of 15),
+out because the mutated netlist has none. Updating the flags only off the ticks failed 2 of 15 runs of the new
+bench, and never updating them on a tick failed 5. The old bench caught the second as well (5 of 15),
 so the sign-off's mutant is narrower than either, probably one entry's flag, and it was not
 reproduced. The ``miss_fill`` run now also checks the window of held deltas at a hold counted in
 cycles (6) beside the one counted in ticks (600); with that, the bench passed 15 of 15 on the
