@@ -18,7 +18,10 @@ The ECO stage then ran again on the routed database of top-route-7 (``5_2_route.
 against slice-route-14's views, which were written from its final database, one session a corner.
 It changed 97 cells and routed 195 nets again, and its router went from 520 markers to 25, 17 and 0.
 By the flow's extraction, setup went from -13.6 to +19.9 ps at SS and hold from -1.9 to +8.5 ps at
-FF. The views, final and GDS stages followed, with slice-route-14's GDS merged in.
+FF. The views, final and GDS stages followed, with slice-route-14's GDS merged in. Placement, tree
+and routes are therefore those of top-route-7, built against slice-route-13's model. A clean
+``make signoff`` builds the top's tree against slice-route-14's model instead, which has not been
+run.
 
 Its sign-off (158d0c0, ``--record``) passed slack in every mode and corner but failed electrical on
 one pin::
@@ -27,8 +30,24 @@ one pin::
 
 ``wire11103`` follows ``hold11116`` on the same scan input path. Setup repair had downsized the
 delay cell, which hold no longer needed, after the slew repair had run, and the weaker cell drives
-the net to 372 ps. The flow's own report after the ECO shows the same pin (371.96 ps). The ECO
-stage now repairs slews once more after timing repair.
+the net to 372 ps. The flow's own report after the ECO shows the same pin (371.96 ps).
+
+Two runs of the ECO stage with a second slew repair after the timing repair, in scratch builds,
+did not mend it, and the change was taken out again:
+
+================================  ===========================================================
+second slew repair                result of the ECO stage on its own extraction
+================================  ===========================================================
+at the limit                      nothing found on the estimate; the same 97 cells, and
+                                  wire11103/A again at 372 ps
+with the 20% slew margin          65 buffers in 96 nets, 193 cells and 359 nets in all, router
+                                  at 0 markers; 15 pins over the limit up to 443 ps, wire11103/A
+                                  still at 372 ps, and hold -6.0 ps at FF
+================================  ===========================================================
+
+The estimate of the repair does not see this net's routed slew. The next try should keep the delay
+cells out of setup repair's downsizing, or size the driver of that net from the routed
+extraction in a second round of the stage.
 
 =================  =======  ==============================================================================
 check              result   figure (158d0c0, 41 minutes, ``--record``)
@@ -52,5 +71,5 @@ endpoints, all on the slice inputs from the dispatch: ``u_dispatch.slice_data`` 
 233 ps slew into the slice. Skew is 107.3 ps (103.7 ps before), because the spine's branches were
 balanced to slice-route-13's internal latency and slice-route-14's registers arrive about 7 ps
 earlier. Both need the top's clock tree built again against the new slice model, which this run
-did not do. Scan shift passed on the top's netlist of top-route-7 with the slice of
-slice-route-14 (22 of 22 chains), and SLVT share and the drop per rail passed.
+did not do. Scan shift passed on both final netlists (22 of 22 chains, 4,810 shift cycles), and
+SLVT share and the drop per rail passed.

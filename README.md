@@ -10,8 +10,9 @@ over AXI4, and holds the APB registers and the control of an integrated PLL. The
 
 <img src="runs/img/top_route7_final.png" width="320" alt="routed and filled top level: four slices beside the spine, PLL with its keep-out at the south end">
 
-The picture is the routed and filled top level of run top-route-7: the four slices either side of
-the spine, and the PLL with its keep-out ring at the south end.
+The picture is the routed and filled top level of run top-route-7, whose layout top-route-8 keeps
+apart from its ECO cells: the four slices either side of the spine, and the PLL with its keep-out
+ring at the south end.
 
 ## Status
 
@@ -22,8 +23,8 @@ stays open on 145 router markers, 131 of them in one 16 x 30 um spot of the coal
 there, and 8 pins over the slew limit on the test enable net. The top (top-route-8) is top-route-7's
 routed database with its ECO run again against the new slice's views. It passes setup, hold, routing,
 LVS, IR and clocks, and fails one pin over the slew limit (372 ps against 320 ps) that the ECO's setup
-repair left behind; the ECO stage now repairs slews once more, which has not yet been run through
-sign-off. The top stays open on the slice's level. Flat timing, insertion delay, skew, SLVT share,
+repair left behind. Two tries at a second slew repair in the ECO stage did not mend it. The top also
+stays open on the slice's level and on the slice's deck markers. Flat timing, insertion delay, skew, SLVT share,
 static drop and scan shift ran on the two sign-off folders. The RTL is not frozen. Open items stand
 in `signoff/pending`, one row per failing check with its figure.
 
@@ -53,7 +54,7 @@ in `signoff/pending`, one row per failing check with its figure.
 | SLVT share of cells | at most 28% | 0% of 260,987 cells (the top once and four slices; scripts/vt_share.tcl on the final netlists); the flow uses LVT and RVT only | top-route-8 with slice-route-14 |
 | slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 56,565 at coalescer depth 40 (sign-off's count) | slice-route-14 |
 | spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 20,513 (18,531 without buffers and ties, sign-off's size check) | top-route-8 |
-| scan shift through every chain | all pass | slice 4 of 4 on its final netlist; top 22 of 22 on the final netlists of both levels, 4,772 shift cycles (scripts/scan_shift.sh) | slice-route-13, top-route-7 |
+| scan shift through every chain | all pass | slice 4 of 4 on its final netlist; top 22 of 22 on the final netlists of both levels, 4,810 shift cycles (scripts/scan_shift.sh) | slice-route-14, top-route-8 |
 | static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.42% (62.3 mW on the workload); top VDD 1.15%, VDDPLL 0.59% with the bump feed points; 1.56% from bump to slice cell against 2% (scripts/ir_rails.py) | slice-route-14, top-route-8 |
 | flat timing on extracted parasitics | met | func setup -36.9 ps at SS (49 endpoints, the slice inputs from the dispatch, launched at 539 ps and captured at 415 ps), func hold +4.9 ps at FF, shift hold -17.5 ps at SS on the ref_clk reset synchronizer's RESETN pins from ref_rst_n (scripts/flat_timing.tcl); with slice-route-13, -48.4 ps inside the slices | top-route-8 with slice-route-14 |
 
