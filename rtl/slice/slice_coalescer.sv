@@ -178,7 +178,7 @@ module slice_coalescer #(
   logic [DEPTH-1:0] merge_destination [2];
   logic [1:0]       destination_closes;
 
-  logic [1:0][1:0]  forward;
+  logic [1:0]       forward [2];
   logic [DEPTH-1:0] table_match [2];
 
   // The eviction enables are applied after each lane's reduction, and the hit is reduced from the
