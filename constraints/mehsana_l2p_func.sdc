@@ -53,6 +53,21 @@ set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {presetn ref_rst_n}]
 set_false_path -hold -from [get_ports {presetn ref_rst_n}] ;# asynchronous assertion
 
+# In shift mode the synchronizers are bypassed and the reset ports are ordinary inputs with a hold check
+# (the shift constraints), which the flat timing of top-route-8 failed by 17.5 ps at SS on ref_rst_n. The
+# flow repairs hold on these constraints alone, so where it asks for that check (FLOW_RESET_HOLD), the
+# two reset ports whose synchronizers keep their clock in both modes get the shift mode's hold relation
+# here as well, with the flow's input hold margin. The core reset's synchronizer runs on clk here and on
+# ref_clk in shift mode, so rst_n has no such relation in this mode. Sign-off reads this file without it.
+if {[info exists ::env(FLOW_RESET_HOLD)] && $::env(FLOW_RESET_HOLD)} {
+  set hold_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : 0}]
+  foreach {port reference_clock} [list ref_rst_n $reference presetn $apb] {
+    set_input_delay {*}$reference_clock -max 0 [get_ports $port]
+    set_input_delay {*}$reference_clock -min -$hold_margin [get_ports $port]
+  }
+  unset_path_exceptions -hold -from [get_ports {presetn ref_rst_n}]
+}
+
 # The PLL's lock output has no timing arc. We bound it as an asynchronous signal into its synchronizers
 # in clk and pclk and into the core reset synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_pins u_pll/LOCK] ;# one core period to each first stage

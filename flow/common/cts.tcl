@@ -95,6 +95,16 @@ proc split_by_location {sinks parts} {
     [split_by_location [lrange $ordered $cut end] [expr {$parts - $low_parts}]]]
 }
 
+# Driver of a net, or NULL
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc group_center {sinks} {
   set sum_x 0
   set sum_y 0
@@ -152,6 +162,59 @@ if {[info exists ::env(CLOCK_GATE_FANOUT)]} {
   puts "clock gate copies added: $clones"
 }
 
+# Test enables of the clock gates, buffered by location
+# One net carried test_mode to 40 clock gates over 72 um, and the write-back data gates at its far end
+# saw 356 ps of slew at SS once routed, over the 320 ps limit, where the estimate at global route had
+# been within it (slice-route-14). With TEST_ENABLE_FANOUT, a net that feeds more clock gate test
+# enables than that is cut by location into groups of at most that many, and each group gets a buffer
+# of its own (TEST_ENABLE_BUFFER) at its middle, fed from the net. Nets from tie cells stay as they are.
+if {[info exists ::env(TEST_ENABLE_FANOUT)]} {
+  set enable_limit $::env(TEST_ENABLE_FANOUT)
+  set enable_master [[ord::get_db] findMaster [stage_env TEST_ENABLE_BUFFER]]
+  if {$enable_master eq "NULL"} {
+    error "no master [stage_env TEST_ENABLE_BUFFER]"
+  }
+  set enable_loads {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend enable_loads [$net getName] $iterm
+  }
+  set enable_buffers 0
+  foreach {net_name loads} $enable_loads {
+    set net [$block findNet $net_name]
+    set driver [leaf_driver $net]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parts [expr {([llength $loads] + $enable_limit - 1) / $enable_limit}]
+    if {$parts <= 1} {
+      continue
+    }
+    foreach group [split_by_location $loads $parts] {
+      set name "test_enable_buf_$enable_buffers"
+      set buffer [odb::dbInst_create $block $enable_master $name]
+      set group_net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach load $group {
+        $load disconnect
+        $load connect $group_net
+      }
+      $buffer setLocation {*}[group_center $group]
+      $buffer setPlacementStatus PLACED
+      incr enable_buffers
+    }
+  }
+  puts "test enable buffers added: $enable_buffers"
+}
+
 # A level with its own trunk builds it first and names the nets below it
 set tree_nets {}
 if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
@@ -190,15 +253,6 @@ proc is_register_leaf {net} {
     }
   }
   return 0
-}
-
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Net at the top of a buffer chain, the clock port's net or a clock gate's output

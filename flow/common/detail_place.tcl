@@ -18,6 +18,36 @@ if {[stage_env SETUP_REPAIR]} {
 }
 
 # Legal placement
+# A level may pad the cells in one area at legalisation (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each
+# side), to spread a spot that the detailed router could not finish. Later legalisations keep the
+# spread cells where they are.
+if {[info exists ::env(PAD_AREA)]} {
+  lassign $::env(PAD_AREA) pad_x1 pad_y1 pad_x2 pad_y2
+  set pad_block [ord::get_db_block]
+  set pad_dbu [$pad_block getDbUnitsPerMicron]
+  set padded {}
+  foreach inst [$pad_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $pad_dbu}]
+    set y [expr {double($y) / $pad_dbu}]
+    if {$x >= $pad_x1 && $x < $pad_x2 && $y >= $pad_y1 && $y < $pad_y2} {
+      lappend padded $inst
+    }
+  }
+  if {[llength $padded] == 0} {
+    error "PAD_AREA $::env(PAD_AREA) holds no movable cell"
+  }
+  # set_placement_padding -instances takes SDC names, which the escaped bus names break, so each
+  # database instance is padded directly
+  foreach inst $padded {
+    dpl::set_padding_inst $inst [stage_env PAD_SITES] [stage_env PAD_SITES]
+  }
+  puts "cells padded in PAD_AREA: [llength $padded]"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

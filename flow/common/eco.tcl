@@ -55,7 +55,23 @@ repair_design
 # The routed wires of repaired nets come out slower than the estimates that the repair works on, so the
 # stage can take a larger margin of its own (ECO_SETUP_MARGIN)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [stage_env SETUP_MARGIN]}]
+# A level may keep cells of some masters as they are during setup repair (ECO_KEEP_MASTERS): in
+# top-route-8 the setup repair downsized a hold delay cell, whose rerouted net then reached 372 ps of
+# slew against the 320 ps limit
+set kept_cells {}
+if {[info exists ::env(ECO_KEEP_MASTERS)]} {
+  foreach pattern $::env(ECO_KEEP_MASTERS) {
+    lappend kept_cells {*}[get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *]
+  }
+  if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
+  }
+  puts "cells kept through setup repair: [llength $kept_cells]"
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+if {[llength $kept_cells]} {
+  unset_dont_touch $kept_cells
+}
 if {[info exists ::env(HOLD_CELLS)]} {
   unset_dont_use $::env(HOLD_CELLS)
 }

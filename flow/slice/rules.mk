@@ -14,6 +14,10 @@ SLICE_LOAD := flow/common/load.tcl
 # The platform overwrites DONT_USE_CELLS from a design's config, so it goes on make's command line.
 # DFFHQx4 has no scan twin.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The OpenROAD stages may size the scan flops that the scan swap puts in: SDFHx1 has 120 ps of
+# clock-to-output at SS, and the coalescer's registered closed flags drive seven loads from it
+# (slice-route-14). The negative-edge scan flops stay out.
+SLICE_STAGE_DONT_USE := $(filter-out SDF*,$(SLICE_DONT_USE)) SDFL*
 
 # Cell libraries of the Vt flavours that synthesis uses, at each corner
 SLICE_VTS := $(patsubst %VT,%,$(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/slice/config.mk))
@@ -35,7 +39,7 @@ SLICE_SETTINGS = \
   LIB_FILES_TT="$(strip $(call slice_libs,TT))" \
   SET_RC_TCL=$(SLICE_ASAP7)/setRC.tcl \
   MAKE_TRACKS=$(SLICE_ASAP7)/openRoad/make_tracks.tcl \
-  DONT_USE="$(SLICE_DONT_USE)" \
+  DONT_USE="$(SLICE_STAGE_DONT_USE)" \
   FREE_TEST_PINS="scan_en test_mode" \
   TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(SLICE_VTS)) \
   TIE_PORTS="TIEHIx1_ASAP7_75t_$(firstword $(SLICE_VTS))/H TIELOx1_ASAP7_75t_$(firstword $(SLICE_VTS))/L" \
@@ -121,11 +125,20 @@ $(SLICE_BUILD)/stamps/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_sti
 $(SLICE_BUILD)/3_2_stitch.odb: $(SLICE_BUILD)/stamps/stitch
 	$(call slice_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(SLICE_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
 
+# Padding at legalisation in one area (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side). The detailed
+# router of slice-route-14 left 131 of its 145 markers in 16 x 30 um around (85, 112) um, among the
+# coalescer's entry compares. The global placement is the same with the same netlist, so the area
+# is fixed here; the padding spreads only the cells there, after the global placer, which did not
+# read it. Padding on every coalescer cell in global placement had doubled the probe's overflow.
+SLICE_PLACE_SETTINGS = PAD_AREA="76 94 96 130" PAD_SITES=1
+
 $(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS) $(SLICE_PLACE_SETTINGS))'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/place
-	$(call slice_stage,3_3_place,flow/common/detail_place.tcl,INPUT_DB=$(SLICE_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
+	$(call slice_stage,3_3_place,flow/common/detail_place.tcl,$(SLICE_PLACE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/place_summary.txt
 
 # Clock tree, routing and fill
@@ -152,7 +165,9 @@ SLICE_ROUTE_SETTINGS = \
   HOLD_MARGIN=10 \
   HOLD_CELLS="HB*xp67_ASAP7_75t_R" \
   FILL_CELLS="$(SLICE_FILL_CELLS)" \
-  RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules
+  RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules \
+  TEST_ENABLE_FANOUT=8 \
+  TEST_ENABLE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS))
 
 # Global route settings reach only the stages from global route on
 # The layer RC is fitted to the extraction of slice-route-13 per length of global route, where the
@@ -166,7 +181,8 @@ SLICE_GRT_SETTINGS = \
   LAYER_RC="M2 0.0367 0.1745 M3 0.0373 0.1856 M4 0.0222 0.2111 M5 0.0187 0.2074" \
   BLOCK_SETUP_MARGIN="u_coalescer 20" \
   CLOCK_UNCERTAINTY="30 8" \
-  SLEW_MARGIN=10
+  SLEW_MARGIN=10 \
+  AREA_ADJUSTMENTS="76 94 96 130 M2 0.5 M3 0.4 M4 0.25 M5 0.15"
 
 # The detailed router stops after 21 rounds, and the ECO stage routes the nets at its last markers
 # again. Left unbounded, it spent over an hour in its late rounds on three markers, up to 22 minutes a
