@@ -17,11 +17,10 @@ include flow/slice/rules.mk
 include flow/top/rules.mk
 include model/model.mk
 
-# Function checks at both levels: bench and mutants. Coverage joins CI at RTL freeze; until then it runs
-# in make coverage and in the full sign-off run.
+# Function checks at both levels: bench, coverage and mutants. Coverage joined CI at RTL freeze.
 signoff-function:
-	signoff run signoff/l2p_slice.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/l2p_slice.function
-	signoff run signoff/mehsana_l2p.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/mehsana_l2p.function
+	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/l2p_slice.function
+	signoff run signoff/mehsana_l2p.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mehsana_l2p.function
 
 coverage:
 	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/signoff/l2p_slice.coverage

@@ -1231,16 +1231,23 @@ run by ``make model``, outside CI.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is not frozen yet. The coalescer's count update sits in each entry,
-and the coalescer depth is 40 with the ``dlt_urgent`` request to the delta
-merge (slice-route-12). Run slice-route-6 missed setup after the clock tree by 51.3 ps
-on five probe registers, where an entry's count compare masked the probe, and
-after global route by 277.9 ps into the way state's set decode. Each entry now
-registers its count compares (zero, +1, -1 and one short of each limit) beside
-the count, the way state write is registered before its decode, and the way
-state read takes a one-hot set select registered a cycle ahead. With these the
-slice meets setup after the clock tree (run slice-route-8). Freeze waits on a
-routed slice. At
-freeze the slice outline joins the locked limits. It is now 138.240 x 207.360 um
-of core (die 139.320 x 208.440 um) at 53.6% utilization (run slice-route-13), and from then on every change
-is made as an ECO on the frozen database.
+The RTL is frozen at commit 63728c4: the RTL of the routed slice of
+slice-route-14 (729372f), with the coalescer's forward flags declared as an
+unpacked array so that Icarus elaborates them (the synthesized slice netlist is
+the same, byte for byte). The routed runs slice-route-14 and top-route-8 leave
+misses that the layout has to mend, none of them in the logic: one router spot
+in the coalescer, three setup paths of up to 12.2 ps in the slice, test enable
+slew, and clock skew and the dispatch-to-slice paths in the flat timing.
+
+The coalescer's count update sits in each entry, and the coalescer depth is 40
+with the ``dlt_urgent`` request to the delta merge (slice-route-12). Each entry
+registers its count compares (zero, +1, -1 and one short of each limit) and its
+expired and closed flags beside the count, the way state write is registered
+before its decode, and the way state read takes a one-hot set select registered
+a cycle ahead.
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and is listed with it in the run record that brings it in.
+Coverage runs in CI again (``make test``). The slice outline for the locked
+limits is 138.240 x 207.360 um of core (die 139.320 x 208.440 um) at 53.7%
+utilization on the final database (run slice-route-14).

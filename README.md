@@ -25,7 +25,8 @@ routed database with its ECO run again against the new slice's views. It passes 
 LVS, IR and clocks, and fails one pin over the slew limit (372 ps against 320 ps) that the ECO's setup
 repair left behind. Two tries at a second slew repair in the ECO stage did not mend it. The top also
 stays open on the slice's level and on the slice's deck markers. Flat timing, insertion delay, skew, SLVT share,
-static drop and scan shift ran on the two sign-off folders. The RTL is not frozen. Open items stand
+static drop and scan shift ran on the two sign-off folders. The RTL is frozen at 63728c4 (see the
+specification's section on RTL freeze). Open items stand
 in `signoff/pending`, one row per failing check with its figure.
 
 ## Targets and results
@@ -75,9 +76,9 @@ Verilog (netlist and scan shift simulations); the OpenSTA `sta` command (flat ti
 | `make top-place`, `make top-check` | the same for the top, against the slice abstract |
 | `make slice-final`, `make top-final` | clock tree, global and detailed route, fill, and GDS at each level |
 | `make signoff` | both levels from RTL to GDS, the sign-off command at each level, then the own checks (`make -k own-checks`): scan shift, flat timing, insertion delay and skew, SLVT share, IR per rail, floorplan checks on the final databases. Hours; outside CI |
-| `make coverage` | line and branch coverage at both levels (in CI again from RTL freeze) |
+| `make coverage` | line and branch coverage at both levels alone (CI runs it with the bench and mutants since RTL freeze) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 
-CI runs `.ci/run`, which installs what is missing and calls `make test`. A run of it in a clean clone of 8ce3b0b, with an empty HOME and 4 threads, passed in 42 minutes (the earlier failure of f56839b was the reset X-check, which Icarus could not compile; 473818e fixed it). Coverage, which takes about 10 minutes a level, stays out of CI until RTL freeze, as the requirements allow. The mutant draws and the slice's synthesis and placement are most of the time.
+CI runs `.ci/run`, which installs what is missing and calls `make test`. A run of it in a clean clone of 8ce3b0b, with an empty HOME and 4 threads, passed in 42 minutes (the earlier failure of f56839b was the reset X-check, which Icarus could not compile; 473818e fixed it). Since RTL freeze, CI also runs coverage, in the same sign-off runs as the bench and the mutants. The mutant draws and the slice's synthesis and placement are most of the time.
 
 Build output goes to `build/`. Documents are in `doc/` (reStructuredText), run records in `runs/`.
