@@ -1,4 +1,4 @@
-# Flat setup and hold of Mehsana-L2P across both levels, PLL configuration pins included
+# Flat setup, hold and slew of Mehsana-L2P across both levels, PLL configuration pins included
 # sta -no_init -exit scripts/flat_timing.tcl; ends FLAT_TIMING PASS or FAIL
 
 set script [file normalize [info script]]
@@ -34,6 +34,23 @@ if {[info exists env(FLAT_SESSION)]} {
     foreach endpoint [lrange [lsort -real -index 1 $endpoints] 0 4] {
       puts $summary "endpoint $check [join $endpoint]"
     }
+  }
+
+  # Slew limits across the hierarchy. Sign-off's top run reads the slice as a timing view, whose input
+  # pins carry no limit, so a slow net into a slice shows only here, at the slice's first cells.
+  set slew_report $out/$mode.$corner.slew.rpt
+  report_check_types -max_slew -violators -digits 1 > $slew_report
+  set stream [open $slew_report]
+  set slew_pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend slew_pins [list $pin $slew $slack]
+    }
+  }
+  close $stream
+  puts $summary "slew [llength $slew_pins]"
+  foreach entry [lrange [lsort -real -index 2 $slew_pins] 0 4] {
+    puts $summary "slew_pin [join $entry]"
   }
 
   # PLL configuration inputs, sampled on REFCLK with the Liberty's 150 ps setup and 80 ps hold
@@ -138,6 +155,17 @@ foreach session $sessions {
             dict set pll_worst "$check slack" $slack
           }
         }
+      }
+      slew {
+        set count [lindex $line 1]
+        puts [format "%-6s %-6s %-6s %d pins over their slew limit" $mode $corner slew $count]
+        if {$count > 0} {
+          lappend failures "$session $count pins over their slew limit"
+        }
+      }
+      slew_pin {
+        lassign $line - pin slew slack
+        lappend endpoints [format "  %-6s %-48s %10.1f" slew $pin $slack]
       }
       pll_timed {
         if {[lindex $line 1] == 0} {

@@ -52,14 +52,6 @@ set_routing_layers -signal [stage_env SIGNAL_LAYERS] -clock [stage_env CLOCK_LAY
 foreach {layer adjustment} [stage_env LAYER_ADJUSTMENTS] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# A level may take more room off in one area (AREA_ADJUSTMENTS: x1 y1 x2 y2 um, then layer and
-# adjustment pairs), where the detailed router found less room than the global router counted
-if {[info exists ::env(AREA_ADJUSTMENTS)]} {
-  set area [lrange $::env(AREA_ADJUSTMENTS) 0 3]
-  foreach {layer adjustment} [lrange $::env(AREA_ADJUSTMENTS) 4 end] {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
-  }
-}
 
 pin_access
 # A run that still overflows after its rounds is written out with its congestion report, to be judged

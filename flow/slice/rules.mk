@@ -113,11 +113,19 @@ $(SLICE_BUILD)/stamps/scan: $(SLICE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl
 $(SLICE_BUILD)/2_3_scan.odb: $(SLICE_BUILD)/stamps/scan
 	$(call slice_stage,2_3_scan,flow/common/scan_swap.tcl,INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb OUTPUT_DB=$@)
 
+# The coalescer's router spot at a lower placement density: a partial blockage over 30 x 44 um around
+# it took the cell area there from 54% to 43% of the area (slice-route-15), where padding alone had
+# moved cells by 0.04 um on average
+SLICE_PLACE_BLOCKAGE ?= 71 90 101 134 80
+SLICE_GPLACE_SETTINGS = $(if $(SLICE_PLACE_BLOCKAGE),PLACE_BLOCKAGE="$(SLICE_PLACE_BLOCKAGE)")
+
 $(SLICE_BUILD)/stamps/gplace: $(SLICE_BUILD)/2_3_scan.odb flow/common/global_place.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS) $(SLICE_GPLACE_SETTINGS))'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(SLICE_BUILD)/3_1_gplace.odb: $(SLICE_BUILD)/stamps/gplace
-	$(call slice_stage,3_1_gplace,flow/common/global_place.tcl,INPUT_DB=$(SLICE_BUILD)/2_3_scan.odb OUTPUT_DB=$@)
+	$(call slice_stage,3_1_gplace,flow/common/global_place.tcl,$(SLICE_GPLACE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/2_3_scan.odb OUTPUT_DB=$@)
 
 $(SLICE_BUILD)/stamps/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(SLICE_LOAD) slice-always
 	$(slice_stamp)
@@ -125,11 +133,10 @@ $(SLICE_BUILD)/stamps/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_sti
 $(SLICE_BUILD)/3_2_stitch.odb: $(SLICE_BUILD)/stamps/stitch
 	$(call slice_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(SLICE_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
 
-# Padding at legalisation in one area (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side). The detailed
-# router of slice-route-14 left 131 of its 145 markers in 16 x 30 um around (85, 112) um, among the
-# coalescer's entry compares. The global placement is the same with the same netlist, so the area
-# is fixed here; the padding spreads only the cells there, after the global placer, which did not
-# read it. Padding on every coalescer cell in global placement had doubled the probe's overflow.
+# Padding at legalisation in the same spot (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side). The
+# detailed router of slice-route-14 left 131 of its 145 markers in 16 x 30 um around (85, 112) um, among
+# the coalescer's entry compares. Padding on every coalescer cell in global placement had doubled the
+# congestion probe's overflow (slice-route-12), so only the cells in the spot are padded.
 SLICE_PLACE_SETTINGS = PAD_AREA="76 94 96 130" PAD_SITES=1
 
 $(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(SLICE_LOAD) slice-always
@@ -181,8 +188,7 @@ SLICE_GRT_SETTINGS = \
   LAYER_RC="M2 0.0367 0.1745 M3 0.0373 0.1856 M4 0.0222 0.2111 M5 0.0187 0.2074" \
   BLOCK_SETUP_MARGIN="u_coalescer 20" \
   CLOCK_UNCERTAINTY="30 8" \
-  SLEW_MARGIN=10 \
-  AREA_ADJUSTMENTS="76 94 96 130 M2 0.5 M3 0.4 M4 0.25 M5 0.15"
+  SLEW_MARGIN=10
 
 # The detailed router stops after 21 rounds, and the ECO stage routes the nets at its last markers
 # again. Left unbounded, it spent over an hour in its late rounds on three markers, up to 22 minutes a
@@ -258,7 +264,13 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/stream.sh
 # have the same outline, pins and obstructions.
 SLICE_ABSTRACT_STAGE ?= place
 slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(SLICE_ABSTRACT_STAGE)),3_place,$(if $(filter cts,$(SLICE_ABSTRACT_STAGE)),4_cts,6_final)).odb
-slice_abstract_settings = $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1) \
+# Every view carries the cell libraries' slew limit of 320 ps at its pins. In the flat timing of
+# top-route-8 with slice-route-14, 228 slice input buffers saw more than that (up to 831 ps at SS), which
+# the top's repair and sign-off had not seen at the model's pins. The slow view takes its setup values at
+# an input transition of 150 ps, because the first cell inside ran 55 ps slower than the model said on a
+# 233 ps input (flat timing of the same pair). The fast view keeps the ideal input, which is the harder
+# case for hold.
+slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1) \
   $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules) \
   $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_RC_LAYER=M5)
 
@@ -269,7 +281,7 @@ $(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_BUILD)/stamps/abstract
 	$(call slice_stage,abstract_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) ABSTRACT_LEF=$@)
 
 $(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_BUILD)/stamps/abstract
-	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)
+	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_INPUT_TRANSITION=150 ABSTRACT_LIB=$@)
 
 $(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_BUILD)/stamps/abstract
 	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)

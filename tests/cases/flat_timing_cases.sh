@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# scripts/flat_timing.tcl on the two-level test netlist: clean, a slow net in the slice, no PLL hold padding, a net without parasitics
+# scripts/flat_timing.tcl on the two-level test netlist: clean, a slow net in the slice (setup and slew), no PLL hold padding, a net without parasitics
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 cases=tests/cases
@@ -28,6 +28,7 @@ run() {
 
 run clean PASS "func   SS     setup"
 run slow_slice_net FAIL "func/SS setup WNS" FLAT_SLICE_SPEF=$inputs/flat_timing_slice_heavy_net.spef
+run slow_slice_net_slew FAIL "func/SS [0-9]* pins over their slew limit" FLAT_SLICE_SPEF=$inputs/flat_timing_slice_heavy_net.spef
 run pll_hold FAIL "PLL configuration hold" \
   FLAT_TOP_NETLIST=$inputs/flat_timing_pll_hold_top.v FLAT_TOP_SPEF=$inputs/flat_timing_pll_hold_top.spef
 run missing_spef FAIL "could not run" FLAT_SLICE_SPEF=$inputs/no_such.spef
