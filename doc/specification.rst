@@ -1154,11 +1154,15 @@ are these:
        1,000) and gives the activity for power.
    * - ``same_lba``
      - Back-to-back updates to one LBA and one line on a cold cache, repeated
-       chunks, and one entry remapped twice.
+       chunks, and one entry remapped twice. Then the window in which held
+       deltas leave, with COAL_HOLD counted in ticks (600) and in cycles (6),
+       and a walk that closes blocker entries at either end of each
+       coalescer and holds four deltas beside them, so that every one of the
+       40 entries must keep its delta for more than COAL_HOLD and send it
+       within the window, at holds of 8 and 600.
    * - ``miss_fill``
      - Misses, evictions, misses on a line in the cycles after its eviction,
-       the DRAM image after write-back, and the window in which held deltas
-       leave, with COAL_HOLD counted in ticks (600) and in cycles (6).
+       and the DRAM image after write-back.
    * - ``full_tables``
      - Fills the tracker, the held buffer and, in each slice, the coalescer
        from both ends, and withholds credits. A chunk that already holds an

@@ -116,9 +116,11 @@ We wrote two versions of that change into scratch copies of the RTL, with the fl
 out because the mutated netlist has none. Updating the flags only off the ticks failed 2 of 15 runs of the new
 bench, and never updating them on a tick failed 5. The old bench caught the second as well (5 of 15),
 so the sign-off's mutant is narrower than either, probably one entry's flag, and it was not
-reproduced. The ``miss_fill`` run now also checks the window of held deltas at a hold counted in
-cycles (6) beside the one counted in ticks (600); with that, the bench passed 15 of 15 runs at the
-slice and 16 of 16 at the top on the design. Whether it kills survivor 12 will show only in a later draw that picks it.
+reproduced. The ``same_lba`` run (named ``miss_fill`` here before, in error) now also checks the
+window of held deltas at a hold counted in cycles (6) beside the one counted in ticks (600); with
+that, the bench passed 15 of 15 runs at the slice and 16 of 16 at the top on the design. The
+sign-off draw of ecb8fab still left survivor 12, and the walk over every coalescer entry that
+followed is described in slice-route-15.
 
 What the next run should try
 ----------------------------

@@ -1448,6 +1448,7 @@ module mehsana_l2p_tb;
     // A hold of up to 8 cycles is counted in cycles and a longer one in ticks, so both are run
     held_deltas(reused, 600);
     held_deltas(reused, 6);
+    held_walk();
 
     // rejected updates
     send(make_lba(0, 5, random_tag(), 1), fresh_chunk(), 4'h0);

@@ -625,3 +625,145 @@
     set_hold(coal_hold);
     check_all('0);
   endtask
+
+  // A MAP of an unmapped LBA sends only an increment, which takes the highest free coalescer
+  // entry, and an UNMAP only a decrement, which takes the lowest. Closed entries stay put while the
+  // credits are withheld, so each step closes a few more blockers at one end of every slice's
+  // table and then holds four deltas beside them. The credits come back once those are merged, the
+  // blockers leave, and only age can send the held deltas. Each must leave after more than
+  // COAL_HOLD, so every entry sees its earliest and latest time at a hold counted in cycles and at
+  // one counted in ticks. The two output lanes of a slice still take a blocker each, so the held
+  // deltas land two entries nearer the end, and the steps overlap to reach every entry.
+  task automatic held_walk();
+    lba_t unmapped[4][$];
+    lba_t mapped[4][$];
+    line_t lines[$];
+    int holds[2];
+    holds = '{8, 600};
+    credit_delay_max = 0;
+
+    // Cached lines with half of their LBAs mapped
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 50; n++) begin
+        lba_t lba;
+        lba = make_lba(s, 100 + n, 28'h36_0000 + 28'(n), 0);
+        lines.push_back(lba[39:2]);
+        for (int k = 0; k < 4; k++) begin
+          unmapped[s].push_back({lba[39:2], 2'(k)});
+        end
+      end
+    end
+    zero_lines(lines);
+    foreach (lines[i]) begin
+      send({lines[i], 2'd0}, 36'b0, OPCODE_UNMAP);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 64; n++) begin
+        mapped[s].push_back(unmapped[s].pop_front());
+        send(mapped[s][$], fresh_chunk(), OPCODE_MAP);
+      end
+    end
+    drain();
+
+    foreach (holds[pass]) begin
+      for (int step = 0; step < 12; step++) begin
+        bit top;
+        int blockers;
+        int count;
+        int waited;
+        int late;
+        longint returned_at;
+        chunk_t chunks[$];
+        longint sent_at[$];
+        string what;
+        top = step >= 5;
+        blockers = top ? 4 * (step - 5) : 4 * step;
+        what = $sformatf("held deltas beside %0d blockers at the %s with COAL_HOLD at %0d", blockers,
+                         top ? "top" : "bottom", holds[pass]);
+
+        // Credits spent and blockers closed
+        withhold_credits = 1'b1;
+        set_hold(16'h0);
+        count = credits_held;
+        for (int n = 0; n < count; n++) begin
+          lba_t lba;
+          lba = mapped[n % 4].pop_front();
+          send(lba, fresh_chunk(), OPCODE_MAP);
+          mapped[n % 4].push_back(lba);
+        end
+        wait_sent();
+        waited = 0;
+        while (credits_held > 0 && waited < 2000) begin
+          @(posedge clk_out);
+          waited++;
+        end
+        if (credits_held > 0) begin
+          fail($sformatf("%s: the block still holds %0d credits", what, credits_held));
+        end
+        for (int n = 0; n < blockers; n++) begin
+          for (int s = 0; s < 4; s++) begin
+            if (top) begin
+              mapped[s].push_back(unmapped[s].pop_front());
+              send(mapped[s][$], fresh_chunk(), OPCODE_MAP);
+            end else begin
+              unmapped[s].push_back(mapped[s].pop_front());
+              send(unmapped[s][$], 36'b0, OPCODE_UNMAP);
+            end
+          end
+        end
+        wait_sent();
+        core_cycles(30);
+        set_hold(16'(holds[pass]));
+
+        // Four held deltas in each slice
+        transfer_log.delete();
+        transfer_logging = 1'b1;
+        delta_arrival.delete();
+        for (int n = 0; n < 4; n++) begin
+          for (int s = 0; s < 4; s++) begin
+            if (top) begin
+              mapped[s].push_back(unmapped[s].pop_front());
+              chunks.push_back(fresh_chunk());
+              send(mapped[s][$], chunks[$], OPCODE_MAP);
+            end else begin
+              unmapped[s].push_back(mapped[s].pop_front());
+              chunks.push_back(model.map_get(unmapped[s][$]).chunk);
+              send(unmapped[s][$], 36'b0, OPCODE_UNMAP);
+            end
+          end
+        end
+        wait_sent();
+        transfer_logging = 1'b0;
+        core_cycles(12);
+        withhold_credits = 1'b0;
+        returned_at = core_cycle;
+
+        // Deltas that close before the credits return wait for them, behind at most every blocker
+        late = holds[pass] + (holds[pass] + 7) / 8 + 7 + 32 + 4 * blockers;
+        core_cycles(late + 20);
+        if (transfer_log.size() != chunks.size()) begin
+          fail($sformatf("%s: %0d transfers logged, expected %0d", what, transfer_log.size(), chunks.size()));
+        end else begin
+          foreach (chunks[i]) begin
+            sent_at.push_back(transfer_log[i].cycle);
+          end
+          foreach (chunks[i]) begin
+            longint latest;
+            latest = (sent_at[i] > returned_at ? sent_at[i] : returned_at) + late;
+            if (!delta_arrival.exists(chunks[i])) begin
+              fail($sformatf("%s: no delta for chunk %h by cycle %0d", what, chunks[i], latest));
+            end else if (delta_arrival[chunks[i]] - sent_at[i] <= holds[pass] || delta_arrival[chunks[i]] > latest) begin
+              fail($sformatf("%s: delta for chunk %h left %0d cycles after its update", what, chunks[i],
+                             delta_arrival[chunks[i]] - sent_at[i]));
+            end
+          end
+        end
+      end
+      drain();
+      check_net_counts($sformatf("held deltas at COAL_HOLD %0d", holds[pass]));
+    end
+
+    set_hold(coal_hold);
+    credit_delay_max = 6;
+    check_all('0);
+  endtask
