@@ -1128,10 +1128,11 @@ wrongly, with over a million markers in its first round. And the router can
 stop on a pin of a kept net that has lost its last access point (DRT-1231),
 so that net loses its wires as well and the router starts again inside its
 old guides. At the top the stage closed setup and hold with no marker left
-(top-route-7). In the slice it did not converge: the repair resizes and adds
-cells in the coalescer, whose wiring is the densest of the block, and the
-router was still at 1,973 markers after ten rounds (slice-eco-1). It is
-therefore run at the slice only on request (``SLICE_ECO=1``).
+(top-route-7). In the slice it first did not converge, because the repair
+resized and added cells in the coalescer's densest spot (1,973 markers after
+ten rounds in slice-eco-1). Once that spot was placed at a lower density, the
+slice's ECO went from 1,390 markers to none in six rounds and took setup from
+-6.1 to +12.7 ps (slice-route-15), so it is part of both levels' flows.
 
 Verification
 ------------

@@ -238,10 +238,10 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/stamps/eco
 	  INPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef ECO_MARKERS=$(SLICE_BUILD)/reports/route_drc.rpt OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
-# The ECO stage joins the chain with SLICE_ECO=1. Its detailed route has not converged in the
-# coalescer, where the repair resizes and adds cells among dense wiring: 1,973 markers after ten rounds
-# on slice-route-13, and 227 after fourteen on slice-route-14, where a scan enable net had lost its
-# wires. By default the final stage therefore reads the routed database.
+# The final stage reads the ECO's database. With the coalescer's spot at the lower density, the ECO's
+# router went from 1,390 markers to 0 in six rounds (slice-route-15), where it had not converged on
+# slice-route-13 and -14. A trial can skip the stage on the command line (make SLICE_ECO=0).
+SLICE_ECO ?= 1
 slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco,5_2_route).odb
 
 $(SLICE_BUILD)/stamps/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) slice-always
