@@ -889,6 +889,24 @@ All slice pins are on the spine-facing long edge, in the half nearest the
 die's centre line, with the clock pin in the middle of that group. Signals use
 M1 to M5, power straps M5 and M6, and the power pins are on M6.
 
+The coalescer's entry compares gather between their entries, the broadcast
+delta chunks and the probe's reductions, around (85, 112) um. At the global
+placer's density there, 54% of the area in cells, the detailed router left
+131 markers in one 16 x 30 um spot (slice-route-14). Global placement
+therefore sees a partial blockage of 80% over x 71 to 101 um and y 90 to
+134 um, which brings the cells there to 43% of the area, and legalisation pads
+the cells in the spot by one site on each side. With both, the router left 2
+markers and the ECO stage none (slice-route-15).
+
+The slice's timing views are written from the final database, one session a
+corner, with ideal drivers on the ports. They carry the cell libraries' slew
+limit of 320 ps at every pin, so that the top repairs and checks the nets into
+the slice. Their setup and hold values are single figures at one input
+transition. The slow view takes them at 150 ps, because a slow input makes the
+port buffers inside about 55 ps slower than an ideal one (flat timing of
+top-route-8), and the fast view at an ideal input, which is the harder case
+for hold.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
@@ -1132,7 +1150,10 @@ old guides. At the top the stage closed setup and hold with no marker left
 resized and added cells in the coalescer's densest spot (1,973 markers after
 ten rounds in slice-eco-1). Once that spot was placed at a lower density, the
 slice's ECO went from 1,390 markers to none in six rounds and took setup from
--6.1 to +12.7 ps (slice-route-15), so it is part of both levels' flows.
+-6.1 to +12.7 ps (slice-route-15), so it is part of both levels' flows. The
+top runs the stage twice, because in top-route-10 the first round's router
+kept 420 markers on nets that the round had added or resized, and a second
+round that routed those nets again reached none.
 
 Verification
 ------------

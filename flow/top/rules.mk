@@ -143,8 +143,18 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/common/extract.tcl flo
 	  ECO_MARKERS=$(TOP_BUILD)/reports/route_drc.rpt OUTPUT_DB=$@)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
+# A second ECO round on the first one's database, with the nets at its router's last markers routed
+# again. In top-route-10 the first round's router repeated 420 markers on nets that it had added or
+# resized for 60 rounds, and the second round took them to 0 in six.
+$(TOP_BUILD)/5_3_eco2.odb: $(TOP_BUILD)/5_3_eco.odb flow/common/extract.tcl flow/common/eco.tcl
+	cp $(TOP_BUILD)/reports/eco_route_drc.rpt $(TOP_BUILD)/reports/eco1_route_drc.rpt
+	$(call top_stage,5_3_extract2,flow/common/extract.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$< OUTPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef)
+	$(call top_stage,5_3_eco2,flow/common/eco.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$< INPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef \
+	  ECO_MARKERS=$(TOP_BUILD)/reports/eco1_route_drc.rpt OUTPUT_DB=$@)
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
 # The routed top over the slice abstract that sign-off reads, which may be newer than the one it was routed with
-$(TOP_BUILD)/5_4_views.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/slice_views.tcl $(SLICE_LEF)
+$(TOP_BUILD)/5_4_views.odb: $(TOP_BUILD)/5_3_eco2.odb flow/top/slice_views.tcl $(SLICE_LEF)
 	@$(TOP_SETTINGS) WRITE_DEF=1 INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -exit flow/top/slice_views.tcl > $(TOP_BUILD)/logs/5_4_views_def.log 2>&1
 	@$(TOP_SETTINGS) OUTPUT_DB=$@ openroad -no_init -exit flow/top/slice_views.tcl > $(TOP_BUILD)/logs/5_4_views.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_4_views.log; exit 1; }
@@ -166,7 +176,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_3_eco2.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 
 # Floorplan, power and scan targets on the placed top
