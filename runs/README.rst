@@ -403,11 +403,45 @@ The records below explain the runs that decided something.
      - 0 router markers; 6 deck markers of the slice
      - 3,811.7 (sign-off)
 
+   * - top-route-9
+     - 3ad6164
+     - top
+     - tree, routes and ECO against slice-route-14; flat timing
+     - +19.9 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0 router markers
+     - n/m
+
+   * - slice-route-15
+     - a0a2031 (layout of 3ad6164 and 340c6c1)
+     - slice
+     - GDS and sign-off
+     - +12.7 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers (2 before the ECO); deck clean in 59 of 294 windows
+     - 8,617.5 (placement)
+
+   * - top-route-10
+     - 4a4d54c (top flow of 3ad6164)
+     - top
+     - placement repair to GDS against slice-route-15, sign-off
+     - -22.2 (sign-off)
+     - -0.02
+     - +10.2
+     - 0
+     - 0 router markers after two ECO rounds; deck clean in 327 of 1,634 windows
+     - 3,943.8 (sign-off)
+
 Records: bench-1_, bench-2_, mutants-1_, mutants-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
 top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top-cts-2), bench-3_, scan-1_,
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
-top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_.
+top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
+slice-route-15_, top-route-10_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -450,3 +484,6 @@ top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route
 .. _slice-rc-1: slice-rc-1.rst
 .. _slice-route-14: slice-route-14.rst
 .. _top-route-8: top-route-8.rst
+.. _top-route-9: top-route-9.rst
+.. _slice-route-15: slice-route-15.rst
+.. _top-route-10: top-route-10.rst

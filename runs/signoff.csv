@@ -1,30 +1,30 @@
 name,figure,value
 l2p_slice,bench_hit_updates_per_kcycle,1000
 l2p_slice,bench_one_slice_hit_updates_per_kcycle,1000
-l2p_slice,cell_area_um2,8972.69
+l2p_slice,cell_area_um2,8970.01
 l2p_slice,core_area_um2,28665.4
 l2p_slice,die_area_um2,29039.9
 l2p_slice,excepted_endpoints,0
 l2p_slice,exceptions,4
-l2p_slice,hold_slack_ns,0.00585
+l2p_slice,hold_slack_ns,0.010026
 l2p_slice,period_ns,1
-l2p_slice,power_mw,62.2622
-l2p_slice,setup_slack_ns,-0.012237
+l2p_slice,power_mw,62.3129
+l2p_slice,setup_slack_ns,0.012674
 l2p_slice,synth_cells,56565
 l2p_slice,timed_endpoints,40646
-l2p_slice,wire_length_um,649716
+l2p_slice,wire_length_um,660336
 mehsana_l2p,bench_hit_updates_per_kcycle,1000
 mehsana_l2p,bench_one_slice_hit_updates_per_kcycle,1000
-mehsana_l2p,cell_area_um2,3811.72
+mehsana_l2p,cell_area_um2,3943.77
 mehsana_l2p,core_area_um2,40912.6
 mehsana_l2p,die_area_um2,161736
 mehsana_l2p,excepted_endpoints,4224
 mehsana_l2p,exceptions,27
-mehsana_l2p,hold_slack_ns,0.010064
+mehsana_l2p,hold_slack_ns,0.010157
 mehsana_l2p,max_delays_ns,16
 mehsana_l2p,period_ns,10
-mehsana_l2p,power_mw,261.135
-mehsana_l2p,setup_slack_ns,0.018207
+mehsana_l2p,power_mw,261.364
+mehsana_l2p,setup_slack_ns,-0.022151
 mehsana_l2p,synth_cells,20513
 mehsana_l2p,timed_endpoints,22266
-mehsana_l2p,wire_length_um,589076
+mehsana_l2p,wire_length_um,589600
