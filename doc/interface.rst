@@ -707,6 +707,13 @@ its ready is seen. W beats follow the order of their AW, and the order of AW
 and W of one write is free. ``m_axi_rready`` and ``m_axi_bready`` are high in
 every cycle in which the core is out of reset.
 
+A response reaches its slice two cycles after its transfer at the pins,
+because it is registered at the pins and again at the die's centre line, next
+to the slices. The slice's fill and write-back response ports are driven from
+that second register. At the ports the delay shows only in the time from a
+response to a request that waits for it, such as a retry or a read behind an
+acknowledged write-back.
+
 At most one transaction per map line is outstanding at any time. A miss on a
 line whose write-back has not yet been acknowledged waits for the write
 response before its read is issued, so the slave never has to order a read

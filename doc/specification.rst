@@ -555,7 +555,8 @@ The spine holds these units:
 * **Spill arbiter** (centre). Round-robin over the slices' fill requests (AR)
   and write-backs (AW and W), single-beat 256-bit transfers, with responses
   routed back by ID. The granted request is registered here, next to the
-  slices, before it goes south to the pin registers.
+  slices, before it goes south to the pin registers, and every response is
+  registered here again on its way from the pin registers to the slices.
 * **AXI4 pipeline** (south). Register slices at the ``m_axi_*`` pins, split
   around the PLL keep-out with the write channels on its west side and the
   read channels on its east side.
@@ -605,6 +606,18 @@ registers can take it, so AW and W of one write reach their pins in the same
 cycle. Each channel takes one request every two cycles, and without other
 traffic ``m_axi_arvalid`` or ``m_axi_awvalid`` rises in the third cycle after
 the slice raises its request valid.
+
+Responses take two registers on the way back. The AXI4 pipeline registers R
+and B at the pins, and the spill arbiter registers them again at the centre
+line. It decodes the slice from the top two ID bits in front of that register,
+so every ``fill_rsp_*`` and ``wb_rsp_*`` input of a slice is driven by a
+flip-flop with no logic behind it. A response transferred at the pins in
+cycle *n* is at the slice's ports in cycle *n* + 2. Driven straight from the
+pin registers, about 220 um away, these inputs missed setup at SS by 22.2 ps
+into ``u_slice0`` on the routed top (run top-route-10). The slices have no
+ready on these ports and take every response, which is why ``m_axi_rready``
+and ``m_axi_bready`` are high whenever the core is out of reset and the
+register at the centre line needs no skid entry.
 
 The delta merge keeps its slice pointer one-hot. From the pointer and the
 registered urgent flags it forms the order of the four slices, urgent slices

@@ -5,7 +5,7 @@
 // registered here, next to the slices, and it goes on to the pin registers from that
 // stage, so the long wire south and the address add get a cycle of their own. This allows
 // one request every two cycles per channel. The ID is {slice, 0, buffer}, and responses
-// from the pin registers are routed back by it.
+// from the pin registers are routed back by it through a register stage of their own.
 module spine_spill_arbiter
   import l2p_pkg::*;
 (
@@ -229,16 +229,31 @@ module spine_spill_arbiter
   assign w_valid = aw_valid;
   assign w_data = wb_stage_data_q;
 
-  // A pulse or a full stage is a request on its way to the pin registers
-  assign idle = fill_req_ready == '0 && wb_req_ready == '0 && !fill_stage_valid_q && !wb_stage_valid_q;
+  // Response registers
+  // Each response is registered again here, next to the slice pins, because the wire from
+  // the AXI pipeline's registers at the south pins, about 220 um away, missed setup into the
+  // slices on the routed top. Slices take every response and have no ready, so one stage
+  // without a skid entry loses and repeats nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_rsp_valid <= '0;
+      wb_rsp_valid <= '0;
+    end else begin
+      fill_rsp_valid <= r_valid ? 4'(1 << r_id[3:2]) : 4'b0;
+      wb_rsp_valid <= b_valid ? 4'(1 << b_id[3:2]) : 4'b0;
+    end
+  end
 
-  // Responses by ID
-  assign fill_rsp_valid = r_valid ? 4'(1 << r_id[3:2]) : 4'b0;
-  assign fill_rsp_buffer = r_id[0];
-  assign fill_rsp_data = r_data;
-  assign fill_rsp_error = r_resp[1];
-  assign wb_rsp_valid = b_valid ? 4'(1 << b_id[3:2]) : 4'b0;
-  assign wb_rsp_buffer = b_id[0];
-  assign wb_rsp_error = b_resp[1];
+  always_ff @(posedge clk) begin
+    fill_rsp_buffer <= r_id[0];
+    fill_rsp_data <= r_data;
+    fill_rsp_error <= r_resp[1];
+    wb_rsp_buffer <= b_id[0];
+    wb_rsp_error <= b_resp[1];
+  end
+
+  // A pulse, a full stage or a registered response is a transfer still under way
+  assign idle = fill_req_ready == '0 && wb_req_ready == '0 && !fill_stage_valid_q && !wb_stage_valid_q
+             && fill_rsp_valid == '0 && wb_rsp_valid == '0;
 
 endmodule
