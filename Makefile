@@ -8,6 +8,38 @@ BUILD := build
 
 export THREADS
 
+# Stage stamps
+# A stage's stamp holds the checksums of its input files and the settings that its scripts read. It is
+# written again only when they change, so a stage whose inputs were rebuilt with the same content does
+# not run again. $(1) is the settings, and $(2) the inputs that an earlier stage writes beside its database.
+define stamp
+	+@mkdir -p $(@D)$(if $(DRY_RUN), $(DRY_MARKS))
+	+@sha256sum $(filter-out stamp-always,$^) $(2) > $@.next$(if $(DRY_RUN), 2> /dev/null || true)
+	+@echo '$(subst ','\'',$(strip $(1)))' >> $@.next
+	+$(if $(DRY_RUN),@$(call dry_inputs_kept,$(2)) || rm -f $@)
+	+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+stamp-always:
+
+# A dry run (make -n) works on a copy of the stamps in $(BUILD)/dry, where every stage that would run
+# leaves a mark for the stamps after it. It lists the stages that a real run would start and leaves the
+# build as it is.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+DRY_FOLDER := $(BUILD)/dry
+DRY_MARKS := $(DRY_FOLDER)/marks
+ifneq ($(DRY_RUN),)
+DRY_COPY := $(shell if [ $(MAKELEVEL) -eq 0 ]; then rm -rf $(DRY_FOLDER); fi; \
+  for level in slice top; do \
+    if [ -d $(BUILD)/$$level/stamps ] && [ ! -d $(DRY_FOLDER)/$$level ]; then \
+      mkdir -p $(DRY_FOLDER) && cp -a $(BUILD)/$$level/stamps $(DRY_FOLDER)/$$level; \
+    fi; \
+  done)
+endif
+stamp_folder = $(if $(DRY_RUN),$(DRY_FOLDER)/$(1),$(BUILD)/$(1)/stamps)
+dry_mark = $(if $(DRY_RUN),$(file >$(DRY_MARKS)/$(subst /,_,$@)))
+dry_inputs_kept = $(foreach input,$(filter $(BUILD)/%,$^ $| $(1)),[ -e $(input) ] && [ ! -e $(DRY_MARKS)/$(subst /,_,$(input)) ] && ) true
+
 help:
 	@echo "make test      checks run in CI (bench, constraints, slice through placement)"
 	@echo "make model     Murphi models of the ordering rules (outside CI)"
@@ -26,8 +58,10 @@ coverage:
 	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/signoff/l2p_slice.coverage
 	signoff run signoff/mehsana_l2p.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/signoff/mehsana_l2p.coverage
 
-# Constraints and taps before routing: the placed slice, and the top's netlist against the slice abstract
-signoff-early: slice-place slice-abstract top-synth
+# Constraints and taps before routing: the placed slice, and the top's netlist against the placed slice's
+# abstract
+signoff-early:
+	$(MAKE) slice-place slice-abstract top-synth SLICE_ABSTRACT_STAGE=place
 	signoff run signoff/l2p_slice.toml --early $(BUILD)/slice/3_place.odb --out $(BUILD)/signoff/l2p_slice.early
 	signoff run signoff/mehsana_l2p.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/mehsana_l2p.early
 
@@ -73,4 +107,4 @@ check-top-final:
 
 test: signoff-function reset-xcheck slice-check signoff-early
 
-.PHONY: help signoff-function coverage signoff-early reset-xcheck test signoff own-checks
+.PHONY: help signoff-function coverage signoff-early reset-xcheck test signoff own-checks stamp-always

@@ -1,15 +1,15 @@
-# l2p_slice: ORFS synthesis, then the own OpenROAD stages through placement and the abstract
+# l2p_slice: ORFS synthesis, then the own OpenROAD stages to GDS and the abstract
 
 SLICE_BUILD := $(BUILD)/slice
-SLICE_ORFS := $(CURDIR)/$(SLICE_BUILD)/orfs
+SLICE_STAMPS := $(call stamp_folder,slice)
+SLICE_ORFS := $(abspath $(SLICE_BUILD))/orfs
 SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/asap7/l2p_slice/base
 SLICE_ORFS_REPORTS := $(SLICE_ORFS)/reports/asap7/l2p_slice/base
 SLICE_ASAP7 = $(FLOW_HOME)/platforms/asap7
 SLICE_NLDM = $(SLICE_ASAP7)/lib/NLDM
 
 SLICE_RTL_FILES := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
-SLICE_SDC := constraints/l2p_slice_func.sdc constraints/l2p_slice_shift.sdc constraints/l2p_slice_common.tcl
-SLICE_LOAD := flow/common/load.tcl
+SLICE_SDC := constraints/l2p_slice_func.sdc constraints/l2p_slice_common.tcl /opt/signoff/sdc.tcl
 
 # The platform overwrites DONT_USE_CELLS from a design's config, so it goes on make's command line.
 # DFFHQx4 has no scan twin.
@@ -28,137 +28,67 @@ slice_libs = $(foreach vt,$(SLICE_VTS),\
   $(SLICE_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(SLICE_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
   $(SLICE_NLDM)/fakeram_256x64.lib
+SLICE_LEFS = $(SLICE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_ASAP7)/lef/fakeram_256x64.lef
 
-# Stage settings
-SLICE_SETTINGS = \
-  DESIGN=l2p_slice \
-  SDC_FILE=constraints/l2p_slice_func.sdc \
-  LEF_FILES="$(SLICE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_ASAP7)/lef/fakeram_256x64.lef" \
-  LIB_FILES_SS="$(strip $(call slice_libs,SS))" \
-  LIB_FILES_FF="$(strip $(call slice_libs,FF))" \
-  LIB_FILES_TT="$(strip $(call slice_libs,TT))" \
-  SET_RC_TCL=$(SLICE_ASAP7)/setRC.tcl \
-  MAKE_TRACKS=$(SLICE_ASAP7)/openRoad/make_tracks.tcl \
-  DONT_USE="$(SLICE_STAGE_DONT_USE)" \
-  FREE_TEST_PINS="scan_en test_mode" \
-  TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(SLICE_VTS)) \
-  TIE_PORTS="TIEHIx1_ASAP7_75t_$(firstword $(SLICE_VTS))/H TIELOx1_ASAP7_75t_$(firstword $(SLICE_VTS))/L" \
-  CORE_UTILIZATION=53 \
-  CORE_ASPECT_RATIO=1.5 \
-  PLACE_GROWTH=1.06 \
-  PLACE_DENSITY=0.60 \
-  SETUP_REPAIR=1 \
-  SIGNAL_LAYERS=M2-M5 \
-  CLOCK_LAYERS=M4-M5 \
-  SCAN_CHAINS="clk:0 clk:1 clk:2 clk:3" \
-  REPORT_DIR=$(SLICE_BUILD)/reports
+# Files that load.tcl reads in every OpenROAD stage, for the corners given
+slice_load = flow/common/load.tcl $(SLICE_SDC) $(SLICE_ASAP7)/setRC.tcl $(foreach corner,$(1),$(call slice_libs,$(corner)))
+SLICE_LOAD = $(call slice_load,SS FF)
 
-# A stamp changes only when the content of its inputs or the settings change, so a stage
-# whose inputs were rebuilt unchanged does not run again.
-define slice_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS))'; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-endef
-
-# One OpenROAD stage: $(1) name, $(2) script, $(3) inputs and outputs
-define slice_stage
-	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(@D)
-	@echo "slice $(1)"
-	@$(SLICE_SETTINGS) $(3) /usr/bin/time -f '$(1): %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/$(1).time \
-	  openroad -no_init -threads $(THREADS) -exit $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
-	  || { grep -v 'STA-1111\|STA-1212' $(SLICE_BUILD)/logs/$(1).log | tail -20; exit 1; }
-	@! grep -q '^Error' $(SLICE_BUILD)/logs/$(1).log
-	@cat $(SLICE_BUILD)/logs/$(1).time
-endef
+# Settings by stage
 
 # Synthesis
-$(SLICE_BUILD)/stamps/synth: $(SLICE_RTL_FILES) $(SLICE_SDC) flow/slice/config.mk flow/slice/canonicalize.tcl slice-always
-	$(slice_stamp)
+SLICE_SYNTH_SETTINGS = DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/stamps/synth
-	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME does not name the ORFS flow folder"; exit 1; }
-	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) clean_synth > /dev/null
-	/usr/bin/time -f 'synth: %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/1_synth.time \
-	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) \
-	  DONT_USE_CELLS="$(SLICE_DONT_USE)" synth > $(SLICE_BUILD)/logs/1_synth.log 2>&1 \
-	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
-	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
-	@tail -n 40 $(SLICE_BUILD)/reports/synth_stat.txt | grep ' cells$$' | tail -n 1
-	@cat $(SLICE_BUILD)/logs/1_synth.time
+# Every OpenROAD stage: constraints, wire RC, cells kept out and the libraries of each corner loaded
+SLICE_LOAD_SETTINGS = \
+  SDC_FILE=constraints/l2p_slice_func.sdc \
+  SET_RC_TCL=$(SLICE_ASAP7)/setRC.tcl \
+  DONT_USE="$(SLICE_STAGE_DONT_USE)" \
+  FREE_TEST_PINS="scan_en test_mode"
+slice_corner_settings = $(foreach corner,$(1),LIB_FILES_$(corner)="$(strip $(call slice_libs,$(corner)))")
+SLICE_CORNER_SETTINGS = $(call slice_corner_settings,SS FF)
 
-# Floorplan and power grid
-$(SLICE_BUILD)/stamps/floorplan: $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_LOAD) $(SLICE_SDC) slice-always
-	$(slice_stamp)
+# Floorplan; the abstracts read the design name too
+SLICE_FLOORPLAN_SETTINGS = \
+  DESIGN=l2p_slice \
+  LEF_FILES="$(SLICE_LEFS)" \
+  MAKE_TRACKS=$(SLICE_ASAP7)/openRoad/make_tracks.tcl \
+  TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  CORE_UTILIZATION=53 \
+  CORE_ASPECT_RATIO=1.5 \
+  PLACE_GROWTH=1.06
 
-$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan
-	$(call slice_stage,2_1_floorplan,flow/slice/floorplan.tcl,INPUT_NETLIST=$(SLICE_BUILD)/1_synth.v OUTPUT_DB=$@)
+# Routing layers, from global placement to the ECO
+SLICE_LAYER_SETTINGS = \
+  SIGNAL_LAYERS=M2-M5 \
+  CLOCK_LAYERS=M4-M5
 
-$(SLICE_BUILD)/stamps/pdn: $(SLICE_BUILD)/2_1_floorplan.odb flow/slice/pdn.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
-
-$(SLICE_BUILD)/2_2_pdn.odb: $(SLICE_BUILD)/stamps/pdn
-	$(call slice_stage,2_2_pdn,flow/slice/pdn.tcl,INPUT_DB=$(SLICE_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@)
-
-# Outline and pins for the top level, before the slice is placed
-$(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef: $(SLICE_BUILD)/stamps/pdn $(SLICE_BUILD)/2_2_pdn.odb flow/common/abstract.tcl
-	$(call slice_stage,abstract_floorplan,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb ABSTRACT_LEF=$@)
-
-# Scan swap and placement
-$(SLICE_BUILD)/stamps/scan: $(SLICE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
-
-$(SLICE_BUILD)/2_3_scan.odb: $(SLICE_BUILD)/stamps/scan
-	$(call slice_stage,2_3_scan,flow/common/scan_swap.tcl,INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb OUTPUT_DB=$@)
-
+# Global placement
+SLICE_GPLACE_SETTINGS = PLACE_DENSITY=0.60
 # The coalescer's router spot at a lower placement density: a partial blockage over 30 x 44 um around
 # it took the cell area there from 54% to 43% of the area (slice-route-15), where padding alone had
 # moved cells by 0.04 um on average
 SLICE_PLACE_BLOCKAGE ?= 71 90 101 134 80
-SLICE_GPLACE_SETTINGS = $(if $(SLICE_PLACE_BLOCKAGE),PLACE_BLOCKAGE="$(SLICE_PLACE_BLOCKAGE)")
+SLICE_BLOCKAGE_SETTINGS = $(if $(SLICE_PLACE_BLOCKAGE),PLACE_BLOCKAGE="$(SLICE_PLACE_BLOCKAGE)")
 
-$(SLICE_BUILD)/stamps/gplace: $(SLICE_BUILD)/2_3_scan.odb flow/common/global_place.tcl $(SLICE_LOAD) slice-always
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS) $(SLICE_GPLACE_SETTINGS))'; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+# Scan stitch
+SLICE_STITCH_SETTINGS = SCAN_CHAINS="clk:0 clk:1 clk:2 clk:3"
 
-$(SLICE_BUILD)/3_1_gplace.odb: $(SLICE_BUILD)/stamps/gplace
-	$(call slice_stage,3_1_gplace,flow/common/global_place.tcl,$(SLICE_GPLACE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/2_3_scan.odb OUTPUT_DB=$@)
-
-$(SLICE_BUILD)/stamps/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
-
-$(SLICE_BUILD)/3_2_stitch.odb: $(SLICE_BUILD)/stamps/stitch
-	$(call slice_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(SLICE_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
-
+# Legalisation and repair after placement
+SLICE_PLACE_SETTINGS = \
+  TIE_PORTS="TIEHIx1_ASAP7_75t_$(firstword $(SLICE_VTS))/H TIELOx1_ASAP7_75t_$(firstword $(SLICE_VTS))/L" \
+  SETUP_REPAIR=1
 # Padding at legalisation in the same spot (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side). The
 # detailed router of slice-route-14 left 131 of its 145 markers in 16 x 30 um around (85, 112) um, among
 # the coalescer's entry compares. Padding on every coalescer cell in global placement had doubled the
 # congestion probe's overflow (slice-route-12), so only the cells in the spot are padded.
-SLICE_PLACE_SETTINGS = PAD_AREA="76 94 96 130" PAD_SITES=1
+SLICE_PADDING_SETTINGS = PAD_AREA="76 94 96 130" PAD_SITES=1
 
-$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(SLICE_LOAD) slice-always
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS) $(SLICE_PLACE_SETTINGS))'; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/place
-	$(call slice_stage,3_3_place,flow/common/detail_place.tcl,$(SLICE_PLACE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
-	@cat $(SLICE_BUILD)/reports/place_summary.txt
-
-# Clock tree, routing and fill
-# These settings reach only the stages after placement, so that changing them keeps the placement.
+# Clock tree
 # The filler placer fills beside each cell with a filler of its own Vt implant (DPL-0050 stopped the final
 # stage when only the first flavour was listed), so every flavour that synthesis uses is listed.
 SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VTS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-# A routability trial can skip setup repair after the tree and at global route on the command line
-# (make SKIP_SETUP_REPAIR=1); hold repair still runs.
-# Hold repair may use the kit's delay cells (HOLD_CELLS). Without them the 256 fill data inputs took
-# 1,638 buffers, five or six a bit, in the corner where the fill pins meet the line buffers (slice-route-9).
-SLICE_ROUTE_SETTINGS = \
-  $(if $(SKIP_SETUP_REPAIR),SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR)) \
+SLICE_CTS_SETTINGS = \
   CLOCK_RC_LAYER=M5 \
   SRAM_MASTERS=fakeram_256x64 \
   CTS_REMOVE_DELAY_BUFFERS=1 \
@@ -166,17 +96,30 @@ SLICE_ROUTE_SETTINGS = \
   CLOCK_GATE_FANOUT=32 \
   CTS_NDR=none \
   CTS_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(SLICE_VTS)),BUFx4 BUFx8 BUFx12f)" \
+  TEST_ENABLE_FANOUT=8 \
+  TEST_ENABLE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS))
+
+# Timing repair after the tree and at global route; the ECO reads the margins and hold cells too
+# A routability trial can skip setup repair on the command line (make SKIP_SETUP_REPAIR=1); hold
+# repair still runs.
+# Hold repair may use the kit's delay cells (HOLD_CELLS). Without them the 256 fill data inputs took
+# 1,638 buffers, five or six a bit, in the corner where the fill pins meet the line buffers (slice-route-9).
+SLICE_REPAIR_SETTINGS = \
+  $(if $(SKIP_SETUP_REPAIR),SKIP_SETUP_REPAIR=$(SKIP_SETUP_REPAIR)) \
   SETUP_MARGIN=5 \
   REPAIR_TNS=20 \
   REPAIR_MAX_PASSES=150 \
   HOLD_MARGIN=10 \
-  HOLD_CELLS="HB*xp67_ASAP7_75t_R" \
-  FILL_CELLS="$(SLICE_FILL_CELLS)" \
-  RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules \
-  TEST_ENABLE_FANOUT=8 \
-  TEST_ENABLE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS))
+  HOLD_CELLS="HB*xp67_ASAP7_75t_R"
+SLICE_MARGIN_SETTINGS = $(filter SETUP_MARGIN=% HOLD_MARGIN=% HOLD_CELLS=%,$(SLICE_REPAIR_SETTINGS))
 
-# Global route settings reach only the stages from global route on
+# Fill and extraction; the ECO extracts with the same rules
+SLICE_FINAL_SETTINGS = \
+  FILL_CELLS="$(SLICE_FILL_CELLS)" \
+  RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules
+SLICE_RCX_SETTINGS = $(filter RCX_RULES=%,$(SLICE_FINAL_SETTINGS))
+
+# Global route
 # The layer RC is fitted to the extraction of slice-route-13 per length of global route, where the
 # platform's values read 1.18 times too little wire capacitance. The coalescer's registers keep 20 ps
 # more setup margin, because its wires stayed 23 ps slower than estimated even with the fitted RC,
@@ -190,51 +133,139 @@ SLICE_GRT_SETTINGS = \
   CLOCK_UNCERTAINTY="30 8" \
   SLEW_MARGIN=10
 
+# Detailed route; the ECO's router takes the same bound
 # The detailed router stops after 21 rounds, and the ECO stage routes the nets at its last markers
 # again. Left unbounded, it spent over an hour in its late rounds on three markers, up to 22 minutes a
-# round. A trial can set another bound on the command line (make ROUTE_END_ITERATION=3). The bound
-# reaches only the stages from detailed route on.
+# round. A trial can set another bound on the command line (make ROUTE_END_ITERATION=3).
 ROUTE_END_ITERATION ?= 20
-SLICE_DRT_SETTINGS = $(SLICE_GRT_SETTINGS) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+SLICE_DRT_SETTINGS = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 
-define slice_route_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out slice-always,$^); echo '$(subst ','\'',$(SLICE_SETTINGS) $(SLICE_ROUTE_SETTINGS) $(2))'; } > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
-endef
-
-$(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/3_place.odb flow/common/cts.tcl $(SLICE_LOAD) slice-always
-	$(slice_route_stamp)
-
-$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/stamps/cts
-	$(call slice_stage,4_cts,flow/common/cts.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/3_place.odb OUTPUT_DB=$@)
-	@cat $(SLICE_BUILD)/reports/cts_summary.txt
-
-$(SLICE_BUILD)/stamps/grt: $(SLICE_BUILD)/4_cts.odb flow/common/global_route.tcl $(SLICE_LOAD) slice-always
-	$(call slice_route_stamp,$(SLICE_GRT_SETTINGS))
-
-$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/stamps/grt
-	$(call slice_stage,5_1_grt,flow/common/global_route.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) INPUT_DB=$(SLICE_BUILD)/4_cts.odb OUTPUT_DB=$@)
-	@cat $(SLICE_BUILD)/reports/grt_summary.txt
-
-$(SLICE_BUILD)/stamps/route: $(SLICE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(SLICE_LOAD) slice-always
-	$(call slice_route_stamp,$(SLICE_DRT_SETTINGS))
-
-$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/stamps/route
-	$(call slice_stage,5_2_route,flow/common/detail_route.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_DRT_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_1_grt.odb OUTPUT_DB=$@)
-
-# Repair of the last setup, hold and slew misses on the routed wires, then the router on the nets that
-# changed and on the nets at the detailed router's last markers
+# ECO
 # Repaired nets come out slower once routed than the repair's estimate, so the ECO keeps 15 ps of
 # setup margin.
 SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=15
 
-$(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(SLICE_LOAD) slice-always
-	$(call slice_route_stamp,$(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS))
+# Every stage is given the settings up to placement, and the stages from the clock tree on also those
+# after it. Each stage's stamp holds only the groups that its scripts read.
+SLICE_SETTINGS = \
+  $(SLICE_LOAD_SETTINGS) \
+  $(call slice_corner_settings,SS FF TT) \
+  $(SLICE_FLOORPLAN_SETTINGS) \
+  $(SLICE_LAYER_SETTINGS) \
+  $(SLICE_GPLACE_SETTINGS) \
+  $(SLICE_STITCH_SETTINGS) \
+  $(SLICE_PLACE_SETTINGS) \
+  REPORT_DIR=$(SLICE_BUILD)/reports
+SLICE_ROUTE_SETTINGS = $(SLICE_CTS_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_FINAL_SETTINGS)
 
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/stamps/eco
+# One OpenROAD stage: $(1) name, $(2) script, $(3) inputs and outputs
+define slice_stage
+	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(@D)$(dry_mark)
+	@echo "slice $(1)"
+	@$(SLICE_SETTINGS) $(3) /usr/bin/time -f '$(1): %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/$(1).time \
+	  openroad -no_init -threads $(THREADS) -exit $(2) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
+	  || { grep -v 'STA-1111\|STA-1212' $(SLICE_BUILD)/logs/$(1).log | tail -20; exit 1; }
+	@! grep -q '^Error' $(SLICE_BUILD)/logs/$(1).log
+	@cat $(SLICE_BUILD)/logs/$(1).time
+endef
+
+# Synthesis
+# make -n runs the ORFS make of the recipe as well, so the log folder is made in a dry run too
+$(SLICE_STAMPS)/synth: $(SLICE_RTL_FILES) $(SLICE_SDC) flow/slice/config.mk flow/slice/canonicalize.tcl \
+  $(SLICE_ASAP7)/lef/fakeram_256x64.lef $(SLICE_NLDM)/fakeram_256x64.lib stamp-always
+	$(call stamp,$(SLICE_SYNTH_SETTINGS) FLOW_HOME=$(FLOW_HOME))
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/synth
+	@test -d "$(FLOW_HOME)" || { echo "FLOW_HOME does not name the ORFS flow folder"; exit 1; }$(dry_mark)
+	+@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) clean_synth > /dev/null
+	/usr/bin/time -f 'synth: %e s elapsed, %M kB peak' -o $(SLICE_BUILD)/logs/1_synth.time \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_ORFS) \
+	  $(SLICE_SYNTH_SETTINGS) synth > $(SLICE_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/logs/1_synth.log; exit 1; }
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/reports/synth_stat.txt
+	@tail -n 40 $(SLICE_BUILD)/reports/synth_stat.txt | grep ' cells$$' | tail -n 1
+	@cat $(SLICE_BUILD)/logs/1_synth.time
+
+# Floorplan and power grid
+$(SLICE_STAMPS)/floorplan: $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(SLICE_LOAD) $(SLICE_LEFS) \
+  $(SLICE_ASAP7)/openRoad/make_tracks.tcl stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_FLOORPLAN_SETTINGS))
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_STAMPS)/floorplan
+	$(call slice_stage,2_1_floorplan,flow/slice/floorplan.tcl,INPUT_NETLIST=$(SLICE_BUILD)/1_synth.v OUTPUT_DB=$@)
+
+$(SLICE_STAMPS)/pdn: $(SLICE_BUILD)/2_1_floorplan.odb flow/slice/pdn.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS))
+
+$(SLICE_BUILD)/2_2_pdn.odb: $(SLICE_STAMPS)/pdn
+	$(call slice_stage,2_2_pdn,flow/slice/pdn.tcl,INPUT_DB=$(SLICE_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@)
+
+# Outline and pins for the top level, before the slice is placed
+$(SLICE_STAMPS)/abstract_floorplan: $(SLICE_BUILD)/2_2_pdn.odb flow/common/abstract.tcl $(call slice_load,SS) stamp-always
+	$(call stamp,CORNERS=SS $(filter DESIGN=%,$(SLICE_FLOORPLAN_SETTINGS)) $(SLICE_LOAD_SETTINGS) $(call slice_corner_settings,SS))
+
+$(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef: $(SLICE_STAMPS)/abstract_floorplan
+	$(call slice_stage,abstract_floorplan,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb ABSTRACT_LEF=$@)
+
+# Scan swap and placement
+$(SLICE_STAMPS)/scan: $(SLICE_BUILD)/2_2_pdn.odb flow/common/scan_swap.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS))
+
+$(SLICE_BUILD)/2_3_scan.odb: $(SLICE_STAMPS)/scan
+	$(call slice_stage,2_3_scan,flow/common/scan_swap.tcl,INPUT_DB=$(SLICE_BUILD)/2_2_pdn.odb OUTPUT_DB=$@)
+
+$(SLICE_STAMPS)/gplace: $(SLICE_BUILD)/2_3_scan.odb flow/common/global_place.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_GPLACE_SETTINGS) $(SLICE_BLOCKAGE_SETTINGS))
+
+$(SLICE_BUILD)/3_1_gplace.odb: $(SLICE_STAMPS)/gplace
+	$(call slice_stage,3_1_gplace,flow/common/global_place.tcl,$(SLICE_BLOCKAGE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/2_3_scan.odb OUTPUT_DB=$@)
+
+$(SLICE_STAMPS)/stitch: $(SLICE_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_STITCH_SETTINGS))
+
+$(SLICE_BUILD)/3_2_stitch.odb: $(SLICE_STAMPS)/stitch
+	$(call slice_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(SLICE_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
+
+$(SLICE_STAMPS)/place: $(SLICE_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_PLACE_SETTINGS) $(SLICE_PADDING_SETTINGS))
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_STAMPS)/place
+	$(call slice_stage,3_3_place,flow/common/detail_place.tcl,$(SLICE_PADDING_SETTINGS) INPUT_DB=$(SLICE_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
+	@cat $(SLICE_BUILD)/reports/place_summary.txt
+
+# Clock tree, routing and fill
+$(SLICE_STAMPS)/cts: $(SLICE_BUILD)/3_place.odb flow/common/cts.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_CTS_SETTINGS) $(SLICE_REPAIR_SETTINGS))
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(call slice_stage,4_cts,flow/common/cts.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/3_place.odb OUTPUT_DB=$@)
+	@cat $(SLICE_BUILD)/reports/cts_summary.txt
+
+$(SLICE_STAMPS)/grt: $(SLICE_BUILD)/4_cts.odb flow/common/global_route.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_REPAIR_SETTINGS) $(SLICE_GRT_SETTINGS))
+
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_STAMPS)/grt
+	$(call slice_stage,5_1_grt,flow/common/global_route.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) INPUT_DB=$(SLICE_BUILD)/4_cts.odb OUTPUT_DB=$@)
+	@cat $(SLICE_BUILD)/reports/grt_summary.txt
+
+$(SLICE_STAMPS)/route: $(SLICE_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_DRT_SETTINGS))
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_STAMPS)/route
+	$(call slice_stage,5_2_route,flow/common/detail_route.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_1_grt.odb OUTPUT_DB=$@)
+
+# Repair of the last setup, hold and slew misses on the routed wires, then the router on the nets that
+# changed and on the nets at the detailed router's last markers
+$(SLICE_STAMPS)/eco: $(SLICE_BUILD)/5_2_route.odb flow/common/extract.tcl flow/common/eco.tcl $(SLICE_LOAD) \
+  $(SLICE_ASAP7)/rcx_patterns.rules stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_MARGIN_SETTINGS) \
+	  $(SLICE_RCX_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS),$(SLICE_BUILD)/reports/route_drc.rpt)
+
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_STAMPS)/eco
 	$(call slice_stage,5_3_extract,flow/common/extract.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb OUTPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef)
-	$(call slice_stage,5_3_eco,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb \
+	$(call slice_stage,5_3_eco,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb \
 	  INPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef ECO_MARKERS=$(SLICE_BUILD)/reports/route_drc.rpt OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
@@ -244,25 +275,32 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/stamps/eco
 SLICE_ECO ?= 1
 slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco,5_2_route).odb
 
-$(SLICE_BUILD)/stamps/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) slice-always
-	$(call slice_route_stamp,$(SLICE_DRT_SETTINGS))
+$(SLICE_STAMPS)/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) $(SLICE_ASAP7)/rcx_patterns.rules stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_FINAL_SETTINGS))
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
-	$(call slice_stage,6_final,flow/common/final.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_DRT_SETTINGS) INPUT_DB=$(slice_final_input) OUTPUT_DB=$@)
+$(SLICE_BUILD)/6_final.odb: $(SLICE_STAMPS)/final
+	$(call slice_stage,6_final,flow/common/final.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) INPUT_DB=$(slice_final_input) OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/final_summary.txt
 
 # GDS with the cell layouts merged in; the map macros are abstracts with no layout in the kit
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/stream.sh
-	flow/common/stream.sh $(SLICE_BUILD)/6_final.def $@ l2p_slice \
-	  "$(SLICE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_ASAP7)/lef/fakeram_256x64.lef" \
-	  "$(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  'fakeram_256x64' > $(SLICE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/6_gds.log; exit 1; }
+SLICE_LAYOUTS = $(foreach vt,$(SLICE_VTS),$(SLICE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_SCRIPTS = flow/common/stream.sh $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py \
+  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-# Abstract, one session a corner: of the placed slice (the default) for the top's early checks in CI,
-# of the slice with its clock tree (SLICE_ABSTRACT_STAGE=cts) so that the top's layout can start while
-# the slice routes, or of the routed slice (SLICE_ABSTRACT_STAGE=final) for the top's sign-off. All three
-# have the same outline, pins and obstructions.
-SLICE_ABSTRACT_STAGE ?= place
+$(SLICE_STAMPS)/gds: $(STREAM_SCRIPTS) $(SLICE_LEFS) $(SLICE_LAYOUTS) stamp-always | $(SLICE_BUILD)/6_final.odb
+	$(call stamp,l2p_slice fakeram_256x64,$(SLICE_BUILD)/6_final.def)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/gds
+	flow/common/stream.sh $(SLICE_BUILD)/6_final.def $@ l2p_slice \
+	  "$(SLICE_LEFS)" \
+	  "$(SLICE_LAYOUTS)" \
+	  'fakeram_256x64' > $(SLICE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/6_gds.log; exit 1; }$(dry_mark)
+
+# Abstract, one session a corner: of the routed slice (the default) for the top's layout and sign-off,
+# of the placed slice (SLICE_ABSTRACT_STAGE=place) for the top's early checks in CI, or of the slice
+# with its clock tree (SLICE_ABSTRACT_STAGE=cts) for trials of the top's layout while the slice routes.
+# All three have the same outline, pins and obstructions.
+SLICE_ABSTRACT_STAGE ?= final
 slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(SLICE_ABSTRACT_STAGE)),3_place,$(if $(filter cts,$(SLICE_ABSTRACT_STAGE)),4_cts,6_final)).odb
 # Every view carries the cell libraries' slew limit of 320 ps at its pins. In the flat timing of
 # top-route-8 with slice-route-14, 228 slice input buffers saw more than that (up to 831 ps at SS), which
@@ -273,20 +311,33 @@ slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(SLICE_ABSTRACT_STAGE)),
 slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1) \
   $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules) \
   $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_RC_LAYER=M5)
+slice_abstract_inputs = $(slice_abstract_db) flow/common/abstract.tcl $(call slice_load,$(1)) \
+  $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_ASAP7)/rcx_patterns.rules)
+slice_abstract_stamp = $(call stamp,CORNERS=$(1) $(filter DESIGN=%,$(SLICE_FLOORPLAN_SETTINGS)) $(SLICE_LOAD_SETTINGS) \
+  $(call slice_corner_settings,$(1)) $(2))
 
-$(SLICE_BUILD)/stamps/abstract: $(slice_abstract_db) flow/common/abstract.tcl $(SLICE_LOAD) slice-always
-	$(slice_stamp)
+$(SLICE_STAMPS)/abstract_lef: $(call slice_abstract_inputs,SS) stamp-always
+	$(call slice_abstract_stamp,SS)
 
-$(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_BUILD)/stamps/abstract
+$(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_STAMPS)/abstract_lef
 	$(call slice_stage,abstract_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) ABSTRACT_LEF=$@)
 
-$(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_BUILD)/stamps/abstract
+$(SLICE_STAMPS)/abstract_ss: $(call slice_abstract_inputs,SS) stamp-always
+	$(call slice_abstract_stamp,SS,$(slice_abstract_settings) ABSTRACT_INPUT_TRANSITION=150)
+
+$(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_STAMPS)/abstract_ss
 	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_INPUT_TRANSITION=150 ABSTRACT_LIB=$@)
 
-$(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_BUILD)/stamps/abstract
+$(SLICE_STAMPS)/abstract_ff: $(call slice_abstract_inputs,FF) stamp-always
+	$(call slice_abstract_stamp,FF,$(slice_abstract_settings))
+
+$(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_STAMPS)/abstract_ff
 	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)
 
-$(SLICE_BUILD)/abstract/l2p_slice_tt.lib: $(SLICE_BUILD)/stamps/abstract
+$(SLICE_STAMPS)/abstract_tt: $(call slice_abstract_inputs,TT) stamp-always
+	$(call slice_abstract_stamp,TT,$(slice_abstract_settings))
+
+$(SLICE_BUILD)/abstract/l2p_slice_tt.lib: $(SLICE_STAMPS)/abstract_tt
 	$(call slice_stage,abstract_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -305,9 +356,7 @@ slice-check: $(SLICE_CHECK_DB)
 	@$(SLICE_SETTINGS) PLACED_DB=$(SLICE_CHECK_DB) \
 	  openroad -no_init -exit scripts/check_slice_floorplan.tcl
 
-slice-always:
-
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract slice-check slice-always
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract slice-check
 
 # Any OpenROAD script on a slice database with the stage settings, for reports: make slice-tcl SCRIPT=... DB=...
 slice-tcl:
