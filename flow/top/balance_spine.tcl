@@ -1,8 +1,9 @@
-# Delay the spine's register branch to the slices' register arrival
-# The tree builder balances the slice clock pins against the spine's registers, but a slice's own
-# registers are clocked its internal latency later. We read that latency from the slice's timing model
-# (the middle of its minimum and maximum clock-tree-path arcs), add the mean arrival at the slice clock
-# pins, and put buffers in front of the spine's register tree until its mean arrival reaches the sum.
+# Slice clock branches trimmed, and the spine's register groups at the slices' register arrival
+# A slice's own registers are clocked its internal latency after its clock pin. We read that latency
+# from the slice's timing model (the middle of its minimum and maximum clock-tree-path arcs) and add
+# the arrival at the slice clock pins, which gives the target for the spine's registers. The spine's
+# taps (flow/top/clock_trunk.tcl) are delayed to it, first together at the spine's root and then each
+# on its own, and registers that still arrive early get buffers in front of them on their leaf nets.
 # Sourced by flow/common/cts.tcl once the tree is built.
 
 source /opt/signoff/sdc.tcl
@@ -13,16 +14,18 @@ set corner [stage_env BALANCE_CORNER]
 set master [$db findMaster [stage_env BALANCE_BUFFER]]
 
 # Internal latency from the clock-tree-path arcs of the slice model at the balancing corner
+# Only the rising arcs count, because every slice register takes the rising edge. The falling arcs are
+# 12 to 15 ps longer and had put the spine 7 ps late.
 set model [open [stage_env SLICE_TIMING_MODEL]]
 set text [read $model]
 close $model
 set paths {}
 foreach kind {min max} {
-  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\);}]
-  if {![regexp $pattern $text -> rise fall]} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);}]
+  if {![regexp $pattern $text -> rise]} {
     error "no ${kind}_clock_tree_path arc in [stage_env SLICE_TIMING_MODEL]"
   }
-  lappend paths [expr {($rise + $fall) / 2.0}]
+  lappend paths $rise
 }
 set internal [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0 * 1e-12}]
 
@@ -45,26 +48,64 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Mean clock arrival at the slice clock pins and at the spine's registers
-proc mean_arrivals {corner} {
-  set slice_sum 0.0
-  set slice_count 0
-  set register_sum 0.0
-  set register_count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies clk_pll] clk] {
-    set time [dict get $corners $corner]
-    if {[[[$pin instance] cell] name] eq "l2p_slice"} {
-      set slice_sum [expr {$slice_sum + $time}]
-      incr slice_count
-    } else {
-      set register_sum [expr {$register_sum + $time}]
-      incr register_count
+# Load pin on a net whose buffers lead to registers and to no hardened block or PLL
+# The builder names its register subtree *regs*, but its latency balancing can put delay buffers of
+# other names in front of it, as it did on ref_clk at a coalescer depth of 16.
+proc branch_sinks {net} {
+  set registers 0
+  set blocks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load_master [[$iterm getInst] getMaster]
+    if {[$load_master isBlock]} {
+      incr blocks
+    } elseif {[string match BUF* [$load_master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lassign [branch_sinks $output] more_registers more_blocks
+        incr registers $more_registers
+        incr blocks $more_blocks
+      }
+    } elseif {[$load_master isSequential]} {
+      incr registers
     }
   }
-  if {$slice_count == 0 || $register_count == 0} {
-    error "no slice clock pins ($slice_count) or spine registers ($register_count) on clk"
+  return [list $registers $blocks]
+}
+
+proc register_branch {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [branch_sinks $output] registers blocks
+    if {$registers > 0 && $blocks == 0} {
+      return $iterm
+    }
   }
-  return [list [expr {$slice_sum / $slice_count}] [expr {$register_sum / $register_count}]]
+  error "no register tree root on [$net getName]"
+}
+
+# A buffer of the balancing master in front of one input pin, at its cell
+proc delay_pin {iterm name} {
+  global block master
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set input_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  return $buffer
 }
 
 # A buffer of the balancing master in front of some sinks of one net, at their middle
@@ -92,43 +133,43 @@ proc buffer_sinks {iterms name} {
   return $buffer
 }
 
-# Slice clock pins on drivers of their own
-# The builder hangs two slice clock pins on one buffer, and each pin brings 25 fF of the slice's own
-# clock net, so the pins saw about 250 ps of slew at SS (top-route-6). That slew is felt inside the
-# slice, whose model has fixed clock-tree-path arcs and so cannot show it here. Each further slice pin
-# on a net gets a copy of its driver beside it, fed from the same net.
-set slice_copies 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "l2p_slice"} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set driver ""
-  set slice_pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend slice_pins $iterm
+# New delay buffers (key: buffer) each take the master from a list that brings the arrival of their key
+# (key: seconds, from the command measure) nearest its goal. Returns the smallest of the masters' mean
+# gains over the arrivals before.
+proc pick_masters {masters buffers goals measure before} {
+  set misses {}
+  set gains {}
+  foreach candidate $masters {
+    dict for {key buffer} $buffers {
+      $buffer swapMaster $candidate
     }
+    estimate_parasitics -placement
+    set arrivals [{*}$measure]
+    set shifts {}
+    dict for {key buffer} $buffers {
+      set time [dict get $arrivals $key]
+      dict lappend misses $key [list [expr {abs($time - [dict get $goals $key])}] $candidate]
+      lappend shifts [expr {$time - [dict get $before $key]}]
+    }
+    lappend gains [mean $shifts]
   }
-  if {$driver eq "" || [llength $slice_pins] < 2 || [lindex $slice_pins 0] eq $pin} {
-    continue
+  dict for {key buffer} $buffers {
+    $buffer swapMaster [lindex [lsort -real -index 0 [dict get $misses $key]] 0 1]
   }
-  set name "[$driver getName]_[$inst getName]"
-  set copy [odb::dbInst_create $block [$driver getMaster] $name]
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  $pin disconnect
-  $pin connect $copy_net
-  $copy setLocation {*}[$driver getLocation]
-  $copy setPlacementStatus PLACED
-  incr slice_copies
+  estimate_parasitics -placement
+  return [tcl::mathfunc::min {*}$gains]
 }
-puts "slice clock drivers added: $slice_copies"
+
+proc find_masters {names} {
+  global db
+  return [lmap name $names {
+    set found [$db findMaster $name]
+    if {$found eq "NULL"} {
+      error "no master $name"
+    }
+    set found
+  }]
+}
 
 # Wide leaf nets split
 # The builder's sink clusters can still span most of a spine column. One leaf buffer at y 261 um drove
@@ -210,97 +251,224 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-puts "spine balance: timing the tree"
-lassign [mean_arrivals $corner] slice_pins current
-set target [expr {$slice_pins + $internal}]
-
-# The register tree's root hangs on the trunk's last net beside the slices' branch
-set centre_net [$block findNet [lindex $::cts_clock_nets 0]]
-set root_pin ""
-foreach iterm [$centre_net getITerms] {
-  if {[$iterm isInputSignal] && [string match "*regs*" [[$iterm getInst] getName]]} {
-    set root_pin $iterm
+# Slice branches trimmed to the latest pin
+# A branch that arrives early gets the buffer from SLICE_TRIM_BUFFERS that brings its pin nearest the
+# latest one. The rest of the tree hardly sees the change, so two rounds settle it.
+set slice_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "l2p_slice"} {
+    lappend slice_clock_pins [$inst findITerm clk]
   }
 }
-if {$root_pin eq ""} {
-  error "no register tree root on [$centre_net getName]"
-}
-set root_inst [$root_pin getInst]
-lassign [$root_inst getLocation] root_x root_y
 
-set limit [stage_env BALANCE_LIMIT]
-set added 0
-puts [format "spine balance: slice pins plus %.1f ps inside = %.1f ps, spine registers %.1f ps" \
-  [expr {$internal * 1e12}] [expr {$target * 1e12}] [expr {$current * 1e12}]]
-while {$current < $target - 5e-12 && $added < $limit} {
-  set buffer [odb::dbInst_create $block $master clk_balance_$added]
-  $buffer setLocation $root_x $root_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_balance_net_$added]
-  $net setSigType CLOCK
-  set input_net [$root_pin getNet]
-  $root_pin disconnect
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $root_pin connect $net
-  incr added
-  estimate_parasitics -placement
-  set current [lindex [mean_arrivals $corner] 1]
-}
-puts [format "spine balance: %d buffers, spine registers now %.1f ps against %.1f ps" $added \
-  [expr {$current * 1e12}] [expr {$target * 1e12}]]
-
-# Update port registers after the mean
-# The update port's input delay counts from the mean register arrival, and the slice hash and the
-# choice of the arriving update's slice lie between the pin and the dispatch's registers. Because the
-# late reference and the early capture each carry the derate on the whole insertion delay, that path
-# missed by 21 ps at SS with the dispatch clocked 9 ps before the mean (top-route-6). We clock the
-# dispatch's registers about 25 ps after the mean instead, with one or two buffers in front of them on
-# each leaf net, which keeps them inside the 50 ps port-register window. Their outputs go to
-# registers of the next stage with over 130 ps to spare.
-set update_offset 25e-12
-set arrivals [register_arrivals clk $corner]
-set update_target [expr {[mean [dict values $arrivals]] + $update_offset}]
-set step 25e-12
-set dispatch_buffers 0
-foreach pass {1 2} {
-  set groups {}
-  dict for {pin time} $arrivals {
-    if {![string match u_dispatch.* [sta::get_full_name $pin]] || $time > $update_target - $step / 2} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend groups [[$iterm getNet] getName] [list $pin $iterm]
+proc slice_pin_arrivals {corner} {
+  global slice_clock_pins
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $slice_clock_pins {
+    set name [[$pin getInst] getName]
+    set vertex [lindex [[lindex [get_pins $name/clk] 0] vertices] 0]
+    dict set arrivals $name [dict get [::clock_arrival::at_vertex $vertex rise] clk $corner]
   }
-  if {![dict size $groups]} {
+  return $arrivals
+}
+
+proc format_arrivals {arrivals} {
+  return [join [lmap {name time} $arrivals {format "%s %.1f" $name [expr {$time * 1e12}]}] ", "]
+}
+
+set tolerance [expr {[stage_env SLICE_PIN_TOLERANCE] * 1e-12}]
+set trim_masters [find_masters [stage_env SLICE_TRIM_BUFFERS]]
+set arrivals [slice_pin_arrivals $corner]
+puts "slice pins: [format_arrivals $arrivals] ps"
+foreach round {1 2} {
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {name time} {expr {$time < $latest - $tolerance}}]
+  if {![dict size $early]} {
     break
   }
-  dict for {net_name sinks} $groups {
-    buffer_sinks [lmap sink $sinks {lindex $sink 1}] clk_update_$dispatch_buffers
-    incr dispatch_buffers
+  set buffers [dict map {name time} $early {$block findInst clk_slice_$name}]
+  set goals [dict map {name time} $early {set latest}]
+  pick_masters $trim_masters $buffers $goals [list slice_pin_arrivals $corner] $early
+  set arrivals [slice_pin_arrivals $corner]
+}
+set pin_times [dict values $arrivals]
+puts [format "slice pins trimmed: %s ps, spread %.1f ps" [format_arrivals $arrivals] \
+  [expr {([tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]) * 1e12}]]
+puts "slice branch buffers: [join [lmap pin $slice_clock_pins {
+  [[$block findInst clk_slice_[[$pin getInst] getName]] getMaster] getName
+}] {, }]"
+
+# Spine register groups, by the spine module in a register's name
+set update_group u_dispatch
+
+proc register_group {pin} {
+  return [lindex [split [sta::get_full_name $pin] .] 0]
+}
+
+proc group_times {arrivals} {
+  set times {}
+  dict for {pin time} $arrivals {
+    dict lappend times [register_group $pin] $time
   }
-  estimate_parasitics -placement
-  set now [register_arrivals clk $corner]
-  set gains {}
-  dict for {net_name sinks} $groups {
-    foreach sink $sinks {
-      set pin [lindex $sink 0]
-      lappend gains [expr {[dict get $now $pin] - [dict get $arrivals $pin]}]
+  return $times
+}
+
+# Registers below each tap, by clock pin name
+proc branch_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend names {*}[branch_registers $output]
+      }
+    } elseif {[[$load getMaster] isSequential]} {
+      lappend names [$load getName]/[[$iterm getMTerm] getName]
     }
   }
-  set step [mean $gains]
-  set arrivals $now
+  return $names
 }
-set update_times {}
-dict for {pin time} $arrivals {
-  if {[string match u_dispatch.* [sta::get_full_name $pin]]} {
-    lappend update_times $time
+
+set tap_registers {}
+foreach name $::cts_spine_taps {
+  set registers [branch_registers [[[$block findInst $name] findITerm Y] getNet]]
+  if {[llength $registers]} {
+    dict set tap_registers $name $registers
   }
 }
+
+proc tap_means {corner} {
+  global tap_registers
+  set times {}
+  dict for {pin time} [register_arrivals clk $corner] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set times [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $time
+  }
+  return [dict map {name registers} $tap_registers {
+    mean [lmap register $registers {dict get $times $register}]
+  }]
+}
+
+proc latest_tap {means} {
+  set latest {"" 0}
+  dict for {name time} $means {
+    if {$time > [lindex $latest 1]} {
+      set latest [list $name $time]
+    }
+  }
+  return $latest
+}
+
+puts "spine balance: timing the tree"
+set target [expr {[mean $pin_times] + $internal}]
+
+# Spine root delayed to the latest tap
+# Buffers go in front of the spine's root while the latest tap's mean arrival stays before the target,
+# so that the root never puts a tap late.
+set root_pin [[$block findInst clk_spine_root] findITerm A]
+set limit [stage_env BALANCE_LIMIT]
+set added 0
+lassign [latest_tap [tap_means $corner]] latest current
+puts [format "spine balance: slice pins plus %.1f ps inside = %.1f ps, latest tap %s at %.1f ps" \
+  [expr {$internal * 1e12}] [expr {$target * 1e12}] $latest [expr {$current * 1e12}]]
+set step 25e-12
+while {$current + $step <= $target && $added < $limit} {
+  delay_pin $root_pin clk_balance_$added
+  incr added
+  estimate_parasitics -placement
+  lassign [latest_tap [tap_means $corner]] latest now
+  set step [expr {$now - $current}]
+  set current $now
+}
+puts [format "spine balance: %d buffers at the root, latest tap %s now %.1f ps against %.1f ps" $added \
+  $latest [expr {$current * 1e12}] [expr {$target * 1e12}]]
+
+# Taps delayed each to the target
+# Taps nearer the centre point arrive earlier, by about a feeder a band. Each tap whose registers'
+# mean lies more than half the smallest step before the target gets one more buffer in front of it, a
+# round at a time, and the buffer's master is chosen from BALANCE_STEP_BUFFERS to land nearest the
+# target.
+set step_masters [find_masters [stage_env BALANCE_STEP_BUFFERS]]
+set smallest_step 10e-12
+set tap_buffers 0
+set means [tap_means $corner]
+for {set round 0} {$round < $limit} {incr round} {
+  set early [dict filter $means script {name time} {expr {$time < $target - $smallest_step / 2}}]
+  if {![dict size $early]} {
+    break
+  }
+  set buffers {}
+  dict for {name time} $early {
+    dict set buffers $name [delay_pin [[$block findInst $name] findITerm A] clk_tap_delay_$tap_buffers]
+    incr tap_buffers
+  }
+  set goals [dict map {name time} $early {set target}]
+  set smallest_step [pick_masters $step_masters $buffers $goals [list tap_means $corner] $early]
+  set means [tap_means $corner]
+}
+puts [format "spine balance: %d buffers at the taps, tap means %.1f to %.1f ps" $tap_buffers \
+  [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e12}] [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e12}]]
+
+# Early registers delayed on their leaf nets
+# Registers that still arrive more than half the smallest step before their target get a buffer in
+# front of them on each leaf net, in up to BALANCE_LEAF_PASSES passes, again with the master that lands
+# their mean nearest the target.
+#
+# The update port's registers take a target UPDATE_OFFSET later. The port's input delay counts from
+# the mean register arrival, and the slice hash and the choice of the arriving update's slice lie
+# between the pin and the dispatch's registers. Because the late reference and the early capture each
+# carry the derate on the whole insertion delay, that path missed by 21 ps at SS with the dispatch
+# clocked 9 ps before the mean (top-route-6). An offset of 25 ps keeps them inside the 50 ps
+# port-register window, and their outputs go to registers of the next stage with over 130 ps to spare.
+set update_offset [expr {[stage_env UPDATE_OFFSET] * 1e-12}]
+
+proc set_means {sets corner} {
+  set arrivals [register_arrivals clk $corner]
+  return [dict map {key pins} $sets {mean [lmap pin $pins {dict get $arrivals $pin}]}]
+}
+
+set arrivals [register_arrivals clk $corner]
+set leaf_buffers 0
+for {set pass 1} {$pass <= [stage_env BALANCE_LEAF_PASSES]} {incr pass} {
+  set sets {}
+  set goals {}
+  dict for {pin time} $arrivals {
+    set update [expr {[register_group $pin] eq $update_group}]
+    set goal [expr {$target + $update * $update_offset}]
+    if {$time > $goal - $smallest_step / 2} {
+      continue
+    }
+    set key [list [[[sta::sta_to_db_pin $pin] getNet] getName] $update]
+    dict lappend sets $key $pin
+    dict set goals $key $goal
+  }
+  if {![dict size $sets]} {
+    break
+  }
+  set before [dict map {key pins} $sets {mean [lmap pin $pins {dict get $arrivals $pin}]}]
+  set buffers {}
+  dict for {key pins} $sets {
+    dict set buffers $key [buffer_sinks [lmap pin $pins {sta::sta_to_db_pin $pin}] clk_leaf_$leaf_buffers]
+    incr leaf_buffers
+  }
+  set smallest_step [pick_masters $step_masters $buffers $goals [list set_means $sets $corner] $before]
+  set arrivals [register_arrivals clk $corner]
+  puts [format "leaf pass %d: %d buffers" $pass [dict size $sets]]
+}
+dict for {group times} [group_times $arrivals] {
+  set goal [expr {$target + ($group eq $update_group) * $update_offset}]
+  puts [format "spine group %s: %d registers, %.1f to %.1f ps, mean %.1f ps against %.1f ps" $group \
+    [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] \
+    [expr {[mean $times] * 1e12}] [expr {$goal * 1e12}]]
+}
 set spine_mean [mean [dict values $arrivals]]
-puts [format "update registers: %d buffers of %.1f ps, %.1f to %.1f ps against the mean %.1f ps" \
-  $dispatch_buffers [expr {$step * 1e12}] [expr {[tcl::mathfunc::min {*}$update_times] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}$update_times] * 1e12}] [expr {$spine_mean * 1e12}]]
+puts [format "spine balance: %d leaf buffers, spine registers %.1f ps on average" $leaf_buffers \
+  [expr {$spine_mean * 1e12}]]
 
 # Reference clock registers at the core's arrival in shift
 # In shift the core runs on ref_clk through the PLL bypass, so its registers see the REFCLK arrival, the
@@ -320,38 +488,12 @@ if {![regexp {Delay = ([0-9.]+)} $report -> bypass]} {
 set reference_target [expr {$refclk_arrival + [sta::time_ui_sta $bypass] + $spine_mean}]
 
 set port_net [[$block findBTerm ref_clk] getNet]
-set reference_root ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [string match "*regs*" [[$iterm getInst] getName]]} {
-    set reference_root $iterm
-  }
-}
-if {$reference_root eq ""} {
-  error "no register tree root on [$port_net getName]"
-}
-lassign [[$reference_root getInst] getLocation] reference_x reference_y
+set reference_root [register_branch $port_net]
 set reference_now [mean [dict values [register_arrivals ref_clk $corner]]]
 puts [format "reference registers: %.1f ps, core in shift %.1f ps (REFCLK %.1f, bypass %.1f, core %.1f)" \
   [expr {$reference_now * 1e12}] [expr {$reference_target * 1e12}] [expr {$refclk_arrival * 1e12}] \
   $bypass [expr {$spine_mean * 1e12}]]
 
-proc delay_reference_root {count} {
-  global block master reference_root reference_x reference_y reference_added
-  for {set index 0} {$index < $count} {incr index} {
-    set name ref_clk_balance_$reference_added
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $reference_x $reference_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    set input_net [$reference_root getNet]
-    $reference_root disconnect
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $net
-    $reference_root connect $net
-    incr reference_added
-  }
-}
 set reference_added 0
 set reference_limit 40
 set reference_step 0
@@ -363,7 +505,10 @@ while {$reference_now < $reference_target - 10e-12 && $reference_added < $refere
     set count [expr {min($count, $reference_limit - $reference_added)}]
   }
   set start $reference_now
-  delay_reference_root $count
+  for {set index 0} {$index < $count} {incr index} {
+    delay_pin $reference_root ref_clk_balance_$reference_added
+    incr reference_added
+  }
   estimate_parasitics -placement
   set reference_now [mean [dict values [register_arrivals ref_clk $corner]]]
   set reference_step [expr {($reference_now - $start) / $count}]

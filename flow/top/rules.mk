@@ -88,11 +88,18 @@ TOP_CTS_SETTINGS = \
   PLL_RING=10 \
   TRUNK_STAGES=3 \
   TRUNK_BUFFER=BUFx12f_ASAP7_75t_$(firstword $(TOP_VTS)) \
+  SLICE_BRANCH_BUFFER=BUFx12f_ASAP7_75t_$(firstword $(TOP_VTS)) \
+  SPINE_TAP_HEIGHT=50 \
   CLOCK_BALANCE_TCL=flow/top/balance_spine.tcl \
   SLICE_TIMING_MODEL=$(SLICE_LIB_SS) \
   BALANCE_CORNER=SS \
+  SLICE_TRIM_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(TOP_VTS)),BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4)" \
+  SLICE_PIN_TOLERANCE=1 \
   BALANCE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(TOP_VTS)) \
   BALANCE_LIMIT=30 \
+  BALANCE_STEP_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(TOP_VTS)),BUFx4 BUFx6f BUFx8 BUFx12f)" \
+  BALANCE_LEAF_PASSES=3 \
+  UPDATE_OFFSET=25 \
   CTS_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(TOP_VTS)),BUFx4 BUFx8 BUFx12f)"
 
 # Repair after the tree and at global route, with nets kept out of the PLL ring; the ECO reads the
