@@ -667,15 +667,13 @@ A slice sends a held delta when any of these holds:
 * its count has reached the limit of the field (+2047 or -2048), in which
   case the limit value is sent and later changes of the chunk are held anew,
 * the slice's coalescer holds more than COAL_CTRL.HIGH_WATER deltas (the
-  oldest is sent first),
+  oldest is sent first). HIGH_WATER is never above ``COALESCE_DEPTH`` - 10,
+  so this can send a delta well before COAL_HOLD, for example during a burst
+  into one slice,
 * it has been held for more than COAL_HOLD core cycles (0 sends it at once).
   The age is counted in steps of about COAL_HOLD / 8, so the delta leaves
   within COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles,
-* a flush is in progress,
-* the slice's free coalescer entries do not cover the room it reserves for
-  updates that are in its pipeline or may still reach it (the oldest are sent
-  first). This can send a delta well before COAL_HOLD with fewer than
-  HIGH_WATER deltas held, for example during a burst after a core reset.
+* a flush is in progress.
 
 The testbench should not depend on which of these sends a given delta.
 
@@ -799,7 +797,7 @@ only), WO (write only) and W1C (write 1 to clear).
    * - 0x024
      - COAL_CTRL
      - RW
-     - 0x00000018
+     - 0x00000006
      - [5:0] HIGH_WATER, [8] FLUSH (reads 0)
    * - 0x028
      - RETRY
@@ -900,11 +898,11 @@ reset and holds the values of every configuration register. It falls when a
 configuration register is written and rises again when the core has taken the
 new values. STATUS.IDLE is 1 when the spine holds no update or delta and
 every slice is idle, which means no update in its pipeline or held, no
-pending miss, an empty coalescer, no delta at its output and all line buffers
-free. IDLE also reads 1 while the core is in reset. It is sampled through a
-synchronizer, so it should be read no earlier than three ``pclk`` periods
-after the last update transfer. STATUS.FLUSH_BUSY is 1 from a write of
-COAL_CTRL.FLUSH until that flush completes (see Flush).
+pending miss, an empty delta queue and coalescer, no delta at its output and
+all line buffers free. IDLE also reads 1 while the core is in reset. It is
+sampled through a synchronizer, so it should be read no earlier than three
+``pclk`` periods after the last update transfer. STATUS.FLUSH_BUSY is 1 from a
+write of COAL_CTRL.FLUSH until that flush completes (see Flush).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -923,7 +921,10 @@ eviction. MAP_BASE is 32-byte aligned (bits 4:0 read 0).
 
 COAL_HOLD sets how many core cycles a delta may wait in a coalescer for
 others of its chunk. COAL_CTRL.HIGH_WATER is a count of coalescer entries in
-each slice. Writing 1 to COAL_CTRL.FLUSH starts a flush, described below.
+each slice. Each slice has ``COALESCE_DEPTH`` entries (16), and HIGH_WATER
+follows that depth. Its reset value is ``COALESCE_DEPTH`` - 10 (6), and a
+write of a larger value stores ``COALESCE_DEPTH`` - 10, which a read then
+returns. Writing 1 to COAL_CTRL.FLUSH starts a flush, described below.
 RETRY sets how many times a failed fill or write-back is repeated (0 means no
 retry).
 
@@ -1201,7 +1202,8 @@ Performance
    * - Update rate, warm hit-only stream
      - One update per core cycle (1,000 per 1,000 cycles)
    * - Hit latency inside a slice
-     - Deltas merged within 8 cycles of the slice's handshake
+     - Deltas merged, or waiting in the slice's delta queue, within 8 cycles
+       of the slice's handshake
    * - Delta latency at the ports (COAL_HOLD = 0, no other traffic)
      - At most 32 core cycles from the update's transfer to its deltas
    * - Outstanding AXI transactions
@@ -1211,9 +1213,10 @@ The update rate holds for a stream in which every update hits, credits are
 returned in the cycle after each delta, and the deltas left after coalescing
 average no more than two per cycle, which is what the delta port carries. It
 holds also when every update goes to one slice, because the journal replay at
-mount can direct a long run of updates to one slice. The workload run of the
-testbench measures it as ``FIGURE hit_updates_per_kcycle`` over at least 2,000
-steady cycles, and a second run with every update in one slice as ``FIGURE
+mount can direct a long run of updates to one slice, and it does so at every
+``COALESCE_DEPTH`` from 16 to 48. The workload run of the testbench measures
+it as ``FIGURE hit_updates_per_kcycle`` over at least 2,000 steady cycles,
+and a second run with every update in one slice as ``FIGURE
 one_slice_hit_updates_per_kcycle``.
 
 Where requests meet

@@ -62,6 +62,9 @@ logic that the estimates undercounted:
   The update input and the AXI4 channels have since been reduced to single
   registers at the pins, and the delta lanes keep their skid buffers.
 
+These counts were taken before the coalescer was cut to 16 entries behind a
+delta queue (see Coalescer depth).
+
 The sign-off configurations are named after the two modules, and the modes
 are ``func`` and ``shift``.
 
@@ -73,7 +76,8 @@ which checks the opcode and the line address against MAP_LINES, hashes the
 line address to a slice and carries the update over two register stages to
 that slice. The slice looks up the line in its map cache. On a hit it writes
 the new entry and gets the old one back from the same SRAM access, forms the
-two deltas and merges them into its refcount coalescer. The coalescer sends
+two deltas and merges them into its refcount coalescer. A pair of deltas that
+finds no room there waits in the slice's delta queue. The coalescer sends
 deltas to the spine when they have waited long enough or when it runs short
 of room, and the spine merges the four slices' deltas onto the two lanes of
 the delta output at the north edge.
@@ -94,9 +98,9 @@ two tags of a set fit one SEC-DED word.
 Slice
 -----
 
-A slice has five units, each in its own files: the map cache, the
-read-modify-write (RMW) pipeline, the ordering tracker, the refcount
-coalescer and the line buffers. Every slice port is registered, and no
+A slice has six units, each in its own files: the map cache, the
+read-modify-write (RMW) pipeline, the ordering tracker, the delta queue, the
+refcount coalescer and the line buffers. Every slice port is registered, and no
 combinational path runs from an input port to an output port.
 
 Map cache
@@ -150,14 +154,16 @@ Cycle 0 is the handshake at the slice's update port.
    * - 5
      - Syndrome, correction and the delta pair. Equal chunks cancel.
    * - 6
-     - Coalescer probe.
+     - Coalescer probe of the queue head, or of the new pair when the queue
+       is empty, and its admission.
    * - 7
-     - Deltas merged or allocated.
+     - Deltas merged or allocated, or the new pair waiting in the delta
+       queue.
 
-A hit is complete when its deltas are merged or allocated in cycle 7, the
-eighth cycle counting the handshake. The bound of 8 cycles is met with no
-spare cycle, so no stage can be added behind the map write. An assertion in
-the slice checks the bound.
+A hit is complete when its deltas are merged or allocated in cycle 7, or its
+pair waits in the delta queue in cycle 7, the eighth cycle counting the
+handshake. The bound of 8 cycles is met with no spare cycle, so no stage can
+be added behind the map write. An assertion in the slice checks the bound.
 
 The forwarding paths are few because the macro orders same-entry accesses by
 itself. They are the tag and state bypass from fill operations to the
@@ -195,7 +201,8 @@ buffers and the same path from the entry macros, but the line stays cached.
 A fill or a replay needs a free pipeline slot, but the slice must take every
 push that its ``upd_ready`` has allowed. When a fill or replay is waiting, the
 slice therefore lowers ``upd_ready``, and the fill or replay takes the first
-cycle after the lag window in which nothing is pushed.
+cycle after the lag window in which nothing is pushed. A replay also needs a
+free slot in the delta queue (see Reservation and the update port).
 
 Ordering tracker
 ~~~~~~~~~~~~~~~~
@@ -219,67 +226,206 @@ of sixteen held updates. Its rules are these:
 Rule 2 and rule 3 close the two ways in which one line could be filled twice
 and an older update could overwrite a newer one.
 
+Delta queue
+~~~~~~~~~~~
+
+The delta queue sits between delta formation in cycle 5 and the coalescer's
+probe in cycle 6. It holds the delta pairs that the coalescer could not take
+yet, one pair per update, in the order in which cycle 5 formed them. It has
+``QUEUE_DEPTH`` = 14 slots, derived under Reservation and the update port.
+A slot holds the two chunk IDs and their valid bits, 74 bits, because a
+decrement always counts -1 and an increment +1. While the queue is empty it
+is bypassed and adds no cycle. Its rules are these:
+
+#. In cycle 6 the coalescer probes one pair. It is the head of the queue
+   when the queue holds a pair, and otherwise the pair formed in cycle 5.
+#. The pair formed in cycle 5 joins the tail at the end of cycle 6, unless it
+   was the pair probed and was admitted. While the queue holds pairs, every
+   new pair therefore goes behind them. A pair without a valid delta (equal
+   chunks, or an UNMAP of an unmapped entry) never joins.
+#. The coalescer admits a pair whole or not at all, and decides it in the
+   probe cycle (see Refcount coalescer). An admitted head leaves the queue at
+   the end of that cycle and merges in the next one. A head that is not
+   admitted stays at the head and is probed again in the next cycle.
+#. While the coalescer admits its head, the queue drains by one pair in
+   every cycle in which cycle 5 brings no new pair. In a cycle that brings
+   one, the new pair takes the place of the one that left.
+
+Because admission is decided in the probe cycle, an admitted pair cannot fail
+in its merge cycle. A head therefore leaves the queue only when its merge is
+certain, and nothing is ever probed behind a head that fails, so there is no
+probe to discard. The pair probed in the head's merge cycle sees the head
+through the merge-stage comparison, as any pair right behind another one
+does. A waiting pair has allocated nothing, so the queue cannot give a
+chunk a second open entry. The counts would come out right in any order (the
+pipeline model also passes when a new pair overtakes the queue), but the
+queue keeps the order, because that bounds the wait of every pair and needs
+only one read port.
+
 Refcount coalescer
 ~~~~~~~~~~~~~~~~~~
 
 The coalescer has ``COALESCE_DEPTH`` entries, a parameter of ``l2p_slice``
-whose default is 40. Each entry holds a chunk ID, a 12-bit signed count and an
-age. The rules are:
+and ``mehsana_l2p`` whose default is 16. Each entry holds a chunk ID, a 12-bit
+signed count and an age, and is free, open or closed. An open entry takes the
+deltas of its chunk. A closed entry waits for a lane and matches no probe.
+Coalescer entries are never reserved. A pair that finds no room waits in the
+delta queue instead. The rules of the probe and the merge are these:
 
-#. In cycle 6 both deltas are compared against every entry, against each
-   other, and against the pair being merged in that cycle. In cycle 7 each
-   delta is merged into its match or allocates a free entry. The pipeline
-   never offers two deltas of one chunk in a cycle, because equal chunks
+#. In cycle 6 both deltas of the probed pair are compared against every open
+   entry, against each other, and against the pair being merged in that
+   cycle. In cycle 7 each delta is merged into its match or allocates a free
+   entry. A pair never carries two deltas of one chunk, because equal chunks
    cancel in cycle 5.
+#. The pair is admitted in cycle 6 when the free entries, less the entries
+   that the merging pair allocates in that cycle, are at least as many as its
+   valid deltas. The test ignores the compare results, so it is settled from
+   registers at the start of the cycle and stays off the compare path. A pair
+   whose deltas would all merge can therefore wait while fewer than two
+   entries are free, which does not happen while the slice's lanes keep up.
 #. An entry matched by a probe cannot leave until that merge is done, so no
    chunk ever has two open entries. An assertion checks this.
-#. A count that merges to zero frees its entry without output.
+#. A count that merges to zero frees its entry without output, unless the
+   probe of the same cycle matched the entry. The entry then stays for the
+   probed delta.
 #. Every delta is +1 or -1 (an assertion checks this), so a merge moves a
    count by one. A merge that brings a count to the limit of the field
    (+2047 or -2048) closes the entry in the same cycle, and the next delta of
-   that chunk allocates a new entry. No count passes the limit. An entry that
-   is to leave is closed in place, matches no probe, and waits there for a
-   lane.
-#. An entry leaves, up to two per cycle, when it is closed, when occupancy is
-   above HIGH_WATER (oldest first), when its age passes COAL_HOLD (0 sends it
-   at once), or while a flush lasts. The age is counted in ticks of about
-   COAL_HOLD / 8 cycles, so four bits suffice, and an entry leaves after more
-   than COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles.
-#. The oldest entries also leave while the free entries do not cover the
-   slice's reservation (see below). They start to leave a few entries
-   before the shortfall, to cover the cycles between the choice of an entry
-   and the cycle in which its place is free. Without this rule the
-   reservation starves the update port, as the next section shows.
+   that chunk allocates a new entry. No count passes the limit.
 
-There are 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits (84 at depth
-40), and they get all of cycle 6.
+Closed entries are sent on the slice's two lanes, up to two per cycle, and
+are free in the next cycle. An open entry closes in any of these cases:
+
+* its count reaches the limit of the field (rule 5),
+* more than *L* = min(HIGH_WATER, ``COALESCE_DEPTH`` - 10) entries are open
+  after the closes and allocations of a cycle, and it is the oldest open
+  entry, or the second oldest with more than *L* + 1 open. It then closes in
+  the next cycle,
+* its age passes COAL_HOLD (0 sends it at once). The age is counted in ticks
+  of about COAL_HOLD / 8 cycles, so four bits suffice, and an entry leaves
+  after more than COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7
+  cycles,
+* a flush is in progress.
+
+The count of open entries is registered, so the second case holds the open
+entries at *L* plus the two allocated in the cycle of the choice. A chosen
+entry closes in the next cycle, is sent in the one after, and is free for the
+admission in the third. At one update per cycle with two new chunks in every
+pair, each cycle therefore starts with *L* + 2 open and 2 closed entries, and
+the merging pair allocates two more, so the probed pair finds
+``COALESCE_DEPTH`` - *L* - 6 entries for its two deltas (see the table under
+Coalescer depth). A limit of ``COALESCE_DEPTH`` - 8 would leave exactly two.
+The limit of ``COALESCE_DEPTH`` - 10 leaves two to spare, one cycle of
+allocations.
+
+HIGH_WATER is in COAL_CTRL, and it follows the depth. Its reset value is
+``COALESCE_DEPTH`` - 10 (6 at depth 16), and a write above that value is
+stored as ``COALESCE_DEPTH`` - 10, so the register reads the value in use. The
+slice clamps ``cfg_high_water`` to the same value, because it is hardened on
+its own. The earlier reset value of 24 would never be passed at depth 16, and
+entries would then leave only by age.
+
+There are 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits (36 at depth
+16), and they get all of cycle 6.
+
+A slice asks the spine for lane priority with ``dlt_urgent``. It is a
+register, 1 in the cycle after one that began with fewer than eight free
+entries (neither open nor closed). The spine serves the lanes of urgent
+slices first, and uses the round-robin among them. A slice that takes one
+update per cycle, with most of its deltas allocating, keeps about six entries
+free, so it is urgent for as long as its stream lasts, and its closed entries
+leave at two per cycle. Without the flag, another slice's leftover deltas
+would take one lane in every cycle of the round-robin, and the busy slice's
+pairs would start to wait. A slice that has stopped taking updates holds at
+most ``COALESCE_DEPTH`` - 10 open entries once its last choices have closed,
+so it is urgent only until the few closed entries that it still holds have
+left. Its leftover deltas wait while another slice is urgent, which delays
+them but changes no count.
 
 Reservation and the update port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice cannot stall its pipeline, because the hit bound has no spare
-cycle. Space in the tracker, the held-update buffer and the coalescer is
-therefore reserved when an update is accepted. Each accepted update holds a
-tracker entry and a held slot until its hit, miss or hold decision in cycle 2,
-keeps the held slot while it is held, and holds two coalescer entries until
-its deltas are merged.
+cycle. Space that an accepted update may claim is therefore reserved when the
+update is accepted, in each table for the cycles in which the claim can still
+come. An update claims a tracker entry or a held slot when its hit, miss or
+hold decision takes effect with the map write in cycle 3, and a queue slot if
+its pair is not admitted in cycle 6. Coalescer entries are not reserved, so
+the rate does not depend on the depth.
 
 ``upd_ready`` is a register. When it is high in cycle *r*, the slice accepts a
 push in each of cycles *r* + 1 to *r* + ``UPD_LAG`` on top of all that it has
-accepted, with ``UPD_LAG`` = 4. The slice raises it only when each table has
-room for the reservations already held plus ``UPD_LAG`` + 2 more updates,
-which covers the push in the current cycle, the cycle in which the new value
-of the register takes effect, and the lag window. The lag
-covers the spine's registers between the slice's ``upd_ready`` and its
-``upd_valid``. The dispatch holds an update in its port register
-until its slice allows a push, so a slice that is short of space stops the
-update port.
+accepted, with ``UPD_LAG`` = 4. The lag covers the spine's registers between
+the slice's ``upd_ready`` and its ``upd_valid``. The dispatch holds an update
+in its port register until its slice allows a push, so a slice that is short
+of space stops the update port. In cycle *c* the slice raises ``upd_ready``
+for cycle *c* + 1 only if each table below has room for what operations in
+flight hold plus ``UPD_LAG`` + 2 = 6 arrivals. The arrivals are the slot of
+cycle *c* and the pushes of cycles *c* + 1 to *c* + 5, which the new value and
+the values before it can still allow. It also keeps ``upd_ready`` low while
+``cfg_valid`` is low, while a fill or a replay waits for a slot, and during a
+flush.
 
-The tracker count is as conservative, because every update may miss until
-cycle 2 shows otherwise. Up to eight tracker entries (six for the lag window
-and two for cycles 0 and 1) can be reserved at once, so a slice with a
-pending miss can close the update port during a burst to it. Only
-miss-heavy traffic sees this.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 26 36 16
+
+   * - Table
+     - Size
+     - Free space used in cycle *c*
+     - Held by operations in flight
+     - Hit stream at one per cycle
+   * - Tracker entries
+     - 8
+     - Entries free at the end of cycle *c* - 1
+     - Port updates in cycles 1 and 2, a port update in cycle 3 whose tag
+       compare missed, and an allocation made in cycle *c* - 1
+     - 2 + 6 = 8
+   * - Held slots
+     - 16
+     - Slots in use, counted two cycles late
+     - Port updates in cycles 1 to 3, and an append made in cycle *c* - 1
+     - 3 + 6 = 9
+   * - Queue slots
+     - 14
+     - Pairs in the queue at the start of cycle *c*
+     - Updates and replays in cycles 1 to 3, hits in cycles 4 and 5, and the
+       pair in cycle 6 if it has a valid delta
+     - 6 + 6 = 12
+
+Each count sees freed space late and claimed space early, so it errs on the
+safe side. The queue count is exact, because it gates the
+rate. The tracker row is as conservative as the others, because every update
+may miss until its compare shows otherwise, so a slice with a pending miss
+can close the update port during a burst to it. Only miss-heavy traffic
+sees this.
+
+The queue depth follows from the last row. Cycles 1 to 6 hold up to six pairs
+and six more can arrive, so a slice takes one update per cycle only while the
+queue holds at most ``QUEUE_DEPTH`` - 12 pairs. At one update per cycle a
+waiting pair leaves the queue only in a cycle without a new pair, so waiting
+pairs stay. With 14 slots the slice keeps its full rate with two pairs
+waiting, and a third closes the port until the queue is back to two. Each
+slot costs 74 flip-flops, 1,036 for the queue.
+
+A replay needs a queue slot that is not already promised to the port. The
+slice therefore starts a replay in cycle *c* only when both hold:
+
+#. ``upd_ready`` is low in cycles *c* - ``UPD_LAG`` to *c*, so no push can
+   arrive in cycle *c* or later under a value already sent. This is the slot
+   condition of fills, which start on the same test.
+#. In cycle *c* - 1, the pairs in the queue, the pairs held by operations in
+   cycles 1 to 6 (counted as in the table), the operation that entered cycle 0
+   and the replay itself come to at most 14. This test is registered.
+
+A waiting replay keeps ``upd_ready`` low, so the first condition holds
+``UPD_LAG`` cycles after the replay is ready. Back-to-back replays pass the
+second while the queue holds at most six pairs. We chose this rule over a
+queue slot kept for every held update. Sixteen held updates would need 16
+more slots (1,184 flip-flops), or would close the port whenever more than two
+updates are held. A replay waits for the queue only while seven or more pairs
+wait there, which takes a stall of the lanes, and the replay would then wait
+for the lanes in any case.
 
 During a flush the slice keeps ``upd_ready`` low from the second cycle after
 ``cfg_flush`` until the flush has ended, so every slot is free for the walk.
@@ -287,51 +433,15 @@ During a flush the slice keeps ``upd_ready`` low from the second cycle after
 Coalescer depth
 ~~~~~~~~~~~~~~~
 
-The reserved coalescer space is 2 x (``UPD_LAG`` + 2) = 12 entries for the
-pushes that ``upd_ready`` may still allow, plus two for each update in cycles
-0 to 6. One slice therefore needs 2 x (``UPD_LAG`` + 2) + 2 x 7 = 26 free
-entries to take one update per cycle. The rate does not depend on the depth
-above that, but a depth below 26 cannot sustain the one update per cycle in a
-slice that journal replay needs. At depth 16 a stream that keeps one slice
-busy is slowed in that slice to about 2 updates in 7 cycles (at *u* updates per cycle
-the reservation is 2 x (6 + 7\ *u*) entries, which must fit in 16), while a
-stream spread over the four slices still runs at full rate.
-
-The entries must also be kept free. When entries left only above HIGH_WATER
-or by age, the occupancy could stay near HIGH_WATER (24 at reset), which at
-the depth of 32 used then left fewer than 26 entries free. The workload bench
-run measured 202 updates per 1,000 cycles in that state. Rule 6 of the
-coalescer sends the oldest entries while the free entries fall short, and
-with it the workload run measured 1,000 updates per 1,000 cycles. This is
-design review finding DR-14.
-
-The range of 16 to 48 entries accepted before trial synthesis is therefore
-narrowed at the low end to 26 to 48. A depth of 36 leaves ten entries beside
-the 26 that a full pipeline reserves, but those ten are not all spare. The
-free count that the reservation reads is two cycles old, so the entries sent
-in those cycles are not yet counted, and a hit stream into one slice keeps
-about six entries between allocation and departure. When another slice sends
-a burst of leftover deltas, the spine's round-robin gives the busy slice one
-lane a cycle, its closed entries pile up, and the reservation lowers
-``upd_ready`` for a few cycles. At depth 36 the one-slice bench case measured
-997 updates per 1,000 cycles (design review finding DR-17), with a worst
-shortfall of three entries. A default of 44 measured 1,000 in that case only
-while it ran behind the other cases of its bench run. Run alone from power-up
-(bench-5), it measured 997 at both 36 and 44 in slices 1 and 3, with
-``upd_ready`` low for five or six cycles while the slice measured before them
-sent its leftover deltas, and 1,000 in all four slices at 48. Behind the other
-cases of its run, depth 48 still measured 998. Depth alone does not cover a
-burst of another slice's leftovers, so a slice whose free entries come within
-eight of its reservation raises ``dlt_urgent`` and the spine serves its lanes
-first.
-
-The default depth is 40, because the coalescer decides whether the slice can be
-routed. At depth 48 it held 48% of the slice's cells after synthesis, and the
-detailed router stopped with 26,266 violations, most of them over the
-coalescer (slice-route-10). A global route of the placed slice with about the
-room that the detailed router finds (layer adjustments of 0.5 on M2, 0.4 on
-M3, 0.25 on M4 and 0.15 on M5, no repair) gives these overflows for the same
-flow and floorplan (slice-route-12):
+The requirements accept a depth of 16 to 48 and plan a slice of 23,000
+cells. At depth 40 the coalescer was 45% of the slice's 56,565 cells after
+synthesis (slice-route-15), and it decided whether the slice could be routed.
+At depth 48 it held 48% of the cells and the detailed router stopped with
+26,266 violations, most of them over the coalescer (slice-route-10). A global
+route of the placed slice with about the room that the detailed router finds
+(layer adjustments of 0.5 on M2, 0.4 on M3, 0.25 on M4 and 0.15 on M5, no
+repair) gave these overflows for the same flow and floorplan
+(slice-route-12):
 
 =====  =======================  ===========================
 depth  cells after synthesis    overflowing gcells
@@ -342,9 +452,59 @@ depth  cells after synthesis    overflowing gcells
 32     51,374                   2,984
 =====  =======================  ===========================
 
-With ``dlt_urgent`` the one-slice case measures 1,000 updates per 1,000
-cycles at depth 40 (slice-route-12). Depth 36 measured 997 before the flag
-existed and has not been measured with it.
+The depth is therefore 16, the value of the accepted range nearest the
+planned size. Scaled from the synthesis at depth 40, the slice comes to
+about 43,000 cells with the queue, an estimate until the next synthesis.
+
+The one-slice rate is the same at every depth, because the reservation holds
+no coalescer entry and the closing rule leaves the same number of entries free
+or closed at any depth. Take a warm hit stream into one slice at one update
+per cycle, with credits always available, where every pair brings two chunks
+that no entry holds, which is the worst case. At depth 16 with the reset
+HIGH_WATER of 6, every cycle in the steady state looks the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - At the start of the cycle
+     - Entries
+   * - Open (6 after the closes, and 2 allocated in the previous cycle)
+     - 8
+   * - Closed, sent in this cycle
+     - 2
+   * - Free
+     - 6
+   * - Allocated by the merging pair in this cycle
+     - 2
+   * - Free for the admission of the probed pair, which needs 2
+     - 4
+
+In the cycle the two oldest open entries close, the two closed ones leave,
+and the merging pair allocates two, so the next cycle starts the same. The
+probed pair is always admitted, the queue stays empty and the port's
+reservation stays at 12 of 14, so ``upd_ready`` stays high and the slice
+takes 1,000 updates per 1,000 cycles. At depth 48 with the reset HIGH_WATER
+of 38 the open row reads 40 and every other row is the same. Deltas that
+merge into open entries only add to the free entries. A stream that merges
+none sends exactly two deltas per cycle, which is the most the delta port
+carries, so a lost lane cycle in such a stream cannot be made up. The
+streams of the bench merge part of their deltas (the rate condition of the
+interface), and the two spare queue slots and the two spare entries absorb
+short losses.
+
+With the credits withheld the lanes stop, and no entry becomes free. Within
+two cycles the free entries run out, and every pair from then on joins the
+queue. The coalescer then holds at most eight open entries and the rest
+closed. ``upd_ready`` falls once three pairs wait, and the updates that were
+already in flight or promised bring at most eleven more, so the queue fills to
+at most its 14 slots. No pair is lost and the pipeline never stops. Replays
+wait under the second replay condition, and a flush started in this state
+completes after the credits return. When they return, two closed entries
+leave per cycle, the queue drains one pair per cycle, and the port opens
+again once the queue is down to eight pairs with the pipeline empty, about
+seven cycles later. By the time the first new pairs reach cycle 6 the queue has
+drained, and the stream runs at full rate again.
 
 Flush
 ~~~~~
@@ -359,8 +519,8 @@ no push follows it. The slice then goes through three phases:
 #. Walk. The pipeline runs one walk operation for each way of each set, way 0
    before way 1, 512 in all. Each dirty line is written back and stays cached.
 #. Send. Once the last walk operation has left the pipeline, the slice waits
-   until every write-back buffer is free and the coalescer is empty with
-   nothing at its outputs. The flush then ends.
+   until every write-back buffer is free, the delta queue is empty and the
+   coalescer is empty with nothing at its outputs. The flush then ends.
 
 A walk operation takes a free slot like a fill's tag read. It reads the tag
 word in cycle 0 and corrects it in cycle 2. In cycle 3, if its way is valid
@@ -398,14 +558,15 @@ counted, because CORRECTED counts lookups and the walk is not one.
 
 The coalescer closes every entry while the flush lasts, including the entries
 that replays create during the drain, so every held delta leaves as credits
-allow. ``upd_ready`` stays low for the whole flush, and ``sts_idle`` is 0 from
-the second cycle after ``cfg_flush`` until the flush has ended. A
-``cfg_flush`` during a flush is ignored, and a core reset ends the flush.
-Assertions in the slice check that no push arrives during a flush, that
-``upd_ready`` and ``sts_idle`` stay low while it lasts, that the walk starts
-only after the drain, and that each walk claim loads its own buffer. The
-message model (see Model checking) contains the flush, with the write-back of
-a line that stays cached and the invalidation after its last failed retry.
+allow, and the pairs in the delta queue follow as entries come free.
+``upd_ready`` stays low for the whole flush, and ``sts_idle`` is 0 from the
+second cycle after ``cfg_flush`` until the flush has ended. A ``cfg_flush``
+during a flush is ignored, and a core reset ends the flush. Assertions in the
+slice check that no push arrives during a flush, that ``upd_ready`` and
+``sts_idle`` stay low while it lasts, that the walk starts only after the
+drain, and that each walk claim loads its own buffer. The message model (see
+Model checking) contains the flush, with the write-back of a line that stays
+cached and the invalidation after its last failed retry.
 
 Errors in a slice
 ~~~~~~~~~~~~~~~~~
@@ -476,8 +637,8 @@ outside the slice, in ns of the 1.0 ns period, derived under Port budgets.
      - out
      - 1
      - out 0.35
-     - Registered. The coalescer's free entries are fewer than its
-       reservation plus 8, so the spine serves this slice's lanes first
+     - Registered. Fewer than eight coalescer entries are free (neither open
+       nor closed), so the spine serves this slice's lanes first
    * - ``fill_req_valid``, ``fill_req_line``, ``fill_req_buffer``
      - out
      - 1, 38, 1
@@ -514,7 +675,8 @@ outside the slice, in ns of the 1.0 ns period, derived under Port budgets.
      - in
      - 1, 16, 6, 4, 1, 3
      - in 0.35
-     - Configuration and one-cycle commands from the spine
+     - Configuration and one-cycle commands from the spine.
+       ``cfg_high_water`` is used clamped to ``COALESCE_DEPTH`` - 10
    * - ``sts_event``, ``sts_log_valid``, ``sts_log_code``,
        ``sts_log_address``, ``sts_idle``
      - out
@@ -550,8 +712,8 @@ The spine holds these units:
   available, and it uses lane 1 only together with lane 0. Lanes of a slice
   that raises ``dlt_urgent`` are taken before all others, so that a slice
   running at one update per cycle keeps both lanes while another slice sends
-  its leftover deltas. Those deltas wait, which delays them but changes no
-  count.
+  its leftover deltas (see Refcount coalescer). Those deltas wait, which
+  delays them but changes no count.
 * **Spill arbiter** (centre). Round-robin over the slices' fill requests (AR)
   and write-backs (AW and W), single-beat 256-bit transfers, with responses
   routed back by ID. The granted request is registered here, next to the
@@ -1079,7 +1241,9 @@ The SRAM views are typical only, so we derate them by 10%. The macro's
 clock-to-output of 218 ps becomes 240 ps, and a macro read leaves about 700 ps
 of the period (1,000 - 240 - 30 ps less OCV) before the register that takes it
 at once. The tag correction and compare get a cycle of their own, and the
-coalescer comparators get a full cycle before the merge.
+coalescer comparators get a full cycle before the merge. The queue's bypass
+select and the admission test come from registers, so neither lies behind the
+comparators.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1179,17 +1343,19 @@ are these:
        chunks, and one entry remapped twice. Then the window in which held
        deltas leave, with COAL_HOLD counted in ticks (600) and in cycles (6),
        and a walk that closes blocker entries at either end of each
-       coalescer and holds four deltas beside them, so that every one of the
-       40 entries must keep its delta for more than COAL_HOLD and send it
-       within the window, at holds of 8 and 600.
+       coalescer and holds four deltas beside them, so that every entry must
+       keep its delta for more than COAL_HOLD and send it within the window,
+       at holds of 8 and 600.
    * - ``miss_fill``
      - Misses, evictions, misses on a line in the cycles after its eviction,
        and the DRAM image after write-back.
    * - ``full_tables``
      - Fills the tracker, the held buffer and, in each slice, the coalescer
-       from both ends, and withholds credits. A chunk that already holds an
-       entry, while no age, high-water, flush or count limit can send it,
-       must leave as one merged delta.
+       from both ends and the delta queue, and withholds credits. A chunk that
+       already holds an entry, while no age, high-water, flush or count limit
+       can send it, must leave as one merged delta. With credits withheld and
+       the queue holding pairs, the fill of a pending miss returns and its
+       held updates replay, then a flush. No delta may be lost.
    * - ``ecc_errors``
      - Single and double errors injected in entry and tag words.
    * - ``axi_errors``
@@ -1224,9 +1390,9 @@ are these:
        must leave while the merges go on, and no count may wrap.
    * - ``one_slice_rate``
      - A warm hit-only stream into each slice alone, with credits returned in
-       the cycle after each delta. Prints ``FIGURE
-       one_slice_hit_updates_per_kcycle N``, the lowest of the four slices
-       over 2,000 steady cycles each (target 1,000).
+       the cycle after each delta, from the reset values of the registers.
+       Prints ``FIGURE one_slice_hit_updates_per_kcycle N``, the lowest of the
+       four slices over 2,000 steady cycles each (target 1,000).
    * - ``pll_retune``
      - ``ref_rst_n`` alone at its minimum length in mid-traffic, and a PLL_DIV
        write followed 20 ns later by a write that clears CTRL.CORE_RESET. The
@@ -1236,13 +1402,14 @@ are these:
 
 The last five share one bench run after a single power-up, because sign-off
 allows twelve runs. A drain, after which the bench compares net counts, ends
-when a flush completes. The bench cannot change parameters, so it runs at the default
-``COALESCE_DEPTH`` of 40. No bench runs the other depths of the accepted
-range yet. Our own scripts cover what sign-off does not measure: a scan shift
-simulation through every chain, a four-state reset simulation in Icarus in
-which no control output is unknown after reset, insertion delay and skew flat
-across both levels, flat timing on extracted parasitics, the SLVT share, slice
-utilization and channel widths, the PLL keep-out and the placement targets.
+when a flush completes. The bench cannot change parameters, so it runs at the
+default ``COALESCE_DEPTH`` of 16. The one-slice rate is required at every
+depth from 16 to 48, and no bench run covers the depths above 16 yet. Our own
+scripts cover what sign-off does not measure: a scan shift simulation through
+every chain, a four-state reset simulation in Icarus in which no control
+output is unknown after reset, insertion delay and skew flat across both
+levels, flat timing on extracted parasitics, the SLVT share, slice utilization
+and channel widths, the PLL keep-out and the placement targets.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -1250,7 +1417,8 @@ Model checking
 The ordering and replay rules of the tracker and the fill path are
 model-checked in Murphi before the slice RTL is written, in a model of the
 messages between a slice and DRAM and a cycle-by-cycle model of the slice
-pipeline with its tables, reservations and bypasses. The models, what they
+pipeline with its tables, reservations and bypasses, the delta queue
+included. The models, what they
 leave out and what they found are described in *Protocol models*. They are
 run by ``make model``, outside CI.
 
@@ -1266,7 +1434,10 @@ in the coalescer, three setup paths of up to 12.2 ps in the slice, test enable
 slew, and clock skew and the dispatch-to-slice paths in the flat timing.
 
 The coalescer's count update sits in each entry, and the coalescer depth is 40
-with the ``dlt_urgent`` request to the delta merge (slice-route-12). Each entry
+with the ``dlt_urgent`` request to the delta merge (slice-route-12). The
+delta queue and the depth of 16 come after the freeze, for the one-slice rate
+at every depth of the accepted range and for the size of the slice (design
+review findings DR-20 to DR-23). Each entry
 registers its count compares (zero, +1, -1 and one short of each limit) and its
 expired and closed flags beside the count, the way state write is registered
 before its decode, and the way state read takes a one-hot set select registered

@@ -1,4 +1,4 @@
--- Slice pipeline, cycle by cycle, with tracker, held updates, line buffers and coalescer
+-- Slice pipeline, cycle by cycle, with tracker, held updates, line buffers, delta queue and coalescer
 
 const
   UPDATES: 3;
@@ -7,10 +7,11 @@ const
   OFFSETS: 2;
   TRACKER: 2;
   HELD: 2;
-  COALESCER: 4;
+  QUEUE: 2;
+  COALESCER: 2;
   RETRY_LIMIT: 1;
   UPD_LAG: 1;
-  SLOTS: 7;
+  SLOTS: 6;
 
   -- entry values: chunks 0 to 2, and UNMAPPED
   CHUNKS: 3;
@@ -28,12 +29,15 @@ type
   entry_t: 0..TRACKER-1;
   entry_or_none_t: 0..TRACKER;
   held_t: 0..HELD-1;
+  queue_t: 0..QUEUE-1;
+  queue_count_t: 0..QUEUE;
   coal_t: 0..COALESCER-1;
   coal_or_none_t: 0..COALESCER;
   slot_t: 0..SLOTS-1;
   attempt_t: 0..RETRY_LIMIT;
-  count_t: -UPDATES..UPDATES;
-  balance_t: -2*UPDATES..2*UPDATES;
+  promise_t: 0..UPD_LAG;
+  count_t: -UPDATES-1..UPDATES+1;
+  balance_t: -2*UPDATES-1..2*UPDATES+1;
 
   response_t: enum { NO_RESPONSE, OKAY, FAILED };
   slot_use_t: enum { USE_NOTHING, USE_FILL, USE_REPLAY };
@@ -54,8 +58,18 @@ type
     decrement: chunk_t;
     has_increment: boolean;
     increment: chunk_t;
+  end;
+
+  -- a delta pair in the queue or in the merge stage; targets are set at admission
+  pair_t: record
+    valid: boolean;
+    id: update_t;
+    has_decrement: boolean;
+    decrement: chunk_t;
     decrement_target: coal_t;
     decrement_allocates: boolean;
+    has_increment: boolean;
+    increment: chunk_t;
     increment_target: coal_t;
     increment_allocates: boolean;
   end;
@@ -79,6 +93,7 @@ type
   end;
 
   line_data_t: array [offset_t] of value_t;
+  probed_t: array [coal_t] of boolean;
 
 var
   -- workload and reference
@@ -90,9 +105,11 @@ var
   balance: array [chunk_t] of balance_t;
 
   -- slice
-  upd_ready: boolean;
+  -- promise counts the coming cycles in which upd_ready, as already sent, still
+  -- allows a push
+  promise: promise_t;
   -- pipe[k] holds the operation that finished cycle k, so cycle k works on
-  -- pipe[k-1] and cycle 7 on pipe[6]
+  -- pipe[k-1] and the probe in cycle 6 on the pair of pipe[5]
   pipe: array [slot_t] of op_t;
   miss: array [entry_t] of miss_t;
   held: array [held_t] of held_slot_t;
@@ -107,6 +124,9 @@ var
   write_line: line_t;
   write_attempt: attempt_t;
   write_data: line_data_t;
+  queue: array [queue_t] of pair_t;
+  queue_count: queue_count_t;
+  merging: pair_t;
   coal: array [coal_t] of coal_entry_t;
 
   -- DRAM
@@ -250,29 +270,7 @@ begin
   end;
 end;
 
--- coalescer helpers
-
-function coal_free(): 0..COALESCER;
-var n: 0..COALESCER;
-begin
-  n := 0;
-  for c: coal_t do
-    if !coal[c].valid then
-      n := n + 1;
-    end;
-  end;
-  if pipe[6].kind != EMPTY & pipe[6].has_decrement then
-    if pipe[6].decrement_allocates then
-      n := n - 1;
-    end;
-  end;
-  if pipe[6].kind != EMPTY & pipe[6].has_increment then
-    if pipe[6].increment_allocates then
-      n := n - 1;
-    end;
-  end;
-  return n;
-end;
+-- pipeline counts
 
 function updates_in(first: slot_t; last: slot_t): 0..SLOTS;
 var n: 0..SLOTS;
@@ -298,27 +296,105 @@ begin
   return n;
 end;
 
--- An entry that this cycle's merge or probe touches must not leave in this
--- cycle, or the merged delta is lost.
-function merge_touches(c: coal_t): boolean;
+-- delta queue
+
+procedure clear_pair(var p: pair_t);
 begin
-  if pipe[6].kind = EMPTY then
+  undefine p;
+  p.valid := false;
+end;
+
+function has_pair(op: op_t): boolean;
+begin
+  if !is_update(op.kind) then
     return false;
   end;
-  return (pipe[6].has_decrement & pipe[6].decrement_target = c)
-       | (pipe[6].has_increment & pipe[6].increment_target = c);
+  return op.has_decrement | op.has_increment;
+end;
+
+procedure pair_of(op: op_t; var p: pair_t);
+begin
+  clear_pair(p);
+  p.valid := true;
+  p.id := op.id;
+  p.has_decrement := op.has_decrement;
+  if op.has_decrement then
+    p.decrement := op.decrement;
+  end;
+  p.has_increment := op.has_increment;
+  if op.has_increment then
+    p.increment := op.increment;
+  end;
+end;
+
+-- The probe takes the queue head while the queue holds a pair, and otherwise
+-- the pair formed in cycle 5, which bypasses the queue.
+procedure probe_source(var p: pair_t);
+begin
+  clear_pair(p);
+  if queue_count > 0 then
+    p := queue[0];
+  elsif has_pair(pipe[5]) then
+    pair_of(pipe[5], p);
+  end;
+end;
+
+procedure queue_pop();
+begin
+  for k: queue_t do
+    if k < QUEUE-1 then
+      queue[k] := queue[k+1];
+    end;
+  end;
+  clear_pair(queue[QUEUE-1]);
+  queue_count := queue_count - 1;
+end;
+
+procedure queue_append(op: op_t);
+var p: pair_t;
+begin
+  if queue_count = QUEUE then
+    error "delta queue overflow";
+  end;
+  pair_of(op, p);
+  queue[queue_count] := p;
+  queue_count := queue_count + 1;
+end;
+
+-- coalescer helpers
+
+-- An entry that this cycle's merge touches must not leave in this cycle, or
+-- the merged delta is lost.
+function merge_touches(c: coal_t): boolean;
+begin
+  if !merging.valid then
+    return false;
+  end;
+  return (merging.has_decrement & merging.decrement_target = c)
+       | (merging.has_increment & merging.increment_target = c);
+end;
+
+function merge_allocates(c: coal_t): boolean;
+begin
+  if !merging.valid then
+    return false;
+  end;
+  return (merging.has_decrement & merging.decrement_allocates & merging.decrement_target = c)
+       | (merging.has_increment & merging.increment_allocates & merging.increment_target = c);
 end;
 
 function probe_matches(c: coal_t): boolean;
+var p: pair_t;
 begin
-  if pipe[5].kind = EMPTY | !coal[c].valid then
+  probe_source(p);
+  if !p.valid | !coal[c].valid then
     return false;
   end;
-  return (pipe[5].has_decrement & pipe[5].decrement = coal[c].chunk)
-       | (pipe[5].has_increment & pipe[5].increment = coal[c].chunk);
+  return (p.has_decrement & p.decrement = coal[c].chunk)
+       | (p.has_increment & p.increment = coal[c].chunk);
 end;
 
--- delta of an operation that has written the map but not yet merged
+-- delta of an operation that has written the map but not yet reached the probe
 
 function pending_delta(op: op_t; c: chunk_t): -1..1;
 var old: value_t;
@@ -352,6 +428,20 @@ begin
   return 0;
 end;
 
+function pair_delta(p: pair_t; c: chunk_t): -1..1;
+begin
+  if !p.valid then
+    return 0;
+  end;
+  if p.has_decrement & p.decrement = c then
+    return -1;
+  end;
+  if p.has_increment & p.increment = c then
+    return 1;
+  end;
+  return 0;
+end;
+
 function delta_total(c: chunk_t): balance_t;
 var n: balance_t;
 begin
@@ -368,59 +458,95 @@ begin
       n := n + pending_delta(pipe[s], c);
     end;
   end;
+  for k: queue_t do
+    if k < queue_count then
+      n := n + pair_delta(queue[k], c);
+    end;
+  end;
+  n := n + pair_delta(merging, c);
   return n;
 end;
 
--- coalescer probe
+-- coalescer probe and admission
 
-procedure probe_one(chunk: chunk_t; var target: coal_t; var allocates: boolean; taken: coal_or_none_t);
-var found: boolean;
+-- A delta merges into the open entry of its chunk, or into the entry that the
+-- merging pair gives its chunk, or needs a free entry. The entry that leaves
+-- in this cycle matches nothing, and an entry counts as free only if it is
+-- empty now and not being allocated by the merging pair.
+procedure probe_one(chunk: chunk_t; var target: coal_t; var allocates: boolean;
+                    taken: coal_or_none_t; leaving: coal_or_none_t; var found: boolean);
 begin
   found := false;
   for c: coal_t do
-    if !found & coal[c].valid & coal[c].chunk = chunk then
+    if !found & coal[c].valid & c != leaving & coal[c].chunk = chunk then
       target := c;
       allocates := false;
       found := true;
     end;
   end;
 
-  if !found & pipe[6].kind != EMPTY then
-    if pipe[6].has_decrement & pipe[6].decrement = chunk then
-      target := pipe[6].decrement_target;
+  if !found & merging.valid then
+    if merging.has_decrement & merging.decrement = chunk then
+      target := merging.decrement_target;
       allocates := false;
       found := true;
-    elsif pipe[6].has_increment & pipe[6].increment = chunk then
-      target := pipe[6].increment_target;
+    elsif merging.has_increment & merging.increment = chunk then
+      target := merging.increment_target;
       allocates := false;
       found := true;
     end;
   end;
 
   for c: coal_t do
-    if !found & !coal[c].valid & c != taken & !merge_touches(c) then
+    if !found & !coal[c].valid & c != taken & !merge_allocates(c) then
       target := c;
       allocates := true;
       found := true;
     end;
   end;
-  if !found then
-    error "coalescer overflow";
-  end;
 end;
 
-procedure probe();
-var taken: coal_or_none_t;
+-- Entries free for the probed pair: empty now and not allocated by the merging
+-- pair
+function free_for_probe(): 0..COALESCER;
+var n: 0..COALESCER;
 begin
-  taken := COALESCER;
-  if pipe[5].has_decrement then
-    probe_one(pipe[5].decrement, pipe[5].decrement_target, pipe[5].decrement_allocates, COALESCER);
-    if pipe[5].decrement_allocates then
-      taken := pipe[5].decrement_target;
+  n := 0;
+  for c: coal_t do
+    if !coal[c].valid & !merge_allocates(c) then
+      n := n + 1;
     end;
   end;
-  if pipe[5].has_increment then
-    probe_one(pipe[5].increment, pipe[5].increment_target, pipe[5].increment_allocates, taken);
+  return n;
+end;
+
+-- A pair is admitted whole when the free entries cover its valid deltas, with
+-- no regard to what they match, and otherwise waits.
+procedure probe(var p: pair_t; leaving: coal_or_none_t; var admitted: boolean);
+var taken: coal_or_none_t;
+var found: boolean;
+var needed: 0..2;
+begin
+  needed := 0;
+  if p.has_decrement then
+    needed := needed + 1;
+  end;
+  if p.has_increment then
+    needed := needed + 1;
+  end;
+  admitted := needed <= free_for_probe();
+
+  taken := COALESCER;
+  if admitted & p.has_decrement then
+    probe_one(p.decrement, p.decrement_target, p.decrement_allocates, COALESCER, leaving, found);
+    assert found "admitted delta without an entry";
+    if p.decrement_allocates then
+      taken := p.decrement_target;
+    end;
+  end;
+  if admitted & p.has_increment then
+    probe_one(p.increment, p.increment_target, p.increment_allocates, taken, leaving, found);
+    assert found "admitted delta without an entry";
   end;
 end;
 
@@ -429,17 +555,18 @@ end;
 -- A count that reaches zero frees its entry, except when the probe in the same
 -- cycle matched that entry. Freeing it then would send the probed delta into an
 -- empty entry next cycle.
-procedure merge_one(chunk: chunk_t; target: coal_t; allocates: boolean; delta: count_t);
+procedure merge_one(chunk: chunk_t; target: coal_t; allocates: boolean; delta: count_t; kept: boolean);
 begin
   if allocates then
     assert !coal[target].valid "allocation over a live coalescer entry";
     coal[target].valid := true;
     coal[target].chunk := chunk;
     coal[target].count := delta;
-  elsif coal[target].valid then
+  else
+    assert coal[target].valid "merge into an empty coalescer entry";
     assert coal[target].chunk = chunk "merge into another chunk's entry";
     coal[target].count := coal[target].count + delta;
-    if coal[target].count = 0 & !probe_matches(target) then
+    if coal[target].count = 0 & !kept then
       coal[target].valid := false;
       undefine coal[target].chunk;
       undefine coal[target].count;
@@ -447,15 +574,17 @@ begin
   end;
 end;
 
-procedure merge();
+procedure merge(probed: probed_t);
 begin
-  if pipe[6].has_decrement then
-    merge_one(pipe[6].decrement, pipe[6].decrement_target, pipe[6].decrement_allocates, -1);
+  if merging.has_decrement then
+    merge_one(merging.decrement, merging.decrement_target, merging.decrement_allocates, -1,
+              probed[merging.decrement_target]);
   end;
-  if pipe[6].has_increment then
-    merge_one(pipe[6].increment, pipe[6].increment_target, pipe[6].increment_allocates, 1);
+  if merging.has_increment then
+    merge_one(merging.increment, merging.increment_target, merging.increment_allocates, 1,
+              probed[merging.increment_target]);
   end;
-  update_state[pipe[6].id] := COMPLETE;
+  update_state[merging.id] := COMPLETE;
 end;
 
 -- map write
@@ -702,30 +831,43 @@ begin
   return HELD;
 end;
 
+
 -- A fill takes two slots (tag read and tag write), so it enters behind an
--- empty slot, and only with a write-back buffer free for its victim.
+-- empty slot, and only with a write-back buffer free for its victim. Like a
+-- replay it starts only when upd_ready allows no push.
 function can_fill(): boolean;
 begin
-  return fill_ready() != TRACKER & pipe[0].kind = EMPTY & write_state = WB_FREE;
+  return fill_ready() != TRACKER & pipe[0].kind = EMPTY & write_state = WB_FREE & promise = 0;
 end;
 
--- A replay uses the slot of a push that did not come, and takes the same
--- coalescer reservation as a push.
+-- Queue slots are reserved for every pair that may still need one: the pairs
+-- in the queue, the updates between cycle 0 and the probe, and the pushes that
+-- upd_ready may still allow. A replay starts only when no push is allowed and
+-- the queue has a slot for it beyond those.
+function queue_room(extra: 0..UPD_LAG): boolean;
+begin
+  return queue_count + updates_in(0, SLOTS-1) + extra <= QUEUE;
+end;
+
 function can_replay(): boolean;
 begin
-  return replay_candidate() != HELD
-       & coal_free() >= 2 * (updates_in(0, 5) + 1);
+  return replay_candidate() != HELD & promise = 0 & queue_room(1);
 end;
 
--- Space is reserved for every update that can still arrive or has not yet
--- been decided (tracker and held buffer) or probed (coalescer). Each update
--- can allocate two coalescer entries.
+-- A waiting fill or replay keeps upd_ready low, so that a slot comes free.
+function wants_slots(): boolean;
+begin
+  return replay_candidate() != HELD | (fill_ready() != TRACKER & write_state = WB_FREE);
+end;
 
+-- Tracker entries and held slots are reserved until the decision, queue slots
+-- until the probe. Coalescer entries are never reserved.
 function ready_now(): boolean;
 begin
-  return free_entries() >= fresh_in(0, 1) + UPD_LAG
+  return !wants_slots()
+       & free_entries() >= fresh_in(0, 1) + UPD_LAG
        & free_held() >= fresh_in(0, 1) + UPD_LAG
-       & coal_free() >= 2 * (updates_in(0, 5) + UPD_LAG);
+       & queue_room(UPD_LAG);
 end;
 
 -- one clock cycle
@@ -737,6 +879,10 @@ var match: entry_or_none_t;
 var entering: op_t;
 var h: 0..HELD;
 var e: entry_or_none_t;
+var source: pair_t;
+var admitted: boolean;
+var from_queue: boolean;
+var probed: probed_t;
 begin
   -- tracker lookup in cycle 0
   clear_op(entering);
@@ -752,18 +898,41 @@ begin
     write_response(write_reply);
   end;
 
-  -- coalescer: probe, merge, output
-  if pipe[5].kind != EMPTY then
-    probe();
+  -- coalescer: probe and admission, merge, output
+  from_queue := queue_count > 0;
+  probe_source(source);
+  for c: coal_t do
+    probed[c] := probe_matches(c);
   end;
-  if pipe[6].kind != EMPTY then
-    merge();
+  admitted := false;
+  if source.valid then
+    probe(source, leaving, admitted);
+  end;
+  if merging.valid then
+    merge(probed);
   end;
   if leaving != COALESCER then
     balance[coal[leaving].chunk] := balance[coal[leaving].chunk] + coal[leaving].count;
     coal[leaving].valid := false;
     undefine coal[leaving].chunk;
     undefine coal[leaving].count;
+  end;
+
+  -- queue: the head leaves when admitted, and the pair of cycle 6 joins the
+  -- tail unless it bypassed the queue and was admitted
+  clear_pair(merging);
+  if admitted then
+    merging := source;
+  end;
+  if from_queue & admitted then
+    queue_pop();
+  end;
+  if has_pair(pipe[5]) then
+    if from_queue | !admitted then
+      queue_append(pipe[5]);
+    end;
+  elsif is_update(pipe[5].kind) then
+    update_state[pipe[5].id] := COMPLETE;
   end;
 
   -- delta formation
@@ -855,7 +1024,12 @@ begin
     end;
   end;
 
-  upd_ready := ready_now();
+  -- upd_ready
+  if ready_now() then
+    promise := UPD_LAG;
+  elsif promise > 0 then
+    promise := promise - 1;
+  end;
 end;
 
 -- reset
@@ -897,13 +1071,28 @@ begin
   fill_owner := TRACKER;
   undefine fill_data;
   clear_write_buffer();
+  for k: queue_t do
+    clear_pair(queue[k]);
+  end;
+  queue_count := 0;
+  clear_pair(merging);
   for c: coal_t do
     coal[c].valid := false;
     undefine coal[c].chunk;
     undefine coal[c].count;
   end;
+  -- One entry holds a delta from before the workload, whose change is already
+  -- in the balance, so that three updates can fill the coalescer and the queue.
+  coal[COALESCER-1].valid := true;
+  coal[COALESCER-1].chunk := CHUNKS-1;
+  coal[COALESCER-1].count := 1;
+  balance[CHUNKS-1] := -1;
 
-  upd_ready := ready_now();
+  if ready_now() then
+    promise := UPD_LAG;
+  else
+    promise := 0;
+  end;
 end;
 
 startstate "reset"
@@ -913,17 +1102,18 @@ end;
 
 -- The environment picks, each cycle, whether an update is pushed and which,
 -- how the slot is used otherwise, any DRAM response, and which coalescer entry
--- (if any) is sent on a lane with a credit.
+-- (if any) is sent on a lane with a credit. Withholding credits is the choice
+-- to send nothing.
 ruleset fill_reply: response_t do
   ruleset write_reply: response_t do
     ruleset leaving: coal_or_none_t do
       ruleset push_lba: lba_t do
         ruleset push_value: new_value_t do
           rule "cycle with a push"
-            upd_ready & next_update <= UPDATES
+            promise > 0 & next_update <= UPDATES
             & (write_reply != NO_RESPONSE -> write_state = WB_WRITING)
             & (fill_reply != NO_RESPONSE -> fill_owner != TRACKER & miss[fill_owner].state = READING)
-            & (leaving != COALESCER -> coal[leaving].valid & !merge_touches(leaving) & !probe_matches(leaving))
+            & (leaving != COALESCER -> coal[leaving].valid & !merge_touches(leaving))
           ==>
           begin
             cycle(true, push_lba, push_value, USE_NOTHING, fill_reply, write_reply, leaving);
@@ -935,7 +1125,7 @@ ruleset fill_reply: response_t do
         rule "cycle without a push"
           (write_reply != NO_RESPONSE -> write_state = WB_WRITING)
           & (fill_reply != NO_RESPONSE -> fill_owner != TRACKER & miss[fill_owner].state = READING)
-          & (leaving != COALESCER -> coal[leaving].valid & !merge_touches(leaving) & !probe_matches(leaving))
+          & (leaving != COALESCER -> coal[leaving].valid & !merge_touches(leaving))
           & (slot_use = USE_FILL -> can_fill())
           & (slot_use = USE_REPLAY -> can_replay())
         ==>
@@ -958,6 +1148,8 @@ rule "restart"
   & forall k: update_t do update_state[k] = COMPLETE | update_state[k] = DROPPED end
   & forall s: slot_t do pipe[s].kind = EMPTY end
   & forall e: entry_t do miss[e].state = FREE end
+  & queue_count = 0
+  & !merging.valid
   & forall c: coal_t do !coal[c].valid end
   & write_state = WB_FREE
 ==>
@@ -996,3 +1188,16 @@ invariant "deltas emitted and held match the reference"
   forall c: chunk_t do
     delta_total(c) = 0
   end;
+
+
+-- collisions that the run must reach
+
+cover "delta queue full" queue_count = QUEUE;
+
+cover "pair waits with the coalescer full"
+  queue_count > 0 & forall c: coal_t do coal[c].valid end;
+
+cover "merge while a pair waits" merging.valid & queue_count > 0;
+
+cover "replay waits for a queue slot"
+  replay_candidate() != HELD & promise = 0 & !queue_room(1);
