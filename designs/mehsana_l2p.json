@@ -7,6 +7,7 @@
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
     "rtl/slice/slice_coalescer.sv",
+    "rtl/slice/slice_delta_queue.sv",
     "rtl/slice/slice_error_log.sv",
     "rtl/slice/slice_line_buffers.sv",
     "rtl/slice/slice_map_cache.sv",

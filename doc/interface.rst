@@ -666,14 +666,22 @@ A slice sends a held delta when any of these holds:
 
 * its count has reached the limit of the field (+2047 or -2048), in which
   case the limit value is sent and later changes of the chunk are held anew,
-* the slice's coalescer holds more than COAL_CTRL.HIGH_WATER deltas (the
-  oldest is sent first). HIGH_WATER is never above ``COALESCE_DEPTH`` - 10,
-  so this can send a delta well before COAL_HOLD, for example during a burst
-  into one slice,
+* the slice's coalescer holds more than COAL_CTRL.HIGH_WATER deltas. One of
+  the oldest is then sent, or two with more than HIGH_WATER + 1 held, taken
+  among the deltas whose age is within one step of the oldest one's, so
+  deltas that started within one step of each other may leave in either
+  order. HIGH_WATER is never above ``COALESCE_DEPTH`` - 10, so this can send
+  a delta well before COAL_HOLD, for example during a burst into one slice,
 * it has been held for more than COAL_HOLD core cycles (0 sends it at once).
-  The age is counted in steps of about COAL_HOLD / 8, so the delta leaves
-  within COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles,
+  The age is counted in steps of about COAL_HOLD / 8, so the delta is ready
+  to leave within COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles,
 * a flush is in progress.
+
+A delta that is ready to leave is sent as credits and the slice's lanes
+allow, and the spine serves the lanes of a slice that is short of coalescer
+entries first. The bound above is therefore the time until the delta is
+ready, and the delta can wait longer at the port while credits are withheld
+or while another slice takes a stream of updates.
 
 The testbench should not depend on which of these sends a given delta.
 
@@ -797,7 +805,7 @@ only), WO (write only) and W1C (write 1 to clear).
    * - 0x024
      - COAL_CTRL
      - RW
-     - 0x00000006
+     - ``COALESCE_DEPTH`` - 10 (0x00000006 at depth 16)
      - [5:0] HIGH_WATER, [8] FLUSH (reads 0)
    * - 0x028
      - RETRY
@@ -1202,22 +1210,26 @@ Performance
    * - Update rate, warm hit-only stream
      - One update per core cycle (1,000 per 1,000 cycles)
    * - Hit latency inside a slice
-     - Deltas merged, or waiting in the slice's delta queue, within 8 cycles
-       of the slice's handshake
+     - Deltas merged, allocated or queued in the slice's delta queue within 8
+       cycles of the slice's handshake
    * - Delta latency at the ports (COAL_HOLD = 0, no other traffic)
      - At most 32 core cycles from the update's transfer to its deltas
    * - Outstanding AXI transactions
      - At most 2 reads and 2 writes per slice
 
-The update rate holds for a stream in which every update hits, credits are
-returned in the cycle after each delta, and the deltas left after coalescing
-average no more than two per cycle, which is what the delta port carries. It
+The update rate holds for a stream in which every update hits, no miss is
+pending, credits are returned in the cycle after each delta, and the deltas
+left after coalescing average no more than two per cycle, which is what the
+delta port carries. It
 holds also when every update goes to one slice, because the journal replay at
 mount can direct a long run of updates to one slice, and it does so at every
 ``COALESCE_DEPTH`` from 16 to 48. The workload run of the testbench measures
 it as ``FIGURE hit_updates_per_kcycle`` over at least 2,000 steady cycles,
 and a second run with every update in one slice as ``FIGURE
-one_slice_hit_updates_per_kcycle``.
+one_slice_hit_updates_per_kcycle``. A pending miss lowers the rate of the hits
+into its slice, and three pending misses in one slice stop the update port
+until the oldest has filled and replayed. The *Mehsana-L2P specification*
+gives the figures under Reservation and the update port.
 
 Where requests meet
 -------------------

@@ -71,7 +71,8 @@ model contains:
   three updates can fill both the coalescer and the queue;
 * the admission rule of the coalescer (a pair is admitted when the free
   entries, less those that the merging pair allocates, cover its valid
-  deltas), the queue's bypass while it is empty, and its order;
+  deltas), with the compare results of a refused pair discarded, the queue's
+  bypass while it is empty, and its order;
 * ``upd_ready`` with a lag of one cycle, low while a fill or a replay waits,
   the reservations of the specification (tracker entries and held slots
   until the decision, queue slots until the probe) and the replay's queue
@@ -88,14 +89,15 @@ A reference map is advanced at every map write. The checks are:
   those in the merge stage, the delta queue and the pipeline equal the sum
   expected from the reference map;
 * no chunk has two coalescer entries, no table overflows (the delta queue
-  included), and no merge or allocation of an admitted pair lands on the
-  wrong entry or finds no entry;
+  included), no merge or allocation of an admitted pair lands on the wrong
+  entry or finds no entry, and no entry leaves with a count of zero;
 * every accepted update completes or is dropped after the last retry, and no
   state other than the end of the workload is without a move.
 
-Four cover properties make sure that the run reaches the collisions that the
+Five cover properties make sure that the run reaches the collisions that the
 queue is there for: the queue full, a pair waiting while every coalescer entry
-is in use, a merge while a pair waits, and a replay held back by the queue
+is in use, a merge while a pair waits, a refused pair that matches an entry
+which the merge brings to zero, and a replay held back by the queue
 condition. A cover that is never reached fails the run.
 
 Sizes and results
@@ -108,7 +110,7 @@ Sizes and results
      - Sizes
      - States
      - Rules fired
-     - Time (3 threads)
+     - Time (4 threads)
    * - Message
      - 2 lines, 1 way, 1 fill and 1 write-back buffer, 3 updates, retry limit 1
      - 6,458
@@ -118,9 +120,9 @@ Sizes and results
      - 3 LBAs on 2 lines, 1 way, tracker 2, held 2, delta queue 2,
        coalescer 2 (one entry in use at the start), 3 updates, 3 chunks,
        retry limit 1, lag 1
-     - 2,538,989
-     - 10,769,992
-     - 120 s
+     - 2,538,921
+     - 10,769,728
+     - 91 s
 
 Both models pass with the rules as decided below.
 
@@ -210,14 +212,27 @@ stale. A later update to the line starts a new fill, which reads the DRAM
 image. The models were not run again with the RTL's choice.
 
 **Zero count under a probe** (pipeline model, found with a seeded fault). A
-count that merges to zero frees its entry unless the probe in the same cycle
-matched that entry. While coalescer entries were reserved, no run came close
-enough to this case. The present model reaches it: U1 maps LBA 0 to C1 and
+count that merges to zero frees its entry unless the admitted probe in the
+same cycle matched that entry. While coalescer entries were reserved, no run
+came close enough to this case. The present model reaches it: U1 maps LBA 0 to C1 and
 misses, U2 unmaps LBA 0 and is held behind it, both replay after the fill, and
 U3 maps LBA 0 to C1 again one cycle behind U2. U2's -1 brings the entry of C1
 to zero in the cycle in which U3's probe matches it. A copy of the
 model without the exception fails with "merge into an empty coalescer entry"
 after 337,864 states.
+
+**Refused probe under a zero count** (found by reading the rules, then shown
+in the pipeline model). The rule above first counted any probe, and a probe
+that the admission refuses matches entries as well. Credits are withheld, a
+merge brings the entry of C1 to zero, and the head of the queue, refused for
+want of free entries, carries +1 C1. The entry stays open with a count of
+zero for a merge that never comes, and once it closes, by age or by a flush,
+it is sent with a count of zero, which the delta format forbids. With the
+check that no entry leaves with a count of zero, the model fails with
+"delta with count 0 sent" after 519,884 states. Decision: rules 3 and 4 of
+the coalescer count admitted probes only, the compare results of a refused
+pair are discarded, and an entry that closes with a count of zero is freed
+without output. A cover shows that the passing model reaches the case.
 
 Other rules that the passing model relies on:
 
@@ -248,8 +263,9 @@ Seeded faults
 -------------
 
 ``make model-fault`` runs the first two faults below. The others were seeded by
-hand in copies of the pipeline model when the delta queue was added, and each
-copy failed as listed. The number of states at a failure changes from run to
+hand in copies of the pipeline model when the delta queue was added (the last
+one when refused probes were excluded from rules 3 and 4), and each copy
+failed as listed. The number of states at a failure changes from run to
 run with the scheduling of the threads.
 
 .. list-table::
@@ -278,6 +294,9 @@ run with the scheduling of the threads.
    * - Pipeline
      - A count merged to zero frees its entry although the probe matched it
      - assertion "merge into an empty coalescer entry" after 337,864 states
+   * - Pipeline
+     - A refused probe keeps an entry that merges to zero
+     - assertion "delta with count 0 sent" after 519,884 states
 
 Bench scenarios
 ---------------

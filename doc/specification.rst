@@ -30,7 +30,7 @@ does not repeat them.
      - ``l2p_slice``
      - ``u_slice0`` NW, ``u_slice1`` SW, ``u_slice2`` NE, ``u_slice3`` SE
      - 23,000 each
-     - 53,700 each
+     - 45,341 each
      - 9 each (``fakeram_256x64``)
    * - Top
      - ``mehsana_l2p`` (spine and PLL)
@@ -45,25 +45,81 @@ does not repeat them.
      - none
      - none
 
-The synthesis counts were measured in runs slice-place and top-place. Both
-are far above the plan's estimates, mostly because of storage and compare
-logic that the estimates undercounted:
+The slice count is from the synthesis of the RTL with the delta queue and a
+coalescer of 16 entries, and the spine's from run top-place. The counts leave
+out the SRAMs. Both are far above the plan's estimates, mostly because of
+storage and compare logic that the estimates undercounted:
 
 * Every flip-flop is mapped so that it has a scan equivalent and is swapped
-  for it before placement. The slice has 8,427 flip-flops against the 6,600
+  for it before placement. The slice has 8,966 flip-flops against the 6,600
   of the estimate, and the spine 4,183.
-* The coalescer probes both deltas against every entry in one cycle, which
-  takes 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits with their entry
-  registers. It is 20,400 of the slice's cells.
 * The tracker's buffer of sixteen held updates keeps an LBA and a chunk ID per
-  slot, and the tracker comes to 11,400 cells.
+  slot, and the tracker is the largest unit.
+* The coalescer probes both deltas against every open entry in one cycle,
+  which takes 2 x ``COALESCE_DEPTH`` + 4 comparators of 36 bits with their
+  entry registers.
 * In the spine of run top-place, the update input, the AXI4 channels and each
   slice's delta lanes entered through skid buffers of two registers each.
   The update input and the AXI4 channels have since been reduced to single
   registers at the pins, and the delta lanes keep their skid buffers.
 
-These counts were taken before the coalescer was cut to 16 entries behind a
-delta queue (see Coalescer depth).
+The slice's cells and area after synthesis, by unit, are these. Synthesis
+merges the reservation into the slice's own level. The last column is the
+synthesis at a coalescer depth of 40 without the queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Flip-flops
+     - Cells at depth 40 (slice-route-15)
+   * - Map cache (nine SRAMs of 688.0 um\ :sup:`2` each not included)
+     - 7,835
+     - 1,082.2
+     - 1,555
+     - 7,836
+   * - RMW pipeline
+     - 6,905
+     - 898.1
+     - 1,163
+     - 6,819
+   * - Ordering tracker
+     - 11,429
+     - 1,607.1
+     - 2,125
+     - 11,149
+   * - Delta queue
+     - 3,507
+     - 556.2
+     - 1,122
+     - none
+   * - Refcount coalescer
+     - 10,299
+     - 1,361.5
+     - 1,298
+     - 25,312
+   * - Line buffers
+     - 4,193
+     - 661.3
+     - 1,550
+     - 4,221
+   * - Error log
+     - 1,090
+     - 130.6
+     - 143
+     - 1,090
+   * - Reservation, flush sequence and the slice's own registers
+     - 83
+     - 9.9
+     - 10
+     - 138
+   * - Slice
+     - 45,341
+     - 6,306.9
+     - 8,966
+     - 56,565
 
 The sign-off configurations are named after the two modules, and the modes
 are ``func`` and ``shift``.
@@ -160,10 +216,11 @@ Cycle 0 is the handshake at the slice's update port.
      - Deltas merged or allocated, or the new pair waiting in the delta
        queue.
 
-A hit is complete when its deltas are merged or allocated in cycle 7, or its
-pair waits in the delta queue in cycle 7, the eighth cycle counting the
-handshake. The bound of 8 cycles is met with no spare cycle, so no stage can
-be added behind the map write. An assertion in the slice checks the bound.
+A hit is complete in cycle 7, the eighth cycle counting the handshake, when
+its deltas are merged, allocated or queued. This is the end point that the
+architecture sets for the bound of 8 cycles. The bound is met with no spare
+cycle, so no stage can be added behind the map write. Assertions in the slice
+check it.
 
 The forwarding paths are few because the macro orders same-entry accesses by
 itself. They are the tag and state bypass from fill operations to the
@@ -235,7 +292,9 @@ yet, one pair per update, in the order in which cycle 5 formed them. It has
 ``QUEUE_DEPTH`` = 14 slots, derived under Reservation and the update port.
 A slot holds the two chunk IDs and their valid bits, 74 bits, because a
 decrement always counts -1 and an increment +1. While the queue is empty it
-is bypassed and adds no cycle. Its rules are these:
+is bypassed and adds no cycle. The pair to be probed is registered at the end
+of cycle 5, either the next head or the new pair, so the comparators start
+from a register. Its rules are these:
 
 #. In cycle 6 the coalescer probes one pair. It is the head of the queue
    when the queue holds a pair, and otherwise the pair formed in cycle 5.
@@ -252,59 +311,81 @@ is bypassed and adds no cycle. Its rules are these:
    one, the new pair takes the place of the one that left.
 
 Because admission is decided in the probe cycle, an admitted pair cannot fail
-in its merge cycle. A head therefore leaves the queue only when its merge is
-certain, and nothing is ever probed behind a head that fails, so there is no
-probe to discard. The pair probed in the head's merge cycle sees the head
-through the merge-stage comparison, as any pair right behind another one
-does. A waiting pair has allocated nothing, so the queue cannot give a
-chunk a second open entry. The counts would come out right in any order (the
-pipeline model also passes when a new pair overtakes the queue), but the
-queue keeps the order, because that bounds the wait of every pair and needs
-only one read port.
+in its merge cycle, so a head leaves the queue only when its merge is
+certain. A refused pair leaves no trace. Its compare results are discarded,
+the merge stage sees neither its matches nor its deltas, and it keeps no
+coalescer entry, because rules 3 and 4 of the coalescer count admitted probes
+only. Nothing is probed behind a refused head. The pair probed in the head's
+merge cycle sees the head through the merge-stage comparison, as any pair
+right behind another one does. A waiting pair has allocated nothing, so the
+queue cannot give a chunk a second open entry. The counts would come out
+right in any order (the pipeline model also passes when a new pair overtakes
+the queue), but the queue keeps the order, because that bounds the wait of
+every pair and needs only one read port.
 
 Refcount coalescer
 ~~~~~~~~~~~~~~~~~~
 
-The coalescer has ``COALESCE_DEPTH`` entries, a parameter of ``l2p_slice``
-and ``mehsana_l2p`` whose default is 16. Each entry holds a chunk ID, a 12-bit
-signed count and an age, and is free, open or closed. An open entry takes the
-deltas of its chunk. A closed entry waits for a lane and matches no probe.
-Coalescer entries are never reserved. A pair that finds no room waits in the
-delta queue instead. The rules of the probe and the merge are these:
+The coalescer has ``COALESCE_DEPTH`` entries, 16. The value is set once, in
+the package ``l2p_pkg``, and it is the default of the ``l2p_slice`` parameter
+of the same name. The top's register file takes the same package value,
+because the slice is hardened on its own and the top's synthesis sees it as a
+black box, to which no parameter can be passed. Each entry holds a chunk ID,
+a 12-bit signed count and an age, and is free, open or closed. An open entry
+takes the deltas of its chunk. A closed entry waits for a lane and matches no
+probe. Coalescer entries are never reserved. A pair that finds no room waits
+in the delta queue instead. The rules of the probe and the merge are these:
 
 #. In cycle 6 both deltas of the probed pair are compared against every open
-   entry, against each other, and against the pair being merged in that
-   cycle. In cycle 7 each delta is merged into its match or allocates a free
+   entry and against the pair being merged in that cycle. In cycle 7 each
+   delta of an admitted pair is merged into its match or allocates a free
    entry. A pair never carries two deltas of one chunk, because equal chunks
-   cancel in cycle 5.
+   cancel in cycle 5, so its two deltas are not compared with each other (an
+   assertion checks that they differ).
 #. The pair is admitted in cycle 6 when the free entries, less the entries
    that the merging pair allocates in that cycle, are at least as many as its
    valid deltas. The test ignores the compare results, so it is settled from
    registers at the start of the cycle and stays off the compare path. A pair
    whose deltas would all merge can therefore wait while fewer than two
    entries are free, which does not happen while the slice's lanes keep up.
-#. An entry matched by a probe cannot leave until that merge is done, so no
-   chunk ever has two open entries. An assertion checks this.
+#. An entry matched by an admitted probe cannot leave until that merge is
+   done, so no chunk ever has two open entries. An assertion checks this. The
+   compare results of a refused probe are discarded, and an assertion checks
+   that the merge stage is empty in the cycle after a refusal.
 #. A count that merges to zero frees its entry without output, unless the
-   probe of the same cycle matched the entry. The entry then stays for the
-   probed delta.
-#. Every delta is +1 or -1 (an assertion checks this), so a merge moves a
-   count by one. A merge that brings a count to the limit of the field
-   (+2047 or -2048) closes the entry in the same cycle, and the next delta of
-   that chunk allocates a new entry. No count passes the limit.
+   admitted probe of the same cycle matched the entry. The entry then stays
+   for the probed delta. An entry that closes with a count of zero is freed
+   without output, so no delta with a count of zero ever leaves, which an
+   assertion checks at the lanes.
+#. Every delta is +1 or -1, because a pair holds the decrement of the old
+   chunk and the increment of the new one, so a merge moves a count by one. A
+   merge that brings a count to the limit of the field (+2047 or -2048)
+   closes the entry in the same cycle, and the next delta of that chunk
+   allocates a new entry. This holds for a delta probed in that same cycle
+   too. The entry's registered flag for one short of the limit, with the sign
+   of the merging delta, closes the entry, so the probe does not match it,
+   and the probed delta counts as unmatched and allocates. The admission has
+   already counted that allocation, because it counts every valid delta. No
+   count passes the limit, which an assertion checks.
 
 Closed entries are sent on the slice's two lanes, up to two per cycle, and
 are free in the next cycle. An open entry closes in any of these cases:
 
 * its count reaches the limit of the field (rule 5),
 * more than *L* = min(HIGH_WATER, ``COALESCE_DEPTH`` - 10) entries are open
-  after the closes and allocations of a cycle, and it is the oldest open
-  entry, or the second oldest with more than *L* + 1 open. It then closes in
-  the next cycle,
+  after the closes and allocations of a cycle, and it is the chosen entry, or
+  the second chosen one with more than *L* + 1 open. It then closes in the
+  next cycle. The choice is made among the open entries whose age is within
+  one tick of the oldest open entry's age, the lowest-numbered first and the
+  highest-numbered second. The oldest age is registered, so in a cycle after
+  every such entry has been chosen, the choice is made among all open
+  entries. Entries allocated within one tick of each other can therefore
+  close in either order,
 * its age passes COAL_HOLD (0 sends it at once). The age is counted in ticks
-  of about COAL_HOLD / 8 cycles, so four bits suffice, and an entry leaves
+  of about COAL_HOLD / 8 cycles, so four bits suffice, and an entry closes
   after more than COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7
-  cycles,
+  cycles. It then leaves as credits and the lanes allow, after the deltas of
+  an urgent slice,
 * a flush is in progress.
 
 The count of open entries is registered, so the second case holds the open
@@ -394,11 +475,21 @@ flush.
      - 6 + 6 = 12
 
 Each count sees freed space late and claimed space early, so it errs on the
-safe side. The queue count is exact, because it gates the
-rate. The tracker row is as conservative as the others, because every update
-may miss until its compare shows otherwise, so a slice with a pending miss
-can close the update port during a burst to it. Only miss-heavy traffic
-sees this.
+safe side. The queue count is exact, because it gates the rate.
+
+The tracker row is as conservative as the others, because every update may
+miss until its compare shows otherwise. A hit stream holds 2 + 6 = 8 entries
+in it, the whole tracker, so one update per cycle is the rate of a hit stream
+into a slice with no pending miss. A pending miss slows the hits that pass
+it. With the spine's three registers between ``upd_ready`` and the push, a
+stream of hits into one slice is taken at 545 updates per 1,000 cycles (6 of
+every 11 cycles) while one miss is pending there, and at 455 (5 of 11) while
+two are. With three or more the port stays closed until the oldest miss has
+filled and its held updates have replayed, and the third miss also waits for
+one of the two fill buffers, so this can take two DRAM round trips. The
+dispatch holds an update for the slow slice in its port register, so the
+other slices wait as well. This is a limitation of the eight-entry tracker,
+which we keep. The bench's hit-rate runs have no pending miss.
 
 The queue depth follows from the last row. Cycles 1 to 6 hold up to six pairs
 and six more can arrive, so a slice takes one update per cycle only while the
@@ -406,7 +497,8 @@ queue holds at most ``QUEUE_DEPTH`` - 12 pairs. At one update per cycle a
 waiting pair leaves the queue only in a cycle without a new pair, so waiting
 pairs stay. With 14 slots the slice keeps its full rate with two pairs
 waiting, and a third closes the port until the queue is back to two. Each
-slot costs 74 flip-flops, 1,036 for the queue.
+slot costs 74 flip-flops, 1,036 for the queue, and with its probe register
+and pointers the queue has 1,122.
 
 A replay needs a queue slot that is not already promised to the port. The
 slice therefore starts a replay in cycle *c* only when both hold:
@@ -453,8 +545,10 @@ depth  cells after synthesis    overflowing gcells
 =====  =======================  ===========================
 
 The depth is therefore 16, the value of the accepted range nearest the
-planned size. Scaled from the synthesis at depth 40, the slice comes to
-about 43,000 cells with the queue, an estimate until the next synthesis.
+planned size. With the delta queue the slice comes to 45,341 cells after
+synthesis, of which the coalescer has 10,299 and the queue 3,507 (see the
+table at the start of this document). The coalescer holds 23% of the slice's
+cells, against 45% at depth 40.
 
 The one-slice rate is the same at every depth, because the reservation holds
 no coalescer entry and the closing rule leaves the same number of entries free

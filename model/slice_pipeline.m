@@ -552,9 +552,9 @@ end;
 
 -- coalescer merge
 
--- A count that reaches zero frees its entry, except when the probe in the same
--- cycle matched that entry. Freeing it then would send the probed delta into an
--- empty entry next cycle.
+-- A count that reaches zero frees its entry, except when the admitted probe of
+-- the same cycle matched that entry. Freeing it then would send the probed delta
+-- into an empty entry next cycle.
 procedure merge_one(chunk: chunk_t; target: coal_t; allocates: boolean; delta: count_t; kept: boolean);
 begin
   if allocates then
@@ -901,17 +901,19 @@ begin
   -- coalescer: probe and admission, merge, output
   from_queue := queue_count > 0;
   probe_source(source);
-  for c: coal_t do
-    probed[c] := probe_matches(c);
-  end;
   admitted := false;
   if source.valid then
     probe(source, leaving, admitted);
+  end;
+  -- The compare results of a refused pair are discarded, so it keeps no entry
+  for c: coal_t do
+    probed[c] := admitted & probe_matches(c);
   end;
   if merging.valid then
     merge(probed);
   end;
   if leaving != COALESCER then
+    assert coal[leaving].count != 0 "delta with count 0 sent";
     balance[coal[leaving].chunk] := balance[coal[leaving].chunk] + coal[leaving].count;
     coal[leaving].valid := false;
     undefine coal[leaving].chunk;
@@ -1198,6 +1200,48 @@ cover "pair waits with the coalescer full"
   queue_count > 0 & forall c: coal_t do coal[c].valid end;
 
 cover "merge while a pair waits" merging.valid & queue_count > 0;
+
+-- delta that the merge adds to an entry it does not allocate
+function merge_into(c: coal_t): -1..1;
+begin
+  if !merging.valid then
+    return 0;
+  end;
+  if merging.has_decrement & !merging.decrement_allocates & merging.decrement_target = c then
+    return -1;
+  end;
+  if merging.has_increment & !merging.increment_allocates & merging.increment_target = c then
+    return 1;
+  end;
+  return 0;
+end;
+
+function needed_by(p: pair_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if p.has_decrement then
+    n := n + 1;
+  end;
+  if p.has_increment then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+function probe_refused(): boolean;
+var p: pair_t;
+begin
+  probe_source(p);
+  return p.valid & needed_by(p) > free_for_probe();
+end;
+
+-- The merge brings an entry to zero while a refused probe matches it
+cover "refused probe matches an entry merged to zero"
+  exists c: coal_t do
+    coal[c].valid & merge_into(c) != 0 & coal[c].count + merge_into(c) = 0 & probe_matches(c)
+  end
+  & probe_refused();
 
 cover "replay waits for a queue slot"
   replay_candidate() != HELD & promise = 0 & !queue_room(1);

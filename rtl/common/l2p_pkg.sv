@@ -4,7 +4,6 @@ package l2p_pkg;
   localparam int LBA_W = 40;
   localparam int LINE_W = 38;
   localparam int CHUNK_W = 36;
-  localparam int COUNT_W = 12;
   localparam int DELTA_W = 48;
   localparam int UPD_W = 80;
   localparam int SET_W = 8;
@@ -16,6 +15,13 @@ package l2p_pkg;
 
   // The sender may push up to this many updates after seeing upd_ready high
   localparam int UPD_LAG = 4;
+
+  // Coalescer entries per slice. The top's register file clamps HIGH_WATER with the same value,
+  // because the hardened slice is a black box there and takes no parameter.
+  localparam int COALESCE_DEPTH = 16;
+
+  // Delta pairs that wait for the coalescer
+  localparam int QUEUE_DEPTH = 14;
 
   localparam logic [3:0] OPC_MAP = 4'h1;
   localparam logic [3:0] OPC_UNMAP = 4'h2;

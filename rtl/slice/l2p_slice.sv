@@ -1,12 +1,16 @@
 // Map slice of Mehsana-L2P.
 // Updates enter the read-modify-write pipeline, which swaps the map entry in the two-way map cache and
-// hands the delta pair to the coalescer. Misses go to the tracker, which holds later updates to the same
-// line while the line buffers fetch it, and replays them after the fill is installed. A flush finishes the
-// updates already taken, walks every set to write back its dirty lines, and empties the coalescer.
+// hands the delta pair to the coalescer, or to the delta queue while the coalescer has no room. Misses go
+// to the tracker, which holds later updates to the same line while the line buffers fetch it, and replays
+// them after the fill is installed. A flush finishes the updates already taken, walks every set to write
+// back its dirty lines, and empties the queue and the coalescer.
 module l2p_slice
   import l2p_pkg::*;
 #(
-  parameter int COALESCE_DEPTH = 40
+  // The default is the package value that the top's register file also uses
+  // verilator lint_off VARHIDDEN
+  parameter int COALESCE_DEPTH = l2p_pkg::COALESCE_DEPTH
+  // verilator lint_on VARHIDDEN
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -85,6 +89,7 @@ module l2p_slice
   logic         tracker_empty;
   logic         buffers_idle;
   logic         coalescer_empty;
+  logic         queue_empty;
   logic         walk_enable;
   logic         walk_done;
 
@@ -109,7 +114,7 @@ module l2p_slice
           end
         end
         default: begin
-          if (coalescer_empty && buffers_idle) begin
+          if (queue_empty && coalescer_empty && buffers_idle) begin
             flush_phase <= FLUSH_IDLE;
           end
         end
@@ -234,9 +239,10 @@ module l2p_slice
   logic [1:0][LINE_BITS-1:0] fill_data;
   logic                      fill_release;
   logic                      fill_release_buffer;
+  logic [1:0]                next_delta_valid;
+  logic [1:0][CHUNK_W-1:0]   next_delta_chunk;
   logic [1:0]                delta_valid;
   logic [1:0][CHUNK_W-1:0]   delta_chunk;
-  logic [1:0][COUNT_W-1:0]   delta_count;
   logic                      event_hit;
   logic                      event_miss;
   logic                      event_entry_corrected;
@@ -249,7 +255,7 @@ module l2p_slice
   logic [LBA_W-1:0]          record_address;
   logic [2:0]                entry_demand;
   logic [2:0]                slot_demand;
-  logic [4:0]                delta_demand;
+  logic [2:0]                pair_demand;
 
   slice_rmw_pipeline u_pipeline (
     .clk                       (clk),
@@ -341,9 +347,10 @@ module l2p_slice
     .fill_data                 (fill_data),
     .fill_release              (fill_release),
     .fill_release_buffer       (fill_release_buffer),
+    .next_delta_valid          (next_delta_valid),
+    .next_delta_chunk          (next_delta_chunk),
     .delta_valid               (delta_valid),
     .delta_chunk               (delta_chunk),
-    .delta_count               (delta_count),
     .event_hit                 (event_hit),
     .event_miss                (event_miss),
     .event_entry_corrected     (event_entry_corrected),
@@ -356,7 +363,7 @@ module l2p_slice
     .record_address            (record_address),
     .entry_demand              (entry_demand),
     .slot_demand               (slot_demand),
-    .delta_demand              (delta_demand),
+    .pair_demand               (pair_demand),
     .busy                      (pipeline_busy)
   );
 
@@ -505,19 +512,37 @@ module l2p_slice
     .idle                (buffers_idle)
   );
 
-  // Coalescer
-  logic [6:0] coalescer_free;
-  logic [6:0] coalescer_need;
+  // Delta queue
+  logic [1:0]              probe_valid;
+  logic [1:0][CHUNK_W-1:0] probe_chunk;
+  logic                    admitted;
+  logic [3:0]              queue_used;
 
+  slice_delta_queue u_delta_queue (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_mode   (test_mode),
+    .next_valid  (next_delta_valid),
+    .next_chunk  (next_delta_chunk),
+    .pair_valid  (delta_valid),
+    .pair_chunk  (delta_chunk),
+    .probe_valid (probe_valid),
+    .probe_chunk (probe_chunk),
+    .admitted    (admitted),
+    .used        (queue_used),
+    .empty       (queue_empty)
+  );
+
+  // Coalescer
   slice_coalescer #(
     .DEPTH (COALESCE_DEPTH)
   ) u_coalescer (
     .clk             (clk),
     .rst_n           (reset_n),
     .test_mode       (test_mode),
-    .delta_valid     (delta_valid),
-    .delta_chunk     (delta_chunk),
-    .delta_count     (delta_count),
+    .delta_valid     (probe_valid),
+    .delta_chunk     (probe_chunk),
+    .admitted        (admitted),
     .dlt_valid       (dlt_valid),
     .dlt_data        (dlt_data),
     .dlt_ready       (dlt_ready),
@@ -525,8 +550,6 @@ module l2p_slice
     .cfg_hold_cycles (cfg_hold_cycles),
     .cfg_high_water  (cfg_high_water),
     .flush           (flushing),
-    .reserve_need    (coalescer_need),
-    .free_entries    (coalescer_free),
     .empty           (coalescer_empty)
   );
 
@@ -536,17 +559,16 @@ module l2p_slice
     .rst_n          (reset_n),
     .cfg_valid      (cfg_valid),
     .want_slots     (want_slots || flushing),
-    .replay_launch  (replay_launch),
+    .pair_entering  (upd_valid || replay_launch),
     .entries_free   (entries_free),
     .slots_used     (slots_used),
-    .coalescer_free (coalescer_free),
+    .queue_used     (queue_used),
     .entry_demand   (entry_demand),
     .slot_demand    (slot_demand),
-    .delta_demand   (delta_demand),
+    .pair_demand    (pair_demand),
     .upd_ready      (upd_ready),
     .slot_free      (slot_free),
-    .replay_room    (replay_room),
-    .coalescer_need (coalescer_need)
+    .replay_room    (replay_room)
   );
 
   // Status
@@ -584,7 +606,8 @@ module l2p_slice
     if (!reset_n) begin
       sts_idle <= 1'b0;
     end else begin
-      sts_idle <= !flushing && !pipeline_busy && tracker_empty && coalescer_empty && buffers_idle && !log_pending;
+      sts_idle <= !flushing && !pipeline_busy && tracker_empty && queue_empty && coalescer_empty && buffers_idle
+               && !log_pending;
     end
   end
 

@@ -1,17 +1,18 @@
 // Refcount coalescer
 // Each open entry holds the running count of one chunk, and repeated deltas to that chunk leave as one.
-// Both deltas of a cycle are compared against every open entry and against the pair being merged,
-// and the registered one-hot matches drive the merge or allocation in the next cycle.
+// The probed pair is admitted whole when enough entries are free, a test made from registers alone.
+// Both deltas of an admitted pair are compared against every open entry and against the pair being
+// merged, and the registered one-hot matches drive the merge or allocation in the next cycle.
 // An entry that leaves is closed in place until one of the two delta lanes takes it.
 module slice_coalescer #(
-  parameter int DEPTH = 36
+  parameter int DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
   input  logic [1:0]       delta_valid,
   input  logic [1:0][35:0] delta_chunk,
-  input  logic [1:0][11:0] delta_count,
+  output logic             admitted,
   output logic [1:0]       dlt_valid,
   output logic [95:0]      dlt_data,
   input  logic [1:0]       dlt_ready,
@@ -19,14 +20,16 @@ module slice_coalescer #(
   input  logic [15:0]      cfg_hold_cycles,
   input  logic [5:0]       cfg_high_water,
   input  logic             flush,
-  input  logic [6:0]       reserve_need,
-  output logic [6:0]       free_entries,
   output logic             empty
 );
 
   localparam int AGE_W = 4;
   localparam logic [11:0] COUNT_MAX = 12'h7ff;
   localparam logic [11:0] COUNT_MIN = 12'h800;
+
+  // Lane 0 of a pair is the decrement of the old chunk and lane 1 the increment of the new one
+  localparam logic [11:0] COUNT_DOWN = 12'hfff;
+  localparam logic [11:0] COUNT_UP = 12'h001;
 
   // Count compares: zero, +1, -1, one short of the maximum, one above the minimum
   function automatic logic [4:0] flags_of(input logic [11:0] count);
@@ -77,7 +80,6 @@ module slice_coalescer #(
   // Merge stage
   logic [1:0]       merge_valid;
   logic [1:0][35:0] merge_chunk;
-  logic [1:0][11:0] merge_delta;
   logic [DEPTH-1:0] merge_match [2];
   logic [1:0]       merge_hit;
   logic [DEPTH-1:0] alloc_pick [2];
@@ -89,6 +91,7 @@ module slice_coalescer #(
 
   // Configuration; flush is held for the whole slice flush, so every entry closes while it lasts
   logic        flush_request;
+  logic [5:0]  high_water;
   logic [12:0] tick_period;
   logic [AGE_W-1:0] age_limit;
   logic [12:0] tick_count;
@@ -96,14 +99,19 @@ module slice_coalescer #(
 
   // Hold times up to 8 are counted in cycles. A longer hold is counted in ticks of ceil(hold / 8)
   // cycles with a limit of nine ticks, which keeps the age at four bits. Such an entry closes after
-  // more than hold and at most hold + ceil(hold / 8) + 7 cycles.
+  // more than hold and at most hold + ceil(hold / 8) + 7 cycles. The slice is hardened on its own,
+  // so it clamps the high-water mark to DEPTH - 10 itself.
+  localparam logic [5:0] HIGH_WATER_LIMIT = 6'(DEPTH - 10);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_request <= 1'b0;
+      high_water <= '0;
       tick_period <= '0;
       age_limit <= '0;
     end else begin
       flush_request <= flush;
+      high_water <= cfg_high_water > HIGH_WATER_LIMIT ? HIGH_WATER_LIMIT : cfg_high_water;
       if (cfg_hold_cycles > 16'd8) begin
         tick_period <= 13'((cfg_hold_cycles - 16'd1) >> 3);
         age_limit <= 4'd9;
@@ -148,7 +156,7 @@ module slice_coalescer #(
   // the next delta of the chunk starts a new entry.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      merge_down[i] = merge_match[1][i] ? merge_delta[1][11] : merge_delta[0][11];
+      merge_down[i] = merge_match[0][i];
       count_zero[i] = entry_is_zero[i];
       below_max[i] = entry_below_max[i];
       above_min[i] = entry_above_min[i];
@@ -157,10 +165,10 @@ module slice_coalescer #(
       expired[i] = entry_expired[i];
     end
 
-    // The same test for each lane's destination, reduced before the lane's direction is applied
-    // so that the direction register does not fan out into the probe's mask
-    lane_limit[0] = merge_delta[0][11] ? |(merge_match[0] & above_min) : |(merge_match[0] & below_max);
-    lane_limit[1] = merge_delta[1][11] ? |(merge_match[1] & above_min) : |(merge_match[1] & below_max);
+    // The same test for each lane's destination, which closes it, so a probe of this cycle treats
+    // the merging delta as unmatched and allocates
+    lane_limit[0] = |(merge_match[0] & above_min);
+    lane_limit[1] = |(merge_match[1] & below_max);
   end
 
   assign evicting = (evict_pick[0] & {DEPTH{evict_active[0]}}) | (evict_pick[1] & {DEPTH{evict_active[1]}});
@@ -193,8 +201,9 @@ module slice_coalescer #(
                            || (evict_active[1] && |(merge_match[l] & evict_pick[1]));
     end
 
+    // A refused pair is masked here with the valid bits, so its compares reach no register
     for (int k = 0; k < 2; k++) begin
-      probe_valid[k] = delta_valid[k] && delta_count[k] != 12'd0;
+      probe_valid[k] = delta_valid[k] && admitted;
       for (int i = 0; i < DEPTH; i++) begin
         table_match[k][i] = matchable[i] && entry_chunk[i] == delta_chunk[k];
       end
@@ -231,7 +240,6 @@ module slice_coalescer #(
 
   always_ff @(posedge clk) begin
     merge_chunk <= delta_chunk;
-    merge_delta <= delta_count;
   end
 
   // A delta that matched nothing takes a free entry
@@ -239,17 +247,34 @@ module slice_coalescer #(
 
   assign merge_born = merge_valid & ~merge_hit;
 
-  // Free entry picks
+  // Admission and free entry picks
+  // The free entries are those neither open nor closed, less the ones that the merging pair takes.
+  // The test counts every valid delta of the probed pair, whatever it matches, so two valid deltas
+  // always get two different picks.
   logic [DEPTH-1:0] pickable;
+  logic [DEPTH-1:0] first_free;
+  logic             one_free;
+  logic             two_free;
 
-  assign pickable = ~entry_valid & ~(alloc_pick[0] & {DEPTH{merge_valid[0]}}) & ~(alloc_pick[1] & {DEPTH{merge_valid[1]}});
+  assign pickable = ~entry_valid & ~(alloc_pick[0] & {DEPTH{merge_born[0]}}) & ~(alloc_pick[1] & {DEPTH{merge_born[1]}});
+  assign first_free = lowest_one(pickable);
+  assign one_free = |pickable;
+  assign two_free = |(pickable & ~first_free);
+
+  always_comb begin
+    case (delta_valid)
+      2'b11:   admitted = two_free;
+      2'b00:   admitted = 1'b1;
+      default: admitted = one_free;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_pick[0] <= '0;
       alloc_pick[1] <= '0;
     end else begin
-      alloc_pick[0] <= lowest_one(pickable);
+      alloc_pick[0] <= first_free;
       alloc_pick[1] <= highest_one(pickable);
     end
   end
@@ -300,23 +325,17 @@ module slice_coalescer #(
   assign candidates = |(available & old_enough) ? available & old_enough : available;
   assign first_pick = lowest_one(candidates);
 
-  // Room for the slice's reservation
+  // High-water mark
   // Open entries are counted for the next cycle, so the closes and allocations of this cycle are
-  // applied to the registered count. Closed entries count as room, because closing more entries
-  // during a lane stall frees nothing. We close twelve entries ahead of the reservation: six for the
-  // deltas that the room report still holds back, four for the two cycles from a close to a free
-  // entry at the lane rate, and two for the cycle that the reservation spends in its register.
-  localparam int LEAVE_AHEAD = 12;
-
+  // applied to the registered count. Above the mark the oldest open entry closes, and the second
+  // oldest as well one entry further up.
   logic [6:0] open_count;
   logic [1:0] evict_now;
   logic [6:0] open_total;
-  logic [7:0] open_needed;
 
   assign evict_now = evict_active & evict_found;
   assign open_total = open_count - 7'(evict_now[0]) - 7'(evict_now[1]) + 7'(merge_valid[0] && !merge_hit[0])
                    + 7'(merge_valid[1] && !merge_hit[1]);
-  assign open_needed = 8'(open_total) + 8'(reserve_need);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -331,8 +350,8 @@ module slice_coalescer #(
       evict_found[0] <= |candidates;
       evict_found[1] <= |(candidates & ~first_pick);
       open_count <= population(available) + 7'(merge_valid[0] && !merge_hit[0]) + 7'(merge_valid[1] && !merge_hit[1]);
-      evict_active[0] <= open_total > 7'(cfg_high_water) || open_needed > 8'(DEPTH - LEAVE_AHEAD);
-      evict_active[1] <= open_total > 7'(cfg_high_water) + 7'd1 || open_needed > 8'(DEPTH - LEAVE_AHEAD + 1);
+      evict_active[0] <= open_total > 7'(high_water);
+      evict_active[1] <= open_total > 7'(high_water) + 7'd1;
     end
   end
 
@@ -488,11 +507,11 @@ module slice_coalescer #(
     // Compares of the new count are registered beside it, so that the probe's masks start from flops
     always_ff @(posedge count_clk) begin
       if (allocate[1]) begin
-        count_q <= merge_delta[1];
-        count_flags <= flags_of(merge_delta[1]);
+        count_q <= COUNT_UP;
+        count_flags <= flags_of(COUNT_UP);
       end else if (allocate[0]) begin
-        count_q <= merge_delta[0];
-        count_flags <= flags_of(merge_delta[0]);
+        count_q <= COUNT_DOWN;
+        count_flags <= flags_of(COUNT_DOWN);
       end else if (merge_down[i]) begin
         count_q <= count_q - 12'd1;
         count_flags <= flags_of(count_q - 12'd1);
@@ -511,39 +530,18 @@ module slice_coalescer #(
     assign entry_above_min[i] = count_flags[4];
   end
 
-  // Room report
-  logic [6:0] free_count;
-  logic [1:0] merged_before;
-  logic [2:0] reserved;
-
-  // The population count is registered before use to keep it off the output path. The report
-  // therefore subtracts every delta that may have taken an entry since then (the merges of the
-  // last two cycles and the pair in the probe now), and it covers every delta already probed.
-  assign reserved = 3'(merged_before[0]) + 3'(merged_before[1]) + 3'(merge_valid[0]) + 3'(merge_valid[1]) + 3'(delta_valid[0]) + 3'(delta_valid[1]);
-
-  // A slice whose room nears its reservation asks the spine to serve its lanes first. Another
-  // slice's leftover deltas would otherwise take one lane in every cycle, and at one update per
-  // cycle the closed entries pile up until the reservation lowers upd_ready (bench-5).
-  localparam int URGENT_AHEAD = 8;
+  // Lane priority and idle
+  // A slice short of free entries asks the spine to serve its lanes first. At one update per cycle
+  // about six entries are free, and another slice's leftover deltas would otherwise take one lane in
+  // every cycle, so that this slice's pairs would start to wait in the queue.
+  localparam int URGENT_FREE = 8;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dlt_urgent <= 1'b0;
-    end else begin
-      dlt_urgent <= 8'(free_entries) < 8'(reserve_need) + 8'(URGENT_AHEAD);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_count <= '0;
-      merged_before <= '0;
-      free_entries <= '0;
       empty <= 1'b1;
     end else begin
-      free_count <= population(~entry_valid);
-      merged_before <= merge_valid;
-      free_entries <= free_count > 7'(reserved) ? free_count - 7'(reserved) : 7'd0;
+      dlt_urgent <= population(~entry_valid) < 7'(URGENT_FREE);
       empty <= !(|entry_valid) && !(|merge_valid) && !(|delta_valid) && !(|dlt_valid);
     end
   end
@@ -582,15 +580,32 @@ module slice_coalescer #(
 
   one_open_entry_per_chunk: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !duplicate_open);
 
-  for (genvar k = 0; k < 2; k++) begin : g_delta_checks
-    delta_is_one: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !delta_valid[k] || delta_count[k] == 12'h001 || delta_count[k] == 12'hfff);
+  // A refused probe leaves the merge stage empty, so it neither merges nor keeps an entry
+  refused_probe_discarded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !$past(delta_valid != 2'b00 && !admitted) || merge_valid == 2'b00);
+
+  // No merge moves a count past the limit of the field
+  logic [DEPTH-1:0] count_at_max;
+  logic [DEPTH-1:0] count_at_min;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      count_at_max[i] = entry_count[i] == COUNT_MAX;
+      count_at_min[i] = entry_count[i] == COUNT_MIN;
+    end
   end
+
+  count_within_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (merge_match[0] & count_at_min) == '0 && (merge_match[1] & count_at_max) == '0);
 
   pair_chunks_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(delta_valid[0] && delta_valid[1] && delta_chunk[0] == delta_chunk[1]));
 
   for (genvar l = 0; l < 2; l++) begin : g_lane_checks
+    // An entry that closes with a count of zero is freed, so no delta with count 0 is sent
+    no_zero_delta_sent: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !dlt_valid[l] || dlt_data[48*l + 36 +: 12] != 12'd0);
+
     match_is_onehot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(merge_match[l]));
 
     match_is_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)

@@ -1,10 +1,11 @@
 // Read-modify-write pipeline of the map slice.
 // Every operation enters in cycle 0 and reads the tag macro, the tag word is corrected and compared in
 // cycle 2, and in cycle 3 a hit writes its entry macro and gets the old entry back. Cycle 5 decodes the
-// old entry and registers the delta pair for the coalescer. A fill installs a line as two operations in
-// slots that upd_ready has kept free, a tag read and, four cycles later, the tag write. During a flush a
-// walk operation per set and way reads the tag word, and for a valid dirty line it claims a write-back
-// buffer in cycle 3, clears the dirty bit and reads the way's four entry macros without writing them.
+// old entry and forms the delta pair, which is probed in cycle 6 or waits in the delta queue. A fill
+// installs a line as two operations in slots that upd_ready has kept free, a tag read and, four cycles
+// later, the tag write. During a flush a walk operation per set and way reads the tag word, and for a
+// valid dirty line it claims a write-back buffer in cycle 3, clears the dirty bit and reads the way's
+// four entry macros without writing them.
 module slice_rmw_pipeline
   import l2p_pkg::*;
 (
@@ -105,9 +106,10 @@ module slice_rmw_pipeline
   output logic                       fill_release,
   output logic                       fill_release_buffer,
 
+  output logic [1:0]                 next_delta_valid,
+  output logic [1:0][CHUNK_W-1:0]    next_delta_chunk,
   output logic [1:0]                 delta_valid,
   output logic [1:0][CHUNK_W-1:0]    delta_chunk,
-  output logic [1:0][COUNT_W-1:0]    delta_count,
 
   output logic                       event_hit,
   output logic                       event_miss,
@@ -122,7 +124,7 @@ module slice_rmw_pipeline
 
   output logic [2:0]                 entry_demand,
   output logic [2:0]                 slot_demand,
-  output logic [4:0]                 delta_demand,
+  output logic [2:0]                 pair_demand,
   output logic                       busy
 );
 
@@ -163,7 +165,8 @@ module slice_rmw_pipeline
   logic                launch_walk;
 
   assign launch_tag_write = slot_free && sequence_phase == SEQUENCE_WAIT && sequence_count == 2'd0;
-  assign launch_replay = slot_free && replay_room && sequence_phase == SEQUENCE_IDLE && replay_valid;
+  // A replay, like a fill, starts only while upd_ready has been low for the whole lag and is low now
+  assign launch_replay = slot_free && !upd_ready && replay_room && sequence_phase == SEQUENCE_IDLE && replay_valid;
   // The tag read waits until upd_ready is low as well, so the four slots behind it stay free for the tag write
   assign launch_tag_read = slot_free && !upd_ready && sequence_phase == SEQUENCE_IDLE && !replay_valid && install_valid
                        && wb_free && !claim_ahead;
@@ -841,6 +844,11 @@ module slice_rmw_pipeline
   assign new_delta_valid[0] = s5_hit && (parity ? decrement_if_single : decrement_if_clean);
   assign new_delta_valid[1] = s5_hit && (parity ? increment_if_single : increment_if_clean);
 
+  // Lane 0 is the decrement of the old chunk and lane 1 the increment of the new one
+  assign next_delta_valid = new_delta_valid;
+  assign next_delta_chunk[0] = old_chunk;
+  assign next_delta_chunk[1] = s5_chunk;
+
   assign victim_valid = s5_victim;
   assign victim_buffer = s5_victim_buffer;
   assign victim_data = s5_old_words;
@@ -867,16 +875,15 @@ module slice_rmw_pipeline
   end
 
   always_ff @(posedge clk) begin
-    delta_chunk[0] <= old_chunk;
-    delta_chunk[1] <= s5_chunk;
-    delta_count[0] <= {COUNT_W{1'b1}};
-    delta_count[1] <= COUNT_W'(1);
+    delta_chunk <= next_delta_chunk;
     record_tag <= s5_invalidated;
     record_address <= s5_invalidated ? LBA_W'(s5_lba[11:4]) : s5_lba;
     s6_lba <= s5_lba;
   end
 
-  // Demand on the tables from operations already accepted; the coalescer reports its own two stages
+  // Demand on the tables from operations already accepted
+  // Each update or replay in cycles 1 to 3 and each hit in cycles 4 and 5 may still bring a pair to
+  // the delta queue, and so does the pair of cycle 6.
   logic s1_port;
   logic s2_port;
   logic s1_update;
@@ -890,8 +897,7 @@ module slice_rmw_pipeline
   always_comb begin
     entry_demand = 3'(s1_port) + 3'(s2_port) + 3'(s3_port && !(|s3_tag_hit)) + 3'(s4_alloc);
     slot_demand = 3'(s1_port) + 3'(s2_port) + 3'(s3_port) + 3'(s4_claim);
-    delta_demand = 5'd2 * (5'(s1_update) + 5'(s2_update) + 5'(s3_update) + 5'(s4_hit) + 5'(s5_hit))
-                 + 5'(delta_valid[0]) + 5'(delta_valid[1]);
+    pair_demand = 3'(s1_update) + 3'(s2_update) + 3'(s3_update) + 3'(s4_hit) + 3'(s5_hit) + 3'(|delta_valid);
   end
 
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || (|delta_valid)
@@ -908,7 +914,7 @@ module slice_rmw_pipeline
     end
   end
 
-  // A hit handshaked in cycle 0 has its deltas at the coalescer inputs in cycle 6
+  // A hit handshaked in cycle 0 has its pair in cycle 6, where it is probed or joins the delta queue
   a_hit_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !s6_port_hit || ($past(upd_valid && !slot_free, 6) && $past(upd_lba(upd_data), 6) == s6_lba));
 

@@ -3,7 +3,7 @@
 // Each slice lane enters through a skid buffer, so the ready returned to the slice is a
 // register. Every cycle the first two waiting lanes after the round-robin slice pointer
 // are sent, as far as the credit count allows, the first on lane 0. Lanes of slices that report
-// their coalescer near its reservation (slice_dlt_urgent) are taken ahead of the others.
+// their coalescer short of free entries (slice_dlt_urgent) are taken ahead of the others.
 module spine_delta_merge
   import l2p_pkg::*;
 (
@@ -65,8 +65,8 @@ module spine_delta_merge
   logic             send_second;
 
   // The urgent flags cross from the slices' edges to the spine's centre, so they are registered here
-  // before the pick. A slice raises its flag eight entries ahead of its reservation, which covers the
-  // extra cycle.
+  // before the pick. A slice raises its flag while fewer than eight of its entries are free, which
+  // covers the extra cycle.
   logic [3:0] urgent_q;
 
   always_ff @(posedge clk) begin

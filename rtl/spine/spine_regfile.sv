@@ -57,6 +57,9 @@ module spine_regfile
   localparam logic [31:0] ID_VALUE = 32'h4C32_5001;
   localparam int LOG_DEPTH = 4;
 
+  // HIGH_WATER follows the slices' coalescer depth, and a larger write stores the limit
+  localparam logic [5:0] HIGH_WATER_LIMIT = 6'(COALESCE_DEPTH - 10);
+
   // Status from the other domains
   logic core_running;
   logic cfg_valid_pclk;
@@ -112,7 +115,7 @@ module spine_regfile
       map_base_q <= '0;
       map_lines_q <= '0;
       hold_cycles_q <= 16'h0100;
-      high_water_q <= 6'h18;
+      high_water_q <= HIGH_WATER_LIMIT;
       retry_limit_q <= 4'd3;
       irq_enable_q <= '0;
       {pll_ctrl_q, pll_div_q} <= PLL_RESET;
@@ -127,7 +130,7 @@ module spine_regfile
         10'h006: map_lines_q[31:0] <= apb_pwdata;
         10'h007: map_lines_q[37:32] <= apb_pwdata[5:0];
         10'h008: hold_cycles_q <= apb_pwdata[15:0];
-        10'h009: high_water_q <= apb_pwdata[5:0];
+        10'h009: high_water_q <= apb_pwdata[5:0] > HIGH_WATER_LIMIT ? HIGH_WATER_LIMIT : apb_pwdata[5:0];
         10'h00A: retry_limit_q <= apb_pwdata[3:0];
         10'h00D: irq_enable_q <= apb_pwdata[6:0];
         10'h020: begin
