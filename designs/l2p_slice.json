@@ -56,12 +56,12 @@
       "+test=miss_fill +ref_period_ns=10",
       "+test=full_tables,lane_turns,ladder +ref_period_ns=10",
       "+test=ecc_errors +ref_period_ns=10",
-      "+test=axi_errors,lost_pair +ref_period_ns=10",
+      "+test=axi_errors,lost_pair,held_replay +ref_period_ns=10",
       "+test=reset_core +ref_period_ns=10",
-      "+test=reset_apb +ref_period_ns=10",
+      "+test=reset_apb,reset_rate +ref_period_ns=10",
       "+test=reset_ref +ref_period_ns=10",
       "+test=reset_min +ref_period_ns=10",
-      "+test=pll_program +ref_period_ns=10",
+      "+test=pll_program,leftover_rate +ref_period_ns=10",
       "+test=flush_writeback,delta_order,hot_chunk,one_slice_rate,pll_retune +ref_period_ns=10"
     ],
     "timescale": "1ns/1ps",

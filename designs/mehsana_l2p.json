@@ -73,12 +73,12 @@
       "+test=miss_fill",
       "+test=full_tables,lane_turns,ladder",
       "+test=ecc_errors",
-      "+test=axi_errors,lost_pair",
+      "+test=axi_errors,lost_pair,held_replay",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,reset_rate",
       "+test=reset_ref",
       "+test=reset_min",
-      "+test=pll_program",
+      "+test=pll_program,leftover_rate",
       "+test=flush_writeback,delta_order,hot_chunk,one_slice_rate,pll_retune"
     ],
     "timescale": "1ns/1ps"

@@ -1189,16 +1189,31 @@ are these:
      - Fills the tracker, the held buffer and, in each slice, the coalescer
        from both ends, and withholds credits. A chunk that already holds an
        entry, while no age, high-water, flush or count limit can send it,
-       must leave as one merged delta.
+       must leave as one merged delta. The case keeps at most eight entries
+       open, which a coalescer of 16 entries holds without sending any. When
+       48 decrements fill a coalescer with no credit, the port must hold the
+       last of them back.
    * - ``ecc_errors``
      - Single and double errors injected in entry and tag words.
    * - ``axi_errors``
      - SLVERR and DECERR on fills and write-backs, retries, drops and the log.
+   * - ``held_replay``
+     - In each slice, with credits withheld, a miss whose fill is held back
+       and nine updates held behind it, then hits with new chunks until the
+       update port stops. The fill then returns, so the held updates replay
+       while the coalescer and the delta queue are full. After the credits
+       return and a flush, every chunk's net count must match the model.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, power-up with early credits, an access
        in the first cycle after the reset.
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, an access in the first cycle after.
+   * - ``reset_rate``
+     - After ``presetn``, only PLL_CTRL, the map registers and CTRL are
+       written, so COAL_HOLD and HIGH_WATER keep their reset values. The map
+       lines are filled, and a hit stream then goes into each slice in turn,
+       with no flush between. Every slice must take 1,000 updates per 1,000
+       cycles over 2,000 steady cycles.
    * - ``reset_ref``
      - ``ref_rst_n`` alone in mid-traffic, an access in the first cycle after.
    * - ``reset_min``
@@ -1206,6 +1221,13 @@ are these:
        state and in each cycle of a transfer between clocks.
    * - ``pll_program``
      - PLL writes with and without CTRL.CORE_RESET, bring-up and bypass.
+   * - ``leftover_rate``
+     - At a COAL_HOLD of 600, one slice takes 32 updates whose 64 deltas are
+       all of different chunks, and a hit stream into the next slice follows
+       at once. The first slice's held entries age out together about 300
+       cycles into the measured window, and the streamed slice must still take
+       1,000 updates per 1,000 cycles over 2,000 steady cycles. Each slice is
+       measured once.
    * - ``flush_writeback``
      - Dirty lines in all four slices, a flush, and the DRAM image and delta
        port when FLUSH_BUSY falls. The lines must stay cached and clean, and

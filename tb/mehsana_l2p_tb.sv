@@ -487,9 +487,11 @@ module mehsana_l2p_tb;
   int           writes_of_line[line_t];
   bit           retry_pending[line_t];
 
-  // Lines whose read takes a fixed latency, and lines whose write response waits for release_write
+  // Lines whose read takes a fixed latency, and lines whose read data or write response waits for
+  // release_read or release_write
   int           read_latency_of[line_t];
   longint       read_issue_cycle[line_t];
+  bit           read_held[line_t];
   bit           write_held[line_t];
   int           fills_started[4];
   int           refills[4];
@@ -711,6 +713,9 @@ module mehsana_l2p_tb;
         if (read_latency_of.exists(item.line)) begin
           item.due = core_cycle + longint'(read_latency_of[item.line]);
         end
+        if (read_held.exists(item.line)) begin
+          item.due = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
         read_issue_cycle[item.line] = core_cycle;
         r_queue.push_back(item);
       end
@@ -744,7 +749,7 @@ module mehsana_l2p_tb;
     end
   end
 
-  // A held write response is sent in the given core cycle, or as soon after as the channel allows
+  // A held response is sent in the given core cycle, or as soon after as the channel allows
   function automatic void release_write(line_t line, longint cycle);
     foreach (b_queue[i]) begin
       if (b_queue[i].line == line) begin
@@ -752,6 +757,15 @@ module mehsana_l2p_tb;
       end
     end
     write_held.delete(line);
+  endfunction
+
+  function automatic void release_read(line_t line, longint cycle);
+    foreach (r_queue[i]) begin
+      if (r_queue[i].line == line) begin
+        r_queue[i].due = cycle;
+      end
+    end
+    read_held.delete(line);
   endfunction
 
   // Outputs in core reset
@@ -1625,17 +1639,21 @@ module mehsana_l2p_tb;
     end
   endfunction
 
-  // Entries from both ends of the slice's coalescer. Twelve new chunks, each on an unmapped entry,
-  // allocate from the top while no credit is left, then one update allocates at the bottom for
-  // its old chunk while its new chunk merges into the newest of the twelve. A second increment of
-  // each of the other eleven chunks comes from another unmapped entry of its line.
+  // Open entries that a coalescer of the smallest accepted depth (16) keeps with no reason to send
+  // one, because its oldest entries leave only once fewer than eight are free
+  localparam int KEPT_ENTRIES = 16 - 8;
+
+  // Entries from both ends of the slice's coalescer. New chunks, each on an unmapped entry, allocate
+  // from the top while no credit is left, then one update allocates at the bottom for its old chunk
+  // while its new chunk merges into the newest of them. A second increment of each of the others
+  // comes from another unmapped entry of its line.
   task automatic coalescer_both_ends(int slice, line_t lines[$]);
     line_list_t own;
-    lba_t plain[12];
-    lba_t second[12];
+    lba_t plain[KEPT_ENTRIES - 1];
+    lba_t second[KEPT_ENTRIES - 1];
     lba_t target;
     lba_t blockers[$];
-    chunk_t added[12];
+    chunk_t added[KEPT_ENTRIES - 1];
     chunk_t replaced;
     chunk_t chunks[$];
     int expected[$];
@@ -1647,7 +1665,7 @@ module mehsana_l2p_tb;
     foreach (blockers[i]) begin
       send(blockers[i], fresh_chunk(), OPCODE_MAP);
     end
-    for (int i = 0; i < 12; i++) begin
+    foreach (plain[i]) begin
       plain[i] = {own[i], 2'd3};
       second[i] = {own[i], 2'd2};
       send(plain[i], fresh_chunk(), OPCODE_UNMAP);
@@ -1659,13 +1677,12 @@ module mehsana_l2p_tb;
     drain();
     spend_credits(slice, lines, blockers);
 
-    // No entry may close before credits return, so every later delta of a held chunk must merge.
-    // The hold is set far beyond the length of the case, at most 13 entries are open against a
-    // HIGH_WATER of 24, and the updates are spaced so that the reservation stays far below the
-    // free entries.
+    // No entry may close before credits return, so every later delta of a held chunk must merge. The
+    // hold is set far beyond the length of the case, and at most KEPT_ENTRIES entries are open. The
+    // updates are spaced so that each has left the pipeline before the next.
     set_hold(16'hffff);
     log_start = watch_log.size();
-    for (int i = 0; i < 12; i++) begin
+    foreach (added[i]) begin
       added[i] = fresh_chunk();
       watched[added[i]] = 1'b1;
       chunks.push_back(added[i]);
@@ -1677,10 +1694,10 @@ module mehsana_l2p_tb;
     watched[replaced] = 1'b1;
     chunks.push_back(replaced);
     expected.push_back(-1);
-    send(target, added[11], OPCODE_MAP);
+    send(target, added[KEPT_ENTRIES - 2], OPCODE_MAP);
     wait_sent();
     core_cycles(40);
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < KEPT_ENTRIES - 2; i++) begin
       send(second[i], added[i], OPCODE_MAP);
       wait_sent();
       core_cycles(60);
@@ -1714,8 +1731,10 @@ module mehsana_l2p_tb;
   endtask
 
   // Decrements alone, one entry each, fill the slice's coalescer from the bottom while no credit
-  // is left, up to the room that upd_ready keeps. The 36 held decrements leave fewer free entries
-  // than the 26 that one update per cycle into a slice needs, so upd_ready must fall.
+  // is left, up to the room that upd_ready keeps. Even at the largest accepted depth (48) the slice
+  // stops taking them once fewer than 2 x (UPD_LAG + 2) = 12 entries are free, well before the last
+  // of the 48, so upd_ready must fall and hold the last of them back until credits return. A few
+  // cycles of low upd_ready would not show that.
   task automatic coalescer_from_bottom(int slice, line_t lines[$]);
     line_list_t own;
     lba_t mapped[$];
@@ -1727,7 +1746,7 @@ module mehsana_l2p_tb;
       send(blockers[i], fresh_chunk(), OPCODE_MAP);
     end
     for (int i = 0; i < 12; i++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
         mapped.push_back({own[i], 2'(k)});
         send(mapped[$], fresh_chunk(), OPCODE_MAP);
       end
@@ -1739,10 +1758,11 @@ module mehsana_l2p_tb;
       send(mapped[i], fresh_chunk(), OPCODE_UNMAP);
     end
     core_cycles(300);
-    $display("Slice %0d: upd_ready low in %0d cycles while %0d decrements filled its coalescer", slice,
-             ready_low_cycles - stalls_before, mapped.size());
-    if (ready_low_cycles == stalls_before) begin
-      fail($sformatf("upd_ready never fell while %0d decrements filled the coalescer of slice %0d", mapped.size(), slice));
+    $display("Slice %0d: upd_ready low in %0d cycles while %0d decrements filled its coalescer, %0d held back",
+             slice, ready_low_cycles - stalls_before, mapped.size(), update_queue.size());
+    if (update_queue.size() == 0) begin
+      fail($sformatf("slice %0d took all %0d decrements with no credit, so upd_ready never held them back", slice,
+                     mapped.size()));
     end
     withhold_credits = 1'b0;
     drain();
@@ -2706,6 +2726,40 @@ module mehsana_l2p_tb;
     check_all('0);
   endtask
 
+  // A hit-only stream of 2,600 updates into one slice, measured over 2,000 cycles once it has run
+  // for 300. With fresh set, half of the updates bring a new chunk, so few deltas merge.
+  task automatic slice_stream_rate(int slice, line_t warm[$], bit fresh, string what, output int rate,
+                                   output longint window_start);
+    line_t own[$];
+    longint window_transfers;
+    longint window_stalls;
+    longint window_deltas;
+    int window_fills;
+    foreach (warm[i]) begin
+      if (slice_of({warm[i], 2'b00}) == slice) begin
+        own.push_back(warm[i]);
+      end
+    end
+    for (int n = 0; n < 2600; n++) begin
+      send({own[$urandom_range(own.size() - 1)], 2'($urandom_range(3))},
+           fresh && $urandom_range(1) ? fresh_chunk() : pool_chunk(64), OPCODE_MAP);
+    end
+    core_cycles(300);
+    window_start = core_cycle;
+    window_transfers = transfers;
+    window_stalls = ready_low_cycles;
+    window_deltas = deltas_received;
+    window_fills = fills_started.sum();
+    core_cycles(2000);
+    rate = int'((transfers - window_transfers) * 1000 / (core_cycle - window_start));
+    $display("%s: %0d updates per 1,000 cycles over %0d cycles, upd_ready low in %0d, %0d deltas", what,
+             rate, core_cycle - window_start, ready_low_cycles - window_stalls, deltas_received - window_deltas);
+    if (fills_started.sum() != window_fills) begin
+      fail($sformatf("%s: %0d fills started during the hit-only window", what, fills_started.sum() - window_fills));
+    end
+    wait_sent();
+  endtask
+
   // Hit-only streams into one slice at a time, credits returned the cycle after each delta
   task automatic run_one_slice_rate();
     line_t warm[$];
@@ -2727,40 +2781,12 @@ module mehsana_l2p_tb;
 
     worst = -1;
     for (int slice = 0; slice < 4; slice++) begin
-      line_t own[$];
       longint window_start;
-      longint window_transfers;
-      longint window_stalls;
-      longint window_deltas;
-      int window_fills;
       int rate;
-      foreach (warm[i]) begin
-        if (slice_of({warm[i], 2'b00}) == slice) begin
-          own.push_back(warm[i]);
-        end
-      end
-      for (int n = 0; n < 2600; n++) begin
-        send({own[$urandom_range(own.size() - 1)], 2'($urandom_range(3))}, pool_chunk(64), OPCODE_MAP);
-      end
-      core_cycles(300);
-      window_start = core_cycle;
-      window_transfers = transfers;
-      window_stalls = ready_low_cycles;
-      window_deltas = deltas_received;
-      window_fills = fills_started.sum();
-      core_cycles(2000);
-      rate = int'((transfers - window_transfers) * 1000 / (core_cycle - window_start));
-      $display("Slice %0d alone: %0d updates per 1,000 cycles over %0d cycles, upd_ready low in %0d, %0d deltas",
-               slice, rate, core_cycle - window_start, ready_low_cycles - window_stalls,
-               deltas_received - window_deltas);
-      if (fills_started.sum() != window_fills) begin
-        fail($sformatf("%0d fills started during the hit-only window of slice %0d", fills_started.sum() - window_fills,
-                       slice));
-      end
+      slice_stream_rate(slice, warm, 1'b0, $sformatf("Slice %0d alone", slice), rate, window_start);
       if (worst < 0 || rate < worst) begin
         worst = rate;
       end
-      wait_sent();
     end
     $display("FIGURE one_slice_hit_updates_per_kcycle %0d", worst);
     if (worst < 1000) begin
@@ -3363,8 +3389,8 @@ module mehsana_l2p_tb;
       name = case_names[i];
       update_gap_percent = name == "miss_fill" ? 10 : name == "reset_min" ? 30 :
                            name inside {"reset_core", "reset_apb", "reset_ref", "pll_retune"} ? 20 : 0;
-      credit_delay_max = name inside {"workload", "one_slice_rate"} ? 0 : 6;
-      axi_ready_percent = name inside {"workload", "one_slice_rate"} ? 100 : 70;
+      credit_delay_max = name inside {"workload", "one_slice_rate", "reset_rate", "leftover_rate"} ? 0 : 6;
+      axi_ready_percent = name inside {"workload", "one_slice_rate", "reset_rate", "leftover_rate"} ? 100 : 70;
       if (i == 0) begin
         if (name == "axi_errors") begin
           retry_limit = 4'd2;
@@ -3400,6 +3426,9 @@ module mehsana_l2p_tb;
         "last_walk": last_walked_line();
         "ladder": run_ladder();
         "lost_pair": run_lost_pair();
+        "held_replay": run_held_replay();
+        "reset_rate": run_reset_rate();
+        "leftover_rate": run_leftover_rate();
         default: fail($sformatf("no run named %s", name));
       endcase
     end

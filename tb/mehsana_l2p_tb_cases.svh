@@ -767,3 +767,253 @@
     credit_delay_max = 6;
     check_all('0);
   endtask
+
+  // A miss whose fill is held back keeps nine updates waiting while credits are withheld, and hits
+  // with new chunks then fill the slice's coalescer and delta queue until the update port stops. The
+  // fill returns at that point, so the held updates replay with no room beside the hits' deltas. Once
+  // the credits come back and a flush completes, every chunk's net count must match the model.
+  // COAL_HOLD at 0 closes every entry at once, so no delta merges and each takes an entry of its own.
+  task automatic run_held_replay();
+    for (int s = 0; s < 4; s++) begin
+      lba_t hits[$];
+      line_t cold;
+      longint last_transfers;
+      int quiet;
+      int waited;
+      string what;
+      what = $sformatf("updates held behind a fill in slice %0d with credits withheld", s);
+
+      // Cached lines, every LBA on a chunk of its own
+      for (int n = 0; n < 32; n++) begin
+        lba_t lba;
+        lba = make_lba(s, 160 + n, 28'h3A_0000 + 28'(n), 0);
+        for (int k = 0; k < 4; k++) begin
+          hits.push_back({lba[39:2], 2'(k)});
+          send(hits[$], fresh_chunk(), OPCODE_MAP);
+        end
+      end
+      drain();
+
+      // The miss and its held updates
+      begin
+        lba_t lba;
+        lba = make_lba(s, 200, 28'h3B_0000, 0);
+        cold = lba[39:2];
+      end
+      read_held[cold] = 1'b1;
+      set_hold(16'h0);
+      withhold_credits = 1'b1;
+      for (int n = 0; n < 10; n++) begin
+        send({cold, 2'(n % 4)}, fresh_chunk(), OPCODE_MAP);
+      end
+      wait_sent();
+      waited = 0;
+      while (!read_issue_cycle.exists(cold) && waited < 2000) begin
+        @(posedge clk_out);
+        waited++;
+      end
+      if (!read_issue_cycle.exists(cold)) begin
+        fail($sformatf("%s: the fill was never requested", what));
+      end
+
+      // Hits until the port has taken nothing for 100 cycles
+      foreach (hits[i]) begin
+        send(hits[i], fresh_chunk(), OPCODE_MAP);
+      end
+      quiet = 0;
+      waited = 0;
+      while (quiet < 100 && waited < 20000 && update_queue.size() > 0) begin
+        last_transfers = transfers;
+        @(posedge clk_out);
+        quiet = transfers == last_transfers ? quiet + 1 : 0;
+        waited++;
+      end
+      $display("%s: the port stopped with %0d of %0d hits taken", what, hits.size() - update_queue.size(),
+               hits.size());
+      if (update_queue.size() == 0) begin
+        fail($sformatf("%s: every hit was taken, so the replays never met a full coalescer", what));
+      end
+
+      release_read(cold, core_cycle);
+      core_cycles(300);
+      withhold_credits = 1'b0;
+      set_hold(coal_hold);
+      drain();
+      check_net_counts(what);
+    end
+    check_all('0);
+  endtask
+
+  // Registers at their reset values: only the PLL, the map and CTRL are written. The PLL starts
+  // again after presetn, so IRQ_STATUS may show LOCK_LOST, which is cleared.
+  task automatic bring_up_at_reset();
+    apb_write(REG_PLL_CTRL, 32'h0);
+    poll(REG_PLL_STATUS, 32'h3, 32'h1, 2000, "PLL lock");
+    apb_write(REG_MAP_BASE_LO, map_base[31:0]);
+    apb_write(REG_MAP_BASE_HI, {24'b0, map_base[39:32]});
+    apb_write(REG_MAP_LINES_LO, map_lines[31:0]);
+    apb_write(REG_MAP_LINES_HI, {26'b0, map_lines[37:32]});
+    model.map_base = map_base;
+    model.map_lines = map_lines;
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    clear_irq();
+  endtask
+
+  // Journal replay at mount: after presetn, with COAL_HOLD and HIGH_WATER at their reset values, the
+  // map lines are filled and a hit stream then goes into each slice in turn, with no flush between.
+  // Every slice must take one update per cycle. The flush that ends the case writes HIGH_WATER back
+  // with the value read at reset, so the register keeps it until the configuration is restored.
+  task automatic run_reset_rate();
+    line_t warm[$];
+    logic [31:0] hold_value;
+    logic [31:0] control_value;
+    logic [15:0] saved_hold;
+    logic [5:0] saved_water;
+    logic [6:0] saved_enable;
+    int fills_before;
+    int waited;
+    int worst;
+
+    if (transfers != flushed_transfers) begin
+      drain();
+    end
+
+    // presetn alone, and the registers as it left them
+    apply_resets(1'b0, 1'b1, 1'b0, 50.0);
+    apb_read(REG_COAL_HOLD, hold_value);
+    apb_read(REG_COAL_CTRL, control_value);
+    $display("Registers at reset: COAL_HOLD %0d, HIGH_WATER %0d", hold_value[15:0], control_value[5:0]);
+    saved_hold = coal_hold;
+    saved_water = high_water;
+    saved_enable = irq_enable;
+    coal_hold = hold_value[15:0];
+    high_water = control_value[5:0];
+    irq_enable = '0;
+    bring_up_at_reset();
+
+    // Fills of 32 lines in each slice
+    fills_before = fills_started.sum();
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 32; set++) begin
+        lba_t lba;
+        lba = make_lba(s, set * 8 + 3, random_tag(), 0);
+        warm.push_back(lba[39:2]);
+        for (int k = 0; k < 4; k++) begin
+          send({lba[39:2], 2'(k)}, pool_chunk(64), OPCODE_MAP);
+        end
+      end
+    end
+    wait_sent();
+    waited = 0;
+    while ((fills_started.sum() - fills_before < warm.size() || r_queue.size() > 0) && waited < 20000) begin
+      @(posedge clk_out);
+      waited++;
+    end
+    core_cycles(40);
+
+    // Streams
+    worst = -1;
+    for (int s = 0; s < 4; s++) begin
+      longint window_start;
+      int rate;
+      slice_stream_rate(s, warm, 1'b1, $sformatf("Slice %0d from reset", s), rate, window_start);
+      if (worst < 0 || rate < worst) begin
+        worst = rate;
+      end
+    end
+    if (worst < 1000) begin
+      fail($sformatf("%0d hit updates per 1,000 cycles into one slice with reset register values, the target is 1,000",
+                     worst));
+    end
+    drain();
+
+    // The run's own configuration again
+    coal_hold = saved_hold;
+    high_water = saved_water;
+    irq_enable = saved_enable;
+    configure();
+    wait_configured();
+    check_all('0);
+  endtask
+
+  // Another slice's leftovers. One slice takes 32 updates at a hold of 600 cycles, whose 64 deltas
+  // are all of different chunks, and keeps what its coalescer holds. A hit stream into the next slice
+  // follows at once. The held entries age out together about 300 cycles into the measured window, so
+  // their burst competes with the stream's deltas for the lanes, and the measured slice must still
+  // take one update per cycle.
+  task automatic run_leftover_rate();
+    line_t warm[$];
+    lba_t spare[4][$];
+    int worst;
+    int hold;
+    hold = 600;
+
+    // LOCK_LOST of an earlier PLL case
+    clear_irq();
+
+    // Warm lines for the streams, and lines with a chunk of its own on every LBA for the leftovers
+    for (int s = 0; s < 4; s++) begin
+      for (int set = 0; set < 32; set++) begin
+        lba_t lba;
+        lba = make_lba(s, set * 8 + 5, random_tag(), 0);
+        warm.push_back(lba[39:2]);
+        for (int k = 0; k < 4; k++) begin
+          send({lba[39:2], 2'(k)}, pool_chunk(64), OPCODE_MAP);
+        end
+      end
+      for (int n = 0; n < 8; n++) begin
+        lba_t lba;
+        lba = make_lba(s, n * 8 + 6, random_tag(), 0);
+        for (int k = 0; k < 4; k++) begin
+          spare[s].push_back({lba[39:2], 2'(k)});
+          send(spare[s][$], fresh_chunk(), OPCODE_MAP);
+        end
+      end
+    end
+    drain();
+    check_all('0);
+    set_hold(16'(hold));
+
+    worst = -1;
+    for (int measured = 0; measured < 4; measured++) begin
+      int other;
+      chunk_t leftovers[$];
+      longint window_start;
+      int rate;
+      int in_window;
+      other = (measured + 1) % 4;
+      foreach (spare[other][i]) begin
+        leftovers.push_back(model.map_get(spare[other][i]).chunk);
+        leftovers.push_back(fresh_chunk());
+        send(spare[other][i], leftovers[$], OPCODE_MAP);
+      end
+      slice_stream_rate(measured, warm, 1'b1, $sformatf("Slice %0d beside the leftovers of slice %0d", measured, other),
+                        rate, window_start);
+      if (worst < 0 || rate < worst) begin
+        worst = rate;
+      end
+
+      // Leftovers that left inside the window
+      in_window = 0;
+      foreach (leftovers[i]) begin
+        if (delta_arrival.exists(leftovers[i]) && delta_arrival[leftovers[i]] >= window_start &&
+            delta_arrival[leftovers[i]] < window_start + 2000) begin
+          in_window++;
+        end
+      end
+      $display("Slice %0d: %0d of %0d deltas left during the window of slice %0d", other, in_window, leftovers.size(),
+               measured);
+      if (in_window == 0) begin
+        fail($sformatf("no delta of slice %0d left during the window of slice %0d, so the case did not run as meant",
+                       other, measured));
+      end
+      drain();
+    end
+    if (worst < 1000) begin
+      fail($sformatf("%0d hit updates per 1,000 cycles into one slice beside another slice's leftovers, the target is 1,000",
+                     worst));
+    end
+    set_hold(coal_hold);
+    check_all('0);
+  endtask
