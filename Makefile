@@ -48,6 +48,7 @@ help:
 include flow/slice/rules.mk
 include flow/top/rules.mk
 include model/model.mk
+include tb/bench.mk
 
 # Function checks at both levels: bench, coverage and mutants. Coverage joined CI at RTL freeze.
 signoff-function:
