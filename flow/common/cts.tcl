@@ -222,6 +222,22 @@ if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
   set tree_nets [list -clk_nets $::cts_clock_nets]
 }
 
+# Registers behind a clock gate driven by the gate itself
+# The builder gives every gate's net two buffer levels of its own, even for 18 registers, and in
+# slice-route-15 the gated registers came last (305 ps at SS, against 264 ps for the earliest free
+# ones). With CLOCK_GATE_DIRECT=1 the builder leaves those nets to the gates, which CLOCK_GATE_MASTER
+# and CLOCK_GATE_FANOUT size for the load.
+if {[info exists ::env(CLOCK_GATE_DIRECT)] && $::env(CLOCK_GATE_DIRECT)} {
+  set gate_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_nets [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]]
+    }
+  }
+  set_cts_config -skip_nets $gate_nets
+  puts "clock gate nets left to their gates: [llength $gate_nets]"
+}
+
 # Tree
 # A level may name the builder's non-default rule strategy (CTS_NDR). On the slice the root nets of
 # the tree, 470 of them with the clock gates' subtrees, got double spacing, and the global router gave back one rule
@@ -255,6 +271,28 @@ proc is_register_leaf {net} {
   return 0
 }
 
+# Whether a wire along x at y between x1 and x2 runs over a macro
+proc crosses_macro {x1 x2 y} {
+  foreach box $::macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$y > $ymin && $y < $ymax && max($x1, $x2) > $xmin && min($x1, $x2) < $xmax} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An SRAM's branch buffer fed from the same net as a register tree buffer, beside it
+proc hang_branch {branch source} {
+  set input [$branch findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[$source findITerm A] getNet]
+  lassign [$source getLocation] x y
+  $branch setLocation [expr {$x + [[$source getMaster] getWidth]}] $y
+}
+
 # Net at the top of a buffer chain, the clock port's net or a clock gate's output
 proc tree_root {net} {
   while 1 {
@@ -282,46 +320,187 @@ foreach net [$block getNets] {
 }
 puts "register leaf buffers: [llength $leaves]"
 
-foreach entry $srams {
-  lassign $entry inst root_name
-  set pin [$inst findITerm clk]
-  lassign [pin_location $pin] x y
+# Copies of leaf buffers reached the SRAMs through up to 48 um of wire with the 25 fF pin at its far end,
+# and clocked them up to 65 ps after the registers at SS (slice-route-15). With SRAM_CLOCK_BUFFER, each
+# SRAM instead gets a buffer of that master beside its pin and a second one that drives the wire to it,
+# fed from the register tree. The pins of the top row sit at the closed end of a channel, up to 100 um
+# from any tree buffer, so the level that feeds the branch is chosen by the arrival at the pin.
+if {![info exists ::env(SRAM_CLOCK_BUFFER)]} {
+  foreach entry $srams {
+    lassign $entry inst root_name
+    set pin [$inst findITerm clk]
+    lassign [pin_location $pin] x y
 
-  # Nearest leaf buffer under the same root, never one behind a clock gate
-  set root [tree_root [$block findNet $root_name]]
-  set best ""
-  set best_distance 0
+    # Nearest leaf buffer under the same root, never one behind a clock gate
+    set root [tree_root [$block findNet $root_name]]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf driver leaf_root
+      if {$leaf_root ne $root} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register leaf buffer for [$inst getName]"
+    }
+
+    # A copy of that buffer beside the SRAM pin, fed from the buffer's own input net
+    set leaf_inst [$best getInst]
+    set master [$leaf_inst getMaster]
+    set input_net [[$leaf_inst findITerm A] getNet]
+    set name "clkbuf_sram_[string map {/ _ . _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts [format "%s: clock from a copy of %s, %.1f um away" [$inst getName] [$leaf_inst getName] \
+      [expr {double($best_distance) / $dbu}]]
+  }
+} else {
+  set sram_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  if {$sram_master eq "NULL"} {
+    error "no master $::env(SRAM_CLOCK_BUFFER)"
+  }
+
+  # Register tree buffers by level above the leaves, with their roots
+  set level {}
   foreach leaf $leaves {
-    lassign $leaf driver leaf_root
-    if {$leaf_root ne $root} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
+    dict set level {*}$leaf
   }
-  if {$best eq ""} {
-    error "no register leaf buffer for [$inst getName]"
+  set levels {}
+  while {[dict size $level]} {
+    set parents {}
+    dict for {driver leaf_root} $level {
+      set parent [leaf_driver [[[$driver getInst] findITerm A] getNet]]
+      if {$parent ne "NULL" && [string match "BUF*" [[[$parent getInst] getMaster] getName]]} {
+        dict set parents $parent $leaf_root
+      }
+    }
+    set level $parents
+    if {[dict size $level]} {
+      lappend levels $level
+    }
   }
 
-  # A copy of that buffer beside the SRAM pin, fed from the buffer's own input net
-  set leaf_inst [$best getInst]
-  set master [$leaf_inst getMaster]
-  set input_net [[$leaf_inst findITerm A] getNet]
-  set name "clkbuf_sram_[string map {/ _ . _} [$inst getName]]"
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "%s: clock from a copy of %s, %.1f um away" [$inst getName] [$leaf_inst getName] \
-    [expr {double($best_distance) / $dbu}]]
+  # A wire along x can't cross a macro, which blocks M4, because M5 runs along y. A source counts only
+  # where one of the two L-shaped routes to the pin keeps its leg along x clear of macros, so that the
+  # distance is what the router will need.
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Both buffers of each branch, and the nearest reachable source on every level
+  set branches {}
+  foreach entry $srams {
+    lassign $entry inst root_name
+    set pin [$inst findITerm clk]
+    lassign [pin_location $pin] x y
+    set root [tree_root [$block findNet $root_name]]
+    set name "clkbuf_sram_[string map {/ _ . _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    $buffer setLocation [expr {$x - [$sram_master getWidth]}] [expr {$y - [$sram_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set branch [odb::dbInst_create $block $sram_master "${name}_branch"]
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block "${name}_branch_net"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm Y] connect $branch_net
+    [$buffer findITerm A] connect $branch_net
+
+    set sources {}
+    foreach level $levels {
+      set best ""
+      set best_distance 0
+      dict for {driver source_root} $level {
+        lassign [[$driver getInst] getLocation] bx by
+        if {$source_root ne $root || ([crosses_macro $bx $x $y] && [crosses_macro $bx $x $by])} {
+          continue
+        }
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [$driver getInst]
+          set best_distance $distance
+        }
+      }
+      lappend sources $best
+    }
+    dict set branches $inst [list $branch $sources]
+  }
+
+  # Every level tried at once for all SRAMs, at SS with the tree's own constraints
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set trials {}
+  for {set depth 0} {$depth < [llength $levels]} {incr depth} {
+    dict for {inst branch_entry} $branches {
+      lassign $branch_entry branch sources
+      set source [lindex $sources $depth]
+      if {$source ne ""} {
+        hang_branch $branch $source
+      }
+    }
+    estimate_parasitics -placement
+    if {$depth == 0} {
+      set register_times {}
+      foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} {
+          lappend register_times [get_property $clock_pin arrival_max_rise]
+        }
+      }
+      set latest [tcl::mathfunc::max {*}$register_times]
+    }
+    dict for {inst branch_entry} $branches {
+      if {[lindex $branch_entry 1 $depth] ne ""} {
+        set time [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+        dict lappend trials $inst [list $depth $time [expr {$latest - $time}]]
+      }
+    }
+  }
+
+  # Each SRAM keeps the lowest level, and so the shortest wire, that clocks it at least 10 ps before the
+  # latest register, or else the earliest level. An early SRAM is delayed with the early leaves below,
+  # and long wires came out slower at global route than estimated here.
+  dict for {inst branch_entry} $branches {
+    lassign $branch_entry branch sources
+    if {![dict exists $trials $inst]} {
+      error "no register tree buffer reaches [$inst getName]"
+    }
+    set tried {}
+    foreach trial [dict get $trials $inst] {
+      lappend tried [format "%d:%.1f" [expr {[lindex $trial 0] + 1}] [lindex $trial 1]]
+    }
+    set choice [lindex [lsort -real -index 1 [dict get $trials $inst]] 0]
+    foreach trial [lsort -integer -index 0 [dict get $trials $inst]] {
+      if {[lindex $trial 2] >= 10} {
+        set choice $trial
+        break
+      }
+    }
+    lassign $choice depth time
+    hang_branch $branch [lindex $sources $depth]
+    puts [format "%s: clock from a copy of %s, %d levels above the leaves, %.1f ps at SS (tried %s)" \
+      [$inst getName] [[lindex $sources $depth] getName] [expr {$depth + 1}] $time $tried]
+  }
 }
 
 # Delay buffers off the register tree
@@ -358,6 +537,114 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
 # Legal placement of the tree and the SRAM buffers, then supply pins
 legalize
 global_connect
+
+# Early leaves delayed
+# The builder balances the gates' tree against the register tree only coarsely, and short branches
+# still came 30 to 40 ps before the latest registers. With CLOCK_TRIM_WINDOW (ps), every leaf net whose
+# first sink comes more than the window before the latest sink at SS gets a buffer (CLOCK_TRIM_BUFFER)
+# in front of its driver, one a round, for up to CLOCK_TRIM_ROUNDS rounds. One buffer in front of a
+# clock gate adds up to 30 ps, so a buffer that makes its leaf the latest is taken out again.
+proc leaf_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend arrivals [$net getName] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc latest_arrival {arrivals} {
+  return [tcl::mathfunc::max {*}[concat {*}[dict values $arrivals]]]
+}
+
+proc remove_trim_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+if {[info exists ::env(CLOCK_TRIM_WINDOW)]} {
+  set window $::env(CLOCK_TRIM_WINDOW)
+  set trim_master [[ord::get_db] findMaster [stage_env CLOCK_TRIM_BUFFER]]
+  if {$trim_master eq "NULL"} {
+    error "no master $::env(CLOCK_TRIM_BUFFER)"
+  }
+  set rounds [expr {[info exists ::env(CLOCK_TRIM_ROUNDS)] ? $::env(CLOCK_TRIM_ROUNDS) : 3}]
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set trimmed 0
+  set inserted {}
+  set settled {}
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [leaf_arrivals]
+
+    # Last round's overshoots out
+    set undone 0
+    foreach {net_name buffer} $inserted {
+      if {[tcl::mathfunc::max {*}[dict get $arrivals $net_name]] > $round_latest} {
+        remove_trim_buffer $buffer
+        lappend settled $net_name
+        incr undone
+      }
+    }
+    if {$undone} {
+      legalize
+      estimate_parasitics -placement
+      set arrivals [leaf_arrivals]
+    }
+    set trimmed [expr {$trimmed + [dict size $inserted] - $undone}]
+    set inserted {}
+    set round_latest [latest_arrival $arrivals]
+    puts [format "trim round %d: latest sink %.1f ps, %d buffers taken out" $round $round_latest $undone]
+    if {$round > $rounds} {
+      break
+    }
+
+    foreach {net_name times} $arrivals {
+      set net [$block findNet $net_name]
+      if {$net_name in $settled || [tcl::mathfunc::min {*}$times] > $round_latest - $window} {
+        continue
+      }
+      set driver [[leaf_driver $net] getInst]
+      set input NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input $iterm
+        }
+      }
+      if {$input eq "NULL"} {
+        continue
+      }
+      set name "clkbuf_trim_${round}_[dict size $inserted]"
+      set buffer [odb::dbInst_create $block $trim_master $name]
+      set trim_net [odb::dbNet_create $block "${name}_net"]
+      $trim_net setSigType CLOCK
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $trim_net
+      [$buffer findITerm Y] connect $trim_net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      dict set inserted $net_name $buffer
+    }
+    puts "trim round $round: [dict size $inserted] leaves delayed"
+    if {![dict size $inserted]} {
+      break
+    }
+    legalize
+  }
+  puts "trim buffers added: $trimmed"
+  global_connect
+}
 
 # Constraints again, with the tree built, so that port budgets count from the mean register arrival
 set ::clock_tree_built 1

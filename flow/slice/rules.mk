@@ -65,10 +65,11 @@ SLICE_LAYER_SETTINGS = \
 
 # Global placement
 SLICE_GPLACE_SETTINGS = PLACE_DENSITY=0.60
-# The coalescer's router spot at a lower placement density: a partial blockage over 30 x 44 um around
-# it took the cell area there from 54% to 43% of the area (slice-route-15), where padding alone had
-# moved cells by 0.04 um on average
-SLICE_PLACE_BLOCKAGE ?= 71 90 101 134 80
+# A partial blockage (PLACE_BLOCKAGE: x1 y1 x2 y2 um and the density in percent) lowers the placement
+# density over a router spot. The coalescer of 40 entries needed one over 30 x 44 um (slice-route-15).
+# At 16 entries it is a third of that size, and the placed slice routes globally without overflow and
+# without the blockage (slice-route-16), so none is set.
+SLICE_PLACE_BLOCKAGE ?=
 SLICE_BLOCKAGE_SETTINGS = $(if $(SLICE_PLACE_BLOCKAGE),PLACE_BLOCKAGE="$(SLICE_PLACE_BLOCKAGE)")
 
 # Scan stitch
@@ -78,16 +79,19 @@ SLICE_STITCH_SETTINGS = SCAN_CHAINS="clk:0 clk:1 clk:2 clk:3"
 SLICE_PLACE_SETTINGS = \
   TIE_PORTS="TIEHIx1_ASAP7_75t_$(firstword $(SLICE_VTS))/H TIELOx1_ASAP7_75t_$(firstword $(SLICE_VTS))/L" \
   SETUP_REPAIR=1
-# Padding at legalisation in the same spot (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side). The
-# detailed router of slice-route-14 left 131 of its 145 markers in 16 x 30 um around (85, 112) um, among
-# the coalescer's entry compares. Padding on every coalescer cell in global placement had doubled the
-# congestion probe's overflow (slice-route-12), so only the cells in the spot are padded.
-SLICE_PADDING_SETTINGS = PAD_AREA="76 94 96 130" PAD_SITES=1
+# Padding at legalisation over a router spot (PAD_AREA: x1 y1 x2 y2 um, PAD_SITES on each side) served
+# the coalescer of 40 entries (slice-route-15) and is not set for the one of 16
+SLICE_PADDING_SETTINGS ?=
 
 # Clock tree
 # The filler placer fills beside each cell with a filler of its own Vt implant (DPL-0050 stopped the final
 # stage when only the first flavour was listed), so every flavour that synthesis uses is listed.
 SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VTS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+# Skew inside the slice was 87 ps on slice-route-15: SRAM pins hung on copies of leaf buffers up to
+# 48 um away, and the builder's extra levels under the clock gates, made them late, and short free
+# branches early. Each SRAM now gets a two-buffer branch from the tree level that clocks it just before
+# the latest register, the gates drive their registers directly, and early leaf nets get a buffer until
+# they are within 30 ps of the latest sink (91 to 36 ps at global route on that placement).
 SLICE_CTS_SETTINGS = \
   CLOCK_RC_LAYER=M5 \
   SRAM_MASTERS=fakeram_256x64 \
@@ -97,7 +101,11 @@ SLICE_CTS_SETTINGS = \
   CTS_NDR=none \
   CTS_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(SLICE_VTS)),BUFx4 BUFx8 BUFx12f)" \
   TEST_ENABLE_FANOUT=8 \
-  TEST_ENABLE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS))
+  TEST_ENABLE_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  CLOCK_GATE_DIRECT=1 \
+  CLOCK_TRIM_WINDOW=30 \
+  CLOCK_TRIM_BUFFER=BUFx4_ASAP7_75t_$(firstword $(SLICE_VTS))
 
 # Timing repair after the tree and at global route; the ECO reads the margins and hold cells too
 # A routability trial can skip setup repair on the command line (make SKIP_SETUP_REPAIR=1); hold
