@@ -51,7 +51,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Slew and capacitance first, then setup, then hold with the delay cells free
-repair_design
+# The repair reads global-route estimates, which put two routed nets of slice-route-16 under the 320 ps
+# limit that the extracted wires broke by 25 ps, so a level may give it a margin (ECO_SLEW_MARGIN, %)
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+} else {
+  repair_design
+}
 # The routed wires of repaired nets come out slower than the estimates that the repair works on, so the
 # stage can take a larger margin of its own (ECO_SETUP_MARGIN)
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [stage_env SETUP_MARGIN]}]
