@@ -84,7 +84,8 @@ signoff:
 SIGNED_SLICE := $(BUILD)/signoff/l2p_slice
 SIGNED_TOP := $(BUILD)/signoff/mehsana_l2p
 
-own-checks: check-scan-slice check-scan-top check-flat-timing check-clock-tree check-vt check-ir check-slice-final check-top-final
+own-checks: check-scan-slice check-scan-top check-flat-timing check-view-flat check-clock-tree check-vt check-ir check-slice-final \
+  check-top-final
 
 check-scan-slice:
 	scripts/scan_shift.sh slice $(SIGNED_SLICE)/layout/final.v
@@ -92,6 +93,9 @@ check-scan-top:
 	scripts/scan_shift.sh top $(SIGNED_TOP)/layout/final.v $(SIGNED_SLICE)/layout/final.v
 check-flat-timing:
 	sta -no_init -exit scripts/flat_timing.tcl
+# Slice views against flat timing at every slice pin: the views may be no more optimistic
+check-view-flat:
+	sta -no_init -exit scripts/view_flat_compare.tcl
 check-clock-tree:
 	sta -no_init -exit scripts/clock_tree.tcl
 check-vt:
@@ -103,7 +107,7 @@ check-slice-final:
 check-top-final:
 	$(MAKE) top-check TOP_CHECK_DB=$(BUILD)/top/6_final.odb
 
-.PHONY: own-checks check-scan-slice check-scan-top check-flat-timing check-clock-tree check-vt check-ir \
+.PHONY: own-checks check-scan-slice check-scan-top check-flat-timing check-view-flat check-clock-tree check-vt check-ir \
   check-slice-final check-top-final
 
 test: signoff-function reset-xcheck slice-check signoff-early

@@ -29,30 +29,35 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
     }
     estimate_parasitics -placement
   }
-  # The model's setup and hold values are scalars at one input transition. A level may name it for the
-  # data inputs (ABSTRACT_INPUT_TRANSITION, ps), where the ideal driver reads the first cell inside too fast.
-  if {[info exists ::env(ABSTRACT_INPUT_TRANSITION)]} {
-    set_input_transition $::env(ABSTRACT_INPUT_TRANSITION) [all_inputs -no_clocks]
-  }
-  write_timing_model -library_name ${design}_$corners -cell_name $design $::env(ABSTRACT_LIB)
-
-  # The model has no slew limit of its own, so the level above would not see a slow net into a pin. A
-  # level may give it the cell libraries' limit (ABSTRACT_MAX_TRANSITION, ps), as the library default.
-  if {[info exists ::env(ABSTRACT_MAX_TRANSITION)]} {
-    set stream [open $::env(ABSTRACT_LIB)]
-    set text [read $stream]
-    close $stream
-    set anchor "  slew_derate_from_library : 1.0;\n"
-    set at [string first $anchor $text]
-    if {$at < 0} {
-      error "no '[string trim $anchor]' line in $::env(ABSTRACT_LIB) to put the slew limit after"
+  if {[info exists ::env(ABSTRACT_CLOCK_TRANSITION)]} {
+    source [file join [file dirname [info script]] abstract_retime.tcl]
+  } else {
+    # The model's setup and hold values are scalars at one input transition. A level may name it for
+    # the data inputs (ABSTRACT_INPUT_TRANSITION, ps), where the ideal driver reads the first cell inside
+    # too fast. Views of the earlier stages, for the top's trials and CI, are written so, in a minute.
+    if {[info exists ::env(ABSTRACT_INPUT_TRANSITION)]} {
+      set_input_transition $::env(ABSTRACT_INPUT_TRANSITION) [all_inputs -no_clocks]
     }
-    set at [expr {$at + [string length $anchor]}]
-    set text "[string range $text 0 [expr {$at - 1}]]  default_max_transition :\
-      $::env(ABSTRACT_MAX_TRANSITION);\n[string range $text $at end]"
-    set stream [open $::env(ABSTRACT_LIB) w]
-    puts -nonewline $stream $text
-    close $stream
+    write_timing_model -library_name ${design}_$corners -cell_name $design $::env(ABSTRACT_LIB)
+
+    # The model has no slew limit of its own, so the level above would not see a slow net into a pin.
+    # A level may give it the cell libraries' limit (ABSTRACT_MAX_TRANSITION, ps), as the library default.
+    if {[info exists ::env(ABSTRACT_MAX_TRANSITION)]} {
+      set stream [open $::env(ABSTRACT_LIB)]
+      set text [read $stream]
+      close $stream
+      set anchor "  slew_derate_from_library : 1.0;\n"
+      set at [string first $anchor $text]
+      if {$at < 0} {
+        error "no '[string trim $anchor]' line in $::env(ABSTRACT_LIB) to put the slew limit after"
+      }
+      set at [expr {$at + [string length $anchor]}]
+      set text "[string range $text 0 [expr {$at - 1}]]  default_max_transition :\
+        $::env(ABSTRACT_MAX_TRANSITION);\n[string range $text $at end]"
+      set stream [open $::env(ABSTRACT_LIB) w]
+      puts -nonewline $stream $text
+      close $stream
+    }
   }
 }
 if {[info exists ::env(ABSTRACT_LEF)]} {

@@ -320,7 +320,16 @@ slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(SLICE_ABSTRACT_STAGE)),
 slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1) \
   $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules) \
   $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_RC_LAYER=M5)
-slice_abstract_inputs = $(slice_abstract_db) flow/common/abstract.tcl $(call slice_load,$(1)) \
+# The routed slice's views are timed again with the derates, which write_timing_model sets aside
+# (22 ps of the fill response input's setup in top-route-10), as tables over the data transitions that
+# the top gives the pins, with the clock edge inside at the end of its range that favours neither check.
+# Against flat timing of top-route-10 this took the largest optimism at a slice pin from +62.7 ps to
+# -0.3 ps at SS setup and from +18.1 to -0.5 ps at FF hold. A view takes 15 minutes so, and the views of
+# the earlier stages keep one transition.
+SLICE_VIEW_GRID = ABSTRACT_INPUT_TRANSITION="20 50 100 160 240 320"
+slice_view_settings = $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_VIEW_GRID) \
+  ABSTRACT_CLOCK_TRANSITION="$(if $(filter FF,$(1)),0,100) 320",$(if $(filter SS,$(1)),ABSTRACT_INPUT_TRANSITION=150))
+slice_abstract_inputs = $(slice_abstract_db) flow/common/abstract.tcl flow/common/abstract_retime.tcl $(call slice_load,$(1)) \
   $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_ASAP7)/rcx_patterns.rules)
 slice_abstract_stamp = $(call stamp,CORNERS=$(1) $(filter DESIGN=%,$(SLICE_FLOORPLAN_SETTINGS)) $(SLICE_LOAD_SETTINGS) \
   $(call slice_corner_settings,$(1)) $(2))
@@ -332,22 +341,22 @@ $(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_STAMPS)/abstract_lef
 	$(call slice_stage,abstract_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) ABSTRACT_LEF=$@)
 
 $(SLICE_STAMPS)/abstract_ss: $(call slice_abstract_inputs,SS) stamp-always
-	$(call slice_abstract_stamp,SS,$(slice_abstract_settings) ABSTRACT_INPUT_TRANSITION=150)
+	$(call slice_abstract_stamp,SS,$(slice_abstract_settings) $(call slice_view_settings,SS))
 
 $(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_STAMPS)/abstract_ss
-	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_INPUT_TRANSITION=150 ABSTRACT_LIB=$@)
+	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,SS) ABSTRACT_LIB=$@)
 
 $(SLICE_STAMPS)/abstract_ff: $(call slice_abstract_inputs,FF) stamp-always
-	$(call slice_abstract_stamp,FF,$(slice_abstract_settings))
+	$(call slice_abstract_stamp,FF,$(slice_abstract_settings) $(call slice_view_settings,FF))
 
 $(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_STAMPS)/abstract_ff
-	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)
+	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,FF) ABSTRACT_LIB=$@)
 
 $(SLICE_STAMPS)/abstract_tt: $(call slice_abstract_inputs,TT) stamp-always
-	$(call slice_abstract_stamp,TT,$(slice_abstract_settings))
+	$(call slice_abstract_stamp,TT,$(slice_abstract_settings) $(call slice_view_settings,TT))
 
 $(SLICE_BUILD)/abstract/l2p_slice_tt.lib: $(SLICE_STAMPS)/abstract_tt
-	$(call slice_stage,abstract_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) ABSTRACT_LIB=$@)
+	$(call slice_stage,abstract_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,TT) ABSTRACT_LIB=$@)
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef
