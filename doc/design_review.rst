@@ -7,7 +7,8 @@ recomputed its budgets, and kept only faults that it could show with a
 failing case. Each is listed below with the fix now in the design and the run
 or check that covers it. Bench runs are named by their plusargs, and the
 Murphi models are described in *Protocol models*. DR-14 was found later, in
-the first bench runs, and has not yet had the same review.
+the first bench runs. It and the rules added after the first review had the
+same reading with the delta queue change (see the last section).
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,187 @@ which was run on the design as it stood (commit 686f5de) and after the fixes
        planned core reset must follow a flush. The message model contains
        the walk write-back.
      - ``flush_writeback`` case of the combined run
+
+Review of the delta queue
+-------------------------
+
+The reservation was moved from coalescer entries to a queue of delta pairs
+ahead of the coalescer's probe, so that one slice's hit rate no longer depends
+on ``COALESCE_DEPTH``, and the depth was set to 16. A first reading of the
+changed architecture raised DR-20 to DR-23, whose fixes were in the plan
+before the specification was written. The specification and the interface
+document were then read against the requirements by a reviewer with no part
+in the change, who worked the cases of credits withheld, a flush, each core
+reset, a hot chunk merged in every cycle, count saturation, a burst of another
+slice's leftover deltas, the 8-cycle bound, one open entry per chunk and the
+queue depth against the reservation window. That reading raised DR-24 to
+DR-30. Every fix went into the specification and the pipeline model before
+the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-20
+     - One window of stages 0 to 7 plus the lag, applied to the eight-entry
+       tracker, closes the port whenever more than two updates are in flight,
+       about 250 hit updates per 1,000 cycles at every depth.
+     - high
+     - Each table reserves only for the cycles in which its space can still
+       be claimed: tracker entries and held slots until the decision, queue
+       slots until cycle 6.
+     - ``one_slice_rate`` at depth 16 (CI) and at depth 48
+       (``make bench-depth DEPTH=48``)
+   * - DR-21
+     - Credits withheld, coalescer full of closed entries, queue filled by
+       hits. The fill of a pending miss returns and its held updates replay,
+       their pairs find neither an entry nor a queue slot, and a delta is
+       lost.
+     - high
+     - A replay starts only when ``upd_ready`` has been low for the whole lag
+       and the queue has a slot for it beyond what operations in flight hold.
+     - ``held_replay``; pipeline model (queue overflow with the check
+       removed)
+   * - DR-22
+     - At depth 16 the reset high-water mark of 24 is never passed, so
+       entries leave only by age, about 31 updates per 1,000 cycles after
+       reset.
+     - high
+     - HIGH_WATER resets to ``COALESCE_DEPTH`` - 10 and a larger write is
+       stored as that value. The slice clamps it too.
+     - ``reset_rate`` (registers at their reset values)
+   * - DR-23
+     - At depth 16 a burst of another slice's aged entries takes one lane a
+       cycle, and the busy slice's pairs wait.
+     - medium
+     - ``dlt_urgent`` while fewer than eight entries are free, and the spine
+       serves urgent slices' lanes first.
+     - ``leftover_rate``
+   * - DR-24
+     - Credits withheld. A pair refused for want of free entries still matched
+       an open entry, whose count the merging pair brought to zero. The entry
+       was kept for a delta that never merged, closed later with count 0 and
+       was sent as a zero delta, or held the slice busy so that no flush
+       could end.
+     - high
+     - Rules 3 and 4 act only on admitted probes, and the compare results of
+       a refused pair are discarded. An entry that closes with count 0 is
+       freed without output.
+     - Pipeline model (zero delta sent with the old rule, a cover of the
+       sequence with the new one); RTL assertions that no zero delta leaves
+       and that a refused pair changes no entry
+   * - DR-25
+     - One pending miss roughly halves the hit rate into its slice, and three
+       close the port, because the tracker reserves an entry for every update
+       until its decision.
+     - medium
+     - No change to the tracker's size. The specification states the rate
+       with 1, 2 and 3 pending misses (545, 455 and 0 per 1,000 cycles until
+       the oldest fill returns) as a limit of the eight-entry tracker. The
+       rate target applies to hit streams.
+     - Specification, Reservation and the update port (no bench run measures
+       the rates with pending misses)
+   * - DR-26
+     - An entry at +2046 is brought to the limit by the merging delta while
+       the probe behind it matches the same chunk. Rule 1 sent the probed
+       delta into the closing entry, and rule 5 said it allocates.
+     - low
+     - The RTL already treats such a delta as unmatched, through the entry's
+       registered one-short flag, and it allocates. Rule 5 says so.
+     - RTL assertion that no count passes the limit; ``hot_chunk``
+   * - DR-27
+     - The COAL_HOLD bound was stated without a condition, though a delta can
+       wait for a lane or a credit after it.
+     - low
+     - The interface states the bound as the time at which the delta is
+       ready to leave.
+     - Interface document, section Deltas
+   * - DR-28
+     - Rule 1 listed a compare of the two deltas against each other, which
+       the comparator count left out.
+     - low
+     - Rule 1 no longer lists it, because equal chunks cancel in cycle 5.
+     - Specification, Refcount coalescer
+   * - DR-29
+     - The COAL_CTRL table gave a fixed reset value for HIGH_WATER.
+     - low
+     - The table gives ``COALESCE_DEPTH`` - 10 (6 at depth 16).
+     - Interface document, COAL_CTRL
+   * - DR-30
+     - "The oldest entry" cannot be decided exactly from a four-bit age in
+       ticks.
+     - low
+     - The specification and interface describe the choice as made: an open
+       entry within one tick of the oldest, lowest index first.
+     - Specification, Refcount coalescer
+
+The same reading found the rest to hold: the one-slice stream at depths 16 and
+48, in steady state and from reset values; credits withheld with a pending
+fill and its replays; a flush with and without credits; each core reset
+alone; the hot chunk at the count limit; lane priority; the 8-cycle bound,
+with a pair that joins the queue in cycle 7 counted as complete; one open
+entry per chunk; and the queue depth of 14 pairs against the reservation
+window. DR-14 is now covered by the depth-independent reservation, and the
+rules added after the first review (the count limit, the closing of the
+oldest entries, the resend of the PLL settings) held.
+
+Findings from the routed design
+-------------------------------
+
+These were found on the routed layouts of slice-route-15 and top-route-10 and
+changed the design or its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-31
+     - The coalescer needed 26 free entries for the one-slice rate, so the
+       depth was 40 and the slice 56,565 cells against the 23,000 planned.
+       At depth 16 a hit stream into one slice ran at about 2 updates in 7
+       cycles.
+     - high
+     - The delta queue (DR-20 to DR-30) and a depth of 16. The slice is
+       45,341 cells after synthesis.
+     - ``one_slice_rate`` at depths 16 and 48
+   * - DR-32
+     - The fill response flags ran combinationally from the AXI register
+       slice at the south pins to the north slices, -22.2 ps at the top's
+       sign-off and -44.3 ps in flat timing (top-route-10).
+     - high
+     - The spine registers every fill and write-back response at the centre
+       line beside the slice pins, one cycle more of latency.
+     - ``miss_fill``, ``axi_errors``; flat timing on the next routed top
+   * - DR-33
+     - Skew over every core sink was 110.1 ps against 100: 87.0 ps inside each
+       slice and an uneven spine tree (top-route-10 with slice-route-15).
+     - high
+     - The slice's SRAM pins get branches of their own, the clock gates drive
+       their registers directly and early leaves are delayed (91 to 36 ps at
+       global route on slice-route-15's placement). The top's spine is fed by
+       twelve taps balanced to the slices' mean register arrival (estimated
+       flat skew 57 ps at global route). Run clock-trials-1.
+     - ``scripts/clock_skew_groups.tcl`` on slice-route-17;
+       ``scripts/clock_tree.tcl`` on the next routed pair (not yet run)
+   * - DR-34
+     - The slice's timing view read the fill response input 22 ps better than
+       flat timing, and other pins up to 62.7 ps better at SS setup and
+       18.1 ps at FF hold, because the model writer sets the derates aside and
+       takes one input transition and an ideal clock edge.
+     - medium
+     - The routed slice's views are timed again with the derates, as tables
+       over the input transition, with the inner clock edge at the end of its
+       range that favours neither check (largest optimism -0.3 ps at SS setup,
+       -0.5 ps at FF hold on the same pair).
+     - ``scripts/view_flat_compare.tcl`` on top-route-10 with rewritten
+       slice-route-15 views; on the next routed pair (not yet run)

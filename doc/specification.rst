@@ -1123,26 +1123,26 @@ aspect ratio of 1.5:1, long edge vertical, beside nine macros of
 16.72 x 42 um (702 um\ :sup:`2` each, 6,320 um\ :sup:`2` in all). The plan's
 first estimate of 6,600 flip-flops and 4,300 um\ :sup:`2` of cells gave
 (4,300 + 6,320) / 0.53 = 20,040 um\ :sup:`2`, or about 116 x 174 um. The
-measured cell area is about 1.8 times that estimate, so the outline grew. The
-floorplan of run slice-place was sized as follows:
+measured cell area is about 1.6 times that estimate, so the outline grew. The
+floorplan of the 16-entry slice (run slice-route-16) was sized as follows:
 
-* cells 7,671 um\ :sup:`2` after synthesis, counting every flip-flop at the
+* cells 6,960.5 um\ :sup:`2` after synthesis, counting every flip-flop at the
   size of its scan equivalent, and 6% more for taps, port buffers and repair,
-  which gives 8,131 um\ :sup:`2`,
-* core area (8,131 + 6,320) / 0.53 = 27,266 um\ :sup:`2`, height
-  sqrt(27,266 x 1.5) = 202.2 um and width 134.8 um,
+  which gives 7,378.1 um\ :sup:`2`,
+* core area (7,378.1 + 6,320.2) / 0.53 = 25,846 um\ :sup:`2`, height
+  sqrt(25,846 x 1.5) = 196.9 um and width 131.3 um,
 * width rounded up to a multiple of 0.432 um (eight sites and nine M5
   tracks), and height to a multiple of two rows (0.54 um) so that mirrored
-  copies keep their rails in step, which gives a core of 135.216 x 202.5 um,
+  copies keep their rails in step, which gives a core of 131.328 x 197.100 um,
 * a margin of 0.54 um on every side, which gives an outline of
-  136.296 x 203.58 um.
+  132.408 x 198.180 um (26,241 um\ :sup:`2`).
 
-After placement the slice holds 8,005 um\ :sup:`2` of cells, 52.3% of the
+After placement the slice holds 7,158.5 um\ :sup:`2` of cells, 52.1% of the
 core with the macros. A macro has its pins on M4 along one long side, and a
 rotated macro would lose access to them, so the macros stand upright in R0 or
 MY only. They form three columns of three, flush with the north edge of the
 core. The rows of a column are 6.048 um apart, so a column is
-3 x 42 + 2 x 6.048 = 138.1 um tall and leaves 64.9 um of the height for logic
+3 x 42 + 2 x 6.048 = 138.1 um tall and leaves 59.0 um of the height for logic
 across the full width. The gaps have no cell rows and carry wires only. They
 are needed because a macro blocks M2 to M4 and the slice has no horizontal
 layer above M4, so without them the back-to-back pair is a 126 um wall for
@@ -1150,7 +1150,7 @@ horizontal wires, and global route overflowed over it (run slice-route-1). One c
 inward, and the other two stand back to back in the middle and face logic on
 both sides. No macro's pins face another macro, and every plain channel is at
 most 12 um wide. Beside the macro rows there is a logic strip of about 12 um
-between the outer column and the middle pair, and about 76 um on the spine
+between the outer column and the middle pair, and about 68 um on the spine
 side. The outer strip was 24 um until the placer was seen to leave it nearly
 empty, and at 12 um the global route overflowed less (slice-route-12).
 
@@ -1158,23 +1158,29 @@ All slice pins are on the spine-facing long edge, in the half nearest the
 die's centre line, with the clock pin in the middle of that group. Signals use
 M1 to M5, power straps M5 and M6, and the power pins are on M6.
 
-The coalescer's entry compares gather between their entries, the broadcast
-delta chunks and the probe's reductions, around (85, 112) um. At the global
-placer's density there, 54% of the area in cells, the detailed router left
-131 markers in one 16 x 30 um spot (slice-route-14). Global placement
-therefore sees a partial blockage of 80% over x 71 to 101 um and y 90 to
-134 um, which brings the cells there to 43% of the area, and legalisation pads
-the cells in the spot by one site on each side. With both, the router left 2
-markers and the ECO stage none (slice-route-15).
+The coalescer of 40 entries gathered its entry compares around one spot, where
+the detailed router left 131 markers (slice-route-14), and global placement
+then saw a partial blockage of 80% over the spot (slice-route-15). The
+coalescer of 16 entries is about a third of that size, and the placed slice
+routes globally with no overflow and no blockage (slice-route-16), so none is
+set. The flow keeps the blockage and the padding at legalisation as settings.
 
 The slice's timing views are written from the final database, one session a
-corner, with ideal drivers on the ports. They carry the cell libraries' slew
+corner, with ideal drivers on the ports, and carry the cell libraries' slew
 limit of 320 ps at every pin, so that the top repairs and checks the nets into
-the slice. Their setup and hold values are single figures at one input
-transition. The slow view takes them at 150 ps, because a slow input makes the
-port buffers inside about 55 ps slower than an ideal one (flat timing of
-top-route-8), and the fast view at an ideal input, which is the harder case
-for hold.
+the slice. The timer's model writer sets the derates aside, so its setup values
+left out the 5% that flat timing adds to the data and clock paths inside: the
+fill response input read 22 ps better in the view than flat in top-route-10.
+The views of the routed slice are therefore timed again with the derates. Each
+input's setup and hold values become tables over the data transition at the
+pin (20 to 320 ps), setup taken with the clock edge inside at the fast end of
+its range and hold at the slow end, and each output gets a latest and an
+earliest arc timed at every load of the model. Inputs carry their net's range
+of capacitance. Against flat timing of top-route-10 with slice-route-15, the
+largest optimism of a view at any slice pin went from +62.7 to -0.3 ps at SS
+setup and from +18.1 to -0.5 ps at FF hold (scripts/view_flat_compare.tcl).
+The views of the placed slice and of the slice with its tree keep one value at
+a 150 ps input, since they serve the top's trials and CI only.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1552,26 +1558,23 @@ run by ``make model``, outside CI.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 63728c4: the RTL of the routed slice of
-slice-route-14 (729372f), with the coalescer's forward flags declared as an
-unpacked array so that Icarus elaborates them (the synthesized slice netlist is
-the same, byte for byte). The routed runs slice-route-14 and top-route-8 leave
-misses that the layout has to mend, none of them in the logic: one router spot
-in the coalescer, three setup paths of up to 12.2 ps in the slice, test enable
-slew, and clock skew and the dispatch-to-slice paths in the flat timing.
+The RTL was first frozen at commit 63728c4, with a coalescer of 40 entries.
+Two changes reopened it, each with its reason from a report or a review:
 
-The coalescer's count update sits in each entry, and the coalescer depth is 40
-with the ``dlt_urgent`` request to the delta merge (slice-route-12). The
-delta queue and the depth of 16 come after the freeze, for the one-slice rate
-at every depth of the accepted range and for the size of the slice (design
-review findings DR-20 to DR-23). Each entry
-registers its count compares (zero, +1, -1 and one short of each limit) and its
-expired and closed flags beside the count, the way state write is registered
-before its decode, and the way state read takes a one-hot set select registered
-a cycle ahead.
+* the delta queue ahead of the coalescer and the depth of 16, so that one
+  slice takes one hit update per cycle at every depth of the accepted range
+  and the slice comes nearer its planned size (design review findings DR-20
+  to DR-31),
+* the fill and write-back responses registered at the centre line, because
+  the response flags missed setup on their way from the south pins to the
+  north slices in top-route-10 (DR-32).
 
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and is listed with it in the run record that brings it in.
-Coverage runs in CI again (``make test``). The slice outline for the locked
-limits is 138.240 x 207.360 um of core (die 139.320 x 208.440 um) at 53.7%
-utilization on the final database (run slice-route-14).
+The RTL is frozen again at commit FREEZE_COMMIT, which holds both. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and is
+listed with it in the run record that brings it in. Coverage runs in CI
+(``make test``).
+
+The slice outline for the locked limits follows from the synthesized cell area
+at 53% utilization and an aspect of 1.5, and is die 132.408 x 198.180 um
+(26,241 um2) and core 131.328 x 197.100 um in run slice-route-16. The die-area
+goal of 29,040 um2 is the outline at the first freeze.
