@@ -1449,10 +1449,13 @@ are these:
      - Back-to-back updates to one LBA and one line on a cold cache, repeated
        chunks, and one entry remapped twice. Then the window in which held
        deltas leave, with COAL_HOLD counted in ticks (600) and in cycles (6),
-       and a walk that closes blocker entries at either end of each
-       coalescer and holds four deltas beside them, so that every entry must
+       for four entries per slice at a time. Then a walk that closes up to
+       twelve blocker entries at either end of each coalescer and holds four
+       deltas beside them, so that every entry of a 16-entry coalescer must
        keep its delta for more than COAL_HOLD and send it within the window,
-       at holds of 8 and 600.
+       at holds of 8 and 600. The blockers and the held deltas fit in 16
+       entries, because a blocker left in the delta queue would be admitted
+       open and close the held deltas early.
    * - ``miss_fill``
      - Misses, evictions, misses on a line in the cycles after its eviction,
        and the DRAM image after write-back.
@@ -1460,10 +1463,23 @@ are these:
      - Fills the tracker, the held buffer and, in each slice, the coalescer
        from both ends, and withholds credits. A chunk that already holds an
        entry, while no age, high-water, flush or count limit can send it,
-       must leave as one merged delta. The case keeps at most eight entries
-       open, which a coalescer of 16 entries holds without sending any. When
-       48 decrements fill a coalescer with no credit, the port must hold the
-       last of them back.
+       must leave as one merged delta. The case keeps at most six entries
+       open, the most that the high-water mark leaves open at depth 16. When
+       72 decrements fill a coalescer and its delta queue with no credit, the
+       port must hold the last of them back. At depth 48 the slice, its
+       lanes and the dispatch hold at most 69 (48 entries, 14 queued pairs,
+       six deltas in the lanes and the spine's buffers, and one update).
+   * - ``lane_turns``
+     - With one credit per cycle, two slices that each hold twelve closed
+       decrements must take turns on the delta port, with at most two deltas
+       in a row from one slice. Twelve leave ten of 16 entries free, so
+       neither slice raises ``dlt_urgent``.
+   * - ``ladder``
+     - With credits withheld, each step takes one more entry of every
+       coalescer, from the top with increments and then from the bottom with
+       decrements, and gives it a merge of +1, a merge of -1 and a pair that
+       merges to zero. Net counts are compared after each pass. Twelve steps
+       fit in 16 entries and reach every entry from the two ends.
    * - ``ecc_errors``
      - Single and double errors injected in entry and tag words.
    * - ``axi_errors``
@@ -1529,9 +1545,14 @@ are these:
 
 The last five share one bench run after a single power-up, because sign-off
 allows twelve runs. A drain, after which the bench compares net counts, ends
-when a flush completes. The bench cannot change parameters, so it runs at the
-default ``COALESCE_DEPTH`` of 16. The one-slice rate is required at every
-depth from 16 to 48, and no bench run covers the depths above 16 yet. Our own
+when a flush completes. The bench can neither change nor read parameters, so
+sign-off runs it at the default ``COALESCE_DEPTH`` of 16, and every case must
+hold at any depth from 16 to 48. The cases that walk the coalescer's entries
+are sized for 16 entries and reach all of them there. At a larger depth they
+reach the entries nearest either end. ``make bench-depth DEPTH=48`` builds
+the bench on a copy of the RTL whose package sets another depth and runs all
+its runs outside CI, which checks the one-slice rate at the top of the
+accepted range. Our own
 scripts cover what sign-off does not measure: a scan shift simulation through
 every chain, a four-state reset simulation in Icarus in which no control
 output is unknown after reset, insertion delay and skew flat across both

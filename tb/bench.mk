@@ -1,6 +1,7 @@
 # Slice bench at another coalescer depth, run outside CI
 
-# The bench builds as sign-off builds it, on a copy of the RTL whose COALESCE_DEPTH default is DEPTH.
+# The bench builds as sign-off builds it, on a copy of the RTL whose package sets COALESCE_DEPTH to DEPTH.
+# The slice's parameter and the top's HIGH_WATER limit both take the package value.
 # DEPTH_CASES picks the runs of designs/l2p_slice.json that name any of its cases; empty means all.
 DEPTH ?= 48
 DEPTH_CASES ?=
@@ -10,8 +11,8 @@ bench-depth:
 	rm -rf $(DEPTH_DIR)
 	mkdir -p $(DEPTH_DIR)
 	cp -r rtl $(DEPTH_DIR)/rtl
-	sed -i -E 's/^(  parameter int COALESCE_DEPTH = )[0-9]+$$/\1$(DEPTH)/' $(DEPTH_DIR)/rtl/slice/l2p_slice.sv
-	grep -q '^  parameter int COALESCE_DEPTH = $(DEPTH)$$' $(DEPTH_DIR)/rtl/slice/l2p_slice.sv
+	sed -i -E 's/^(  localparam int COALESCE_DEPTH = )[0-9]+;$$/\1$(DEPTH);/' $(DEPTH_DIR)/rtl/common/l2p_pkg.sv
+	grep -q '^  localparam int COALESCE_DEPTH = $(DEPTH);$$' $(DEPTH_DIR)/rtl/common/l2p_pkg.sv
 	python3 -c "import json; d = json.load(open('designs/l2p_slice.json')); \
 	  print('\n'.join(['$(DEPTH_DIR)/' + f if f.startswith('rtl/') else f for f in d['files'] + d['bench']['files']]))" \
 	  > $(DEPTH_DIR)/sources.txt

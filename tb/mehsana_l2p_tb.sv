@@ -1353,18 +1353,20 @@ module mehsana_l2p_tb;
   endtask
 
   // With a few entries, a quiet pipeline and no flush, both deltas of each update leave after more
-  // than COAL_HOLD cycles and within the stated bound. Every old and new chunk is distinct.
+  // than COAL_HOLD cycles and within the stated bound. Every old and new chunk is distinct. The
+  // lines come two to a slice, and one LBA of each line is changed at a time, so that a slice holds
+  // four entries. The high-water mark lets a 16-entry coalescer keep no more than six open.
   task automatic held_deltas(line_t lines[$], int hold);
     int late;
-    chunk_t chunks[$];
-    longint sent_at[$];
 
     late = hold + (hold + 7) / 8 + 7 + 32;
     apb_write(REG_COAL_HOLD, hold);
     wait_configured();
-    delta_arrival.delete();
-    foreach (lines[index]) begin
-      for (int k = 2; k < 4; k++) begin
+    for (int k = 2; k < 4; k++) begin
+      chunk_t chunks[$];
+      longint sent_at[$];
+      delta_arrival.delete();
+      foreach (lines[index]) begin
         lba_t lba;
         lba = {lines[index], 2'(k)};
         chunks.push_back(model.map_get(lba).chunk);
@@ -1376,14 +1378,14 @@ module mehsana_l2p_tb;
         sent_at.push_back(last_transfer_cycle);
         sent_at.push_back(last_transfer_cycle);
       end
-    end
-    core_cycles(late + 20);
-    foreach (chunks[i]) begin
-      if (!delta_arrival.exists(chunks[i])) begin
-        fail($sformatf("no delta for chunk %h within %0d cycles with COAL_HOLD at %0d", chunks[i], late, hold));
-      end else if (delta_arrival[chunks[i]] - sent_at[i] <= hold || delta_arrival[chunks[i]] - sent_at[i] > late) begin
-        fail($sformatf("delta for chunk %h left %0d cycles after its update with COAL_HOLD at %0d",
-                       chunks[i], delta_arrival[chunks[i]] - sent_at[i], hold));
+      core_cycles(late + 20);
+      foreach (chunks[i]) begin
+        if (!delta_arrival.exists(chunks[i])) begin
+          fail($sformatf("no delta for chunk %h within %0d cycles with COAL_HOLD at %0d", chunks[i], late, hold));
+        end else if (delta_arrival[chunks[i]] - sent_at[i] <= hold || delta_arrival[chunks[i]] - sent_at[i] > late) begin
+          fail($sformatf("delta for chunk %h left %0d cycles after its update with COAL_HOLD at %0d",
+                         chunks[i], delta_arrival[chunks[i]] - sent_at[i], hold));
+        end
       end
     end
     apb_write(REG_COAL_HOLD, {16'b0, coal_hold});
@@ -1639,9 +1641,10 @@ module mehsana_l2p_tb;
     end
   endfunction
 
-  // Open entries that a coalescer of the smallest accepted depth (16) keeps with no reason to send
-  // one, because its oldest entries leave only once fewer than eight are free
-  localparam int KEPT_ENTRIES = 16 - 8;
+  // Open entries that a coalescer keeps with no reason to send one, at every accepted depth. Entries
+  // close once more than min(HIGH_WATER, depth - 10) are open, which is 6 at the smallest depth of
+  // 16 whatever HIGH_WATER holds.
+  localparam int KEPT_ENTRIES = 16 - 10;
 
   // Entries from both ends of the slice's coalescer. New chunks, each on an unmapped entry, allocate
   // from the top while no credit is left, then one update allocates at the bottom for its old chunk
@@ -1731,12 +1734,13 @@ module mehsana_l2p_tb;
   endtask
 
   // Decrements alone, one entry each, fill the slice's coalescer from the bottom while no credit
-  // is left, up to the room that upd_ready keeps. Even at the largest accepted depth (48) the slice
-  // stops taking them once fewer than 2 x (UPD_LAG + 2) = 12 entries are free, well before the last
-  // of the 48, so upd_ready must fall and hold the last of them back until credits return. A few
-  // cycles of low upd_ready would not show that.
+  // is left, and then its delta queue. At the largest accepted depth (48) the slice holds at most
+  // 48 entries and 14 queued pairs, its lanes and the spine's lane buffers hold six deltas, and the
+  // dispatch holds one more update, 69 in all. So upd_ready must fall and hold the last of 72
+  // decrements back until credits return. A few cycles of low upd_ready would not show that.
   task automatic coalescer_from_bottom(int slice, line_t lines[$]);
     line_list_t own;
+    line_t decremented[$];
     lba_t mapped[$];
     lba_t blockers[$];
     longint stalls_before;
@@ -1745,9 +1749,19 @@ module mehsana_l2p_tb;
     foreach (blockers[i]) begin
       send(blockers[i], fresh_chunk(), OPCODE_MAP);
     end
+
+    // Twelve lines of the case and six more in sets that it leaves alone
     for (int i = 0; i < 12; i++) begin
+      decremented.push_back(own[i]);
+    end
+    for (int n = 0; n < 6; n++) begin
+      lba_t lba;
+      lba = make_lba(slice, 40 + n, random_tag(), 0);
+      decremented.push_back(lba[39:2]);
+    end
+    foreach (decremented[i]) begin
       for (int k = 0; k < 4; k++) begin
-        mapped.push_back({own[i], 2'(k)});
+        mapped.push_back({decremented[i], 2'(k)});
         send(mapped[$], fresh_chunk(), OPCODE_MAP);
       end
     end

@@ -1,9 +1,10 @@
 // Further cases of the top-level testbench, included inside mehsana_l2p_tb
 
   // With one credit a cycle the spine sends one delta a cycle, and the round-robin over the slices
-  // must then alternate between two slices that both hold deltas. Each slice holds sixteen closed
-  // decrements, which keeps its coalescer clear of dlt_urgent. The credits are returned here
-  // instead of by the receiver, one in each cycle, and counted as the receiver counts its own.
+  // must then alternate between two slices that both hold deltas. Each slice holds twelve closed
+  // decrements. Six of them wait in its lanes and the spine's buffers, so ten of the 16 entries of
+  // the smallest coalescer stay free, which keeps it clear of dlt_urgent. The credits are returned
+  // here instead of by the receiver, one in each cycle, and counted as the receiver counts its own.
   task automatic run_lane_turns();
     int firsts[$];
     firsts = '{0, 2};
@@ -21,7 +22,7 @@
 
       pair = '{firsts[p], firsts[p] + 1};
       for (int side = 0; side < 2; side++) begin
-        for (int n = 0; n < 4; n++) begin
+        for (int n = 0; n < 3; n++) begin
           lba_t lba;
           lba = make_lba(pair[side], 200 + n, random_tag(), 0);
           for (int k = 0; k < 4; k++) begin
@@ -49,7 +50,7 @@
       foreach (held[i]) begin
         chunk_t chunk;
         chunk = model.map_get(held[i]).chunk;
-        owner[chunk] = i / 16;
+        owner[chunk] = i / 12;
         watched[chunk] = 1'b1;
         send(held[i], 36'b0, OPCODE_UNMAP);
       end
@@ -57,7 +58,7 @@
       core_cycles(200);
 
       // One credit a cycle
-      left = '{16, 16};
+      left = '{12, 12};
       repeat (600) begin
         @(negedge clk_out);
         if (credit_backlog > 0) begin
@@ -137,6 +138,10 @@
   // stay put while no credit comes back, so each step moves one entry further into the table. The
   // first pass walks down from the top with increments, the second up from the bottom with
   // decrements, and the net count of every chunk is checked after each.
+  // The credits come back only after the last update, so every step must find room at the smallest
+  // depth of 16. Two blockers stay in the table, each step leaves one entry behind and needs two
+  // while it runs, so twelve steps fit with an entry to spare. From both ends they reach every
+  // entry at the default depth, and at a larger depth the twelve nearest each end.
   task automatic run_ladder();
     lba_t pool[4][$];
     lba_t blockers[4][$];
@@ -169,8 +174,8 @@
     end
     drain();
 
+    steps = 12;
     for (int pass = 0; pass < 2; pass++) begin
-      steps = 24;
       stall_delta_output(pool, blockers, pass == 0 ? OPCODE_UNMAP : OPCODE_MAP);
       set_hold(16'd16);
       for (int s = 0; s < 4; s++) begin
@@ -241,7 +246,7 @@
             pool[s].push_back(mapped[s][i]);
           end
           mapped[s].delete();
-          for (int step = 0; step < 24; step++) begin
+          for (int step = 0; step < steps; step++) begin
             chunk_t shared;
             shared = fresh_chunk();
             for (int k = 0; k < 3; k++) begin
@@ -634,6 +639,11 @@
   // COAL_HOLD, so every entry sees its earliest and latest time at a hold counted in cycles and at
   // one counted in ticks. The two output lanes of a slice still take a blocker each, so the held
   // deltas land two entries nearer the end, and the steps overlap to reach every entry.
+  // Every blocker must have an entry before the hold is raised, because one that waits in the delta
+  // queue would be admitted open and push the held deltas over the high-water mark. At the smallest
+  // depth of 16, twelve blockers and the four held deltas fill the table, so the steps go up to
+  // twelve at each end. That reaches every entry at the default depth, and at a larger depth the
+  // entries near either end.
   task automatic held_walk();
     lba_t unmapped[4][$];
     lba_t mapped[4][$];
@@ -666,7 +676,7 @@
     drain();
 
     foreach (holds[pass]) begin
-      for (int step = 0; step < 12; step++) begin
+      for (int step = 0; step < 8; step++) begin
         bit top;
         int blockers;
         int count;
@@ -676,8 +686,8 @@
         chunk_t chunks[$];
         longint sent_at[$];
         string what;
-        top = step >= 5;
-        blockers = top ? 4 * (step - 5) : 4 * step;
+        top = step >= 4;
+        blockers = 4 * (step % 4);
         what = $sformatf("held deltas beside %0d blockers at the %s with COAL_HOLD at %0d", blockers,
                          top ? "top" : "bottom", holds[pass]);
 

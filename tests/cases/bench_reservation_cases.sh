@@ -1,8 +1,8 @@
 #!/bin/bash
-# The top bench must refuse two copies of the RTL whose reservation ignores the room for deltas: one
-# that launches a replay with no room for its pair (case held_replay), and one whose upd_ready no
-# longer looks at the coalescer (case full_tables, coalescer filled from the bottom). Each patch of
-# the same name in this folder is applied to a copy of rtl/.
+# The top bench must refuse two copies of the RTL whose reservation ignores the room for delta pairs:
+# one that launches a replay with no slot for its pair in the delta queue (case held_replay), and one
+# whose upd_ready no longer looks at the delta queue (case full_tables, coalescer filled from the
+# bottom). Each patch of the same name in this folder is applied to a copy of rtl/.
 #   tests/cases/bench_reservation_cases.sh                     both
 #   tests/cases/bench_reservation_cases.sh replay_without_room one of replay_without_room, ready_without_room
 set -uo pipefail

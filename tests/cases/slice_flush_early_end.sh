@@ -12,11 +12,17 @@ if cmp -s rtl/slice/l2p_slice.sv "$work/l2p_slice.sv"; then
   exit 2
 fi
 
-files=(rtl/common/l2p_pkg.sv views/fakeram_256x64_model.sv rtl/common/map_sram.sv rtl/common/clock_gate.sv
-  rtl/common/sync_cell.sv rtl/common/reset_sync.sv rtl/slice/slice_coalescer.sv rtl/slice/slice_error_log.sv
-  rtl/slice/slice_line_buffers.sv rtl/slice/slice_map_cache.sv rtl/slice/slice_reservation.sv
-  rtl/slice/slice_rmw_pipeline.sv rtl/slice/slice_tracker.sv "$work/l2p_slice.sv"
-  views/sim/ICGx1_ASAP7_75t_R.sv tb/slice_flush_tb.sv)
+# The slice's files as the design file lists them, with the broken copy of l2p_slice.sv
+mapfile -t sources < <(python3 -c "
+import json
+for path in json.load(open('designs/l2p_slice.json'))['files']:
+    print('$work/l2p_slice.sv' if path == 'rtl/slice/l2p_slice.sv' else path)
+")
+if ! printf '%s\n' "${sources[@]}" | grep -qx "$work/l2p_slice.sv"; then
+  echo "slice_flush_early_end: designs/l2p_slice.json does not list rtl/slice/l2p_slice.sv" >&2
+  exit 2
+fi
+files=(views/fakeram_256x64_model.sv views/sim/ICGx1_ASAP7_75t_R.sv "${sources[@]}" tb/slice_flush_tb.sv)
 verilator --timing --binary --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --Mdir "$work/obj" --top-module slice_flush_tb -o sim "${files[@]}" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; exit 2; }
