@@ -589,7 +589,7 @@ short losses.
 
 With the credits withheld the lanes stop, and no entry becomes free. Within
 two cycles the free entries run out, and every pair from then on joins the
-queue. The coalescer then holds at most eight open entries and the rest
+queue. The coalescer then holds at most L + 2 open entries (eight at depth 16) and the rest
 closed. ``upd_ready`` falls once three pairs wait, and the updates that were
 already in flight or promised bring at most eleven more, so the queue fills to
 at most its 14 slots. No pair is lost and the pipeline never stops. Replays
@@ -1590,7 +1590,7 @@ Two changes reopened it, each with its reason from a report or a review:
   the response flags missed setup on their way from the south pins to the
   north slices in top-route-10 (DR-32).
 
-The RTL is frozen again at commit FREEZE_COMMIT, which holds both. From the freeze on, an
+The RTL is frozen again at commit 7e8c8a8, the merge that holds both. From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and is
 listed with it in the run record that brings it in. Coverage runs in CI
 (``make test``).

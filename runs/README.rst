@@ -436,12 +436,53 @@ The records below explain the runs that decided something.
      - 0 router markers after two ECO rounds; deck clean in 327 of 1,634 windows
      - 3,943.8 (sign-off)
 
+   * - slice-route-16
+     - 55f5734 (flow of 143671e, no blockage)
+     - slice
+     - synthesis to GDS, sign-off
+     - +16.4 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers after the ECO; deck clean in 56 of 280 windows; 2 pins over the slew limit
+     - 7,528.1 (sign-off)
+   * - slice-route-16, second ECO
+     - fb1ffbc (ECO slew margin 15%)
+     - slice
+     - ECO to GDS on a copy of the routed database, no sign-off
+     - +9.7
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers; 1 pin over the slew limit (346.0 ps)
+     - n/m
+   * - slice-route-17
+     - 83b3cb5 (new slice clock tree)
+     - slice
+     - global route; detailed route stopped unfinished when the session landed
+     - +5.3 (global route)
+     - 0
+     - +9.8
+     - 0
+     - n/m
+     - n/m
+   * - clock-trials-1
+     - 83b3cb5 (slice), 08c7504 (top)
+     - slice and top
+     - clock tree and global route trials on placements
+     - +3.0 (slice), +5.0 (top), global route
+     - 0
+     - +7.8 (slice), +10.0 (top)
+     - 0
+     - n/m
+     - n/m
+
 Records: bench-1_, bench-2_, mutants-1_, mutants-2_, slice-place-1_, slice-place-2_, slice-place-4_, top-place-2_,
 top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top-cts-2), bench-3_, scan-1_,
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
-slice-route-15_, top-route-10_.
+slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -487,3 +528,5 @@ slice-route-15_, top-route-10_.
 .. _top-route-9: top-route-9.rst
 .. _slice-route-15: slice-route-15.rst
 .. _top-route-10: top-route-10.rst
+.. _clock-trials-1: clock-trials-1.rst
+.. _slice-route-16: slice-route-16.rst

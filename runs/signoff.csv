@@ -1,18 +1,18 @@
 name,figure,value
 l2p_slice,bench_hit_updates_per_kcycle,1000
 l2p_slice,bench_one_slice_hit_updates_per_kcycle,1000
-l2p_slice,cell_area_um2,8970.01
-l2p_slice,core_area_um2,28665.4
-l2p_slice,die_area_um2,29039.9
+l2p_slice,cell_area_um2,7528.05
+l2p_slice,core_area_um2,25884.7
+l2p_slice,die_area_um2,26240.6
 l2p_slice,excepted_endpoints,0
 l2p_slice,exceptions,4
-l2p_slice,hold_slack_ns,0.010026
+l2p_slice,hold_slack_ns,0.010042
 l2p_slice,period_ns,1
-l2p_slice,power_mw,62.3129
-l2p_slice,setup_slack_ns,0.012674
-l2p_slice,synth_cells,56565
-l2p_slice,timed_endpoints,40646
-l2p_slice,wire_length_um,660336
+l2p_slice,power_mw,61.5434
+l2p_slice,setup_slack_ns,0.016435
+l2p_slice,synth_cells,45341
+l2p_slice,timed_endpoints,38528
+l2p_slice,wire_length_um,497022
 mehsana_l2p,bench_hit_updates_per_kcycle,1000
 mehsana_l2p,bench_one_slice_hit_updates_per_kcycle,1000
 mehsana_l2p,cell_area_um2,3943.77
