@@ -459,12 +459,12 @@ The records below explain the runs that decided something.
    * - slice-route-17
      - 83b3cb5 (new slice clock tree)
      - slice
-     - global route; detailed route stopped unfinished when the session landed
+     - detailed route (1 marker after 21 iterations); the ECO was stopped unfinished when the session landed
      - +5.3 (global route)
      - 0
      - +9.8
      - 0
-     - n/m
+     - 1 router marker
      - n/m
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)

@@ -82,7 +82,7 @@ The 16-entry slice
 
 The same report on the 16-entry slice, with the stock tree routed and extracted (slice-route-16) and
 with the new tree at global route on the same placement (slice-route-17, flow of 83b3cb5; its
-detailed route had not finished when this record was written)::
+detailed route ended with 1 marker after 21 iterations, and its ECO had not finished when this record was written)::
 
     slice-route-16, stock tree, extracted:  8,975 sinks, insertion 240.9 .. 337.3 ps, skew 96.4 ps
       free flops 259.2-325.3, gated 240.9-275.5, SRAM pins 276.3-337.3 ps
