@@ -44,16 +44,24 @@ help:
 	@echo "make test      checks run in CI (bench, constraints, slice through placement)"
 	@echo "make model     Murphi models of the ordering rules (outside CI)"
 	@echo "make signoff   both levels to GDS, the sign-off command and the own checks (hours, outside CI)"
+	@echo "make views     hand-off views of both levels from the signed-off layouts, into build/views"
 
 include flow/slice/rules.mk
 include flow/top/rules.mk
 include model/model.mk
 include tb/bench.mk
+include flow/views.mk
 
-# Function checks at both levels: bench, coverage and mutants. Coverage joined CI at RTL freeze.
-signoff-function:
-	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/l2p_slice.function
-	signoff run signoff/mehsana_l2p.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mehsana_l2p.function
+# Function checks at both levels, side by side: bench, coverage and mutants. Coverage joined CI at RTL
+# freeze. FUNCTION_JOBS is each level's share of the cores.
+FUNCTION_JOBS ?= 6
+signoff-function: signoff-function-slice signoff-function-top
+
+signoff-function-slice:
+	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/l2p_slice.function
+
+signoff-function-top:
+	signoff run signoff/mehsana_l2p.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/mehsana_l2p.function
 
 coverage:
 	signoff run signoff/l2p_slice.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/signoff/l2p_slice.coverage
@@ -70,14 +78,17 @@ reset-xcheck:
 	scripts/xcheck_reset.sh
 
 # Both levels from RTL to GDS, every sign-off check, then the project's own checks. It takes hours, so it
-# runs outside CI. The slice's run must stand under build/signoff/l2p_slice, where the top's levels
-# check reads it.
+# runs outside CI. The slice's sign-off runs beside the top's layout, and must stand under
+# build/signoff/l2p_slice, where the top's levels check reads it.
 signoff:
 	$(MAKE) slice-final
-	$(MAKE) slice-abstract top-final SLICE_ABSTRACT_STAGE=final
-	signoff run signoff/l2p_slice.toml --out $(BUILD)/signoff/l2p_slice
+	$(MAKE) -j 4 slice-abstract SLICE_ABSTRACT_STAGE=final
+	$(MAKE) -j 2 signoff-slice top-final SLICE_ABSTRACT_STAGE=final
 	signoff run signoff/mehsana_l2p.toml --out $(BUILD)/signoff/mehsana_l2p
 	$(MAKE) -k own-checks
+
+signoff-slice:
+	signoff run signoff/l2p_slice.toml --out $(BUILD)/signoff/l2p_slice
 
 # Targets that the sign-off command does not measure, on the signed-off layouts and their parasitics.
 # Each is a target of its own, so that `make -k own-checks` reports every one.
@@ -110,6 +121,12 @@ check-top-final:
 .PHONY: own-checks check-scan-slice check-scan-top check-flat-timing check-view-flat check-clock-tree check-vt check-ir \
   check-slice-final check-top-final
 
-test: signoff-function reset-xcheck slice-check signoff-early
+# CI runs this with make -j, so the two levels' function checks, the reset check and the layout checks
+# run side by side
+test: signoff-function reset-xcheck layout-checks
 
-.PHONY: help signoff-function coverage signoff-early reset-xcheck test signoff own-checks stamp-always
+layout-checks:
+	$(MAKE) signoff-early
+	$(MAKE) slice-check
+
+.PHONY: help signoff-function signoff-function-slice signoff-function-top layout-checks coverage signoff-early reset-xcheck test signoff signoff-slice own-checks stamp-always

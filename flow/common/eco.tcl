@@ -48,6 +48,81 @@ foreach net [$block getNets] {
   }
 }
 
+# Drivers of nets over the slew limit on the extracted wires are sized up first, within their own family
+# and Vt. The repair below reads global-route estimates, under which a scan flop's 56 um net of
+# slice-route-16 passed and came out at 346 ps once extracted.
+proc slew_violations {limit} {
+  set_max_transition $limit [current_design]
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*?)x[0-9p]+f?(_ASAP7_75t_.*)$} $master -> family vt]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  foreach cell [get_lib_cells -quiet */${family}x*$vt] {
+    set name [get_name $cell]
+    set cell_area [get_property $cell area]
+    if {$cell_area <= $area || ($best ne "" && $cell_area >= $best_area)} {
+      continue
+    }
+    set allowed 1
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+set slew_limit [expr {[rsz::default_max_slew] * 1e12}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set sized {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach pin [slew_violations [expr {$slew_limit * (1 - $slew_margin / 100.0)}]] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        dict set drivers [[$net_iterm getInst] getName] [$net_iterm getInst]
+      }
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master ne "" && [replace_cell $name $master]} {
+      dict lappend sized $name $master
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+set_max_transition $slew_limit [current_design]
+dict for {name masters} $sized {
+  puts "eco: $name sized to [lindex $masters end] for slew on the extracted wires"
+}
+lappend summary "drivers sized for slew on the extracted wires: [dict size $sized]"
+
 global_route -start_incremental
 
 # Slew and capacitance first, then setup, then hold with the delay cells free

@@ -276,13 +276,28 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_STAMPS)/eco
 	$(call slice_stage,5_3_extract,flow/common/extract.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb OUTPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef)
 	$(call slice_stage,5_3_eco,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_2_route.odb \
 	  INPUT_SPEF=$(SLICE_BUILD)/5_2_route.spef ECO_MARKERS=$(SLICE_BUILD)/reports/route_drc.rpt OUTPUT_DB=$@)
+	cp $(SLICE_BUILD)/reports/eco_route_drc.rpt $(SLICE_BUILD)/reports/eco1_route_drc.rpt
+	@cat $(SLICE_BUILD)/reports/eco_summary.txt
+
+# A second round on the first one's database, with the nets at its router's last markers routed again.
+# On slice-route-17 the first round's router held 346 markers on nets beside the macro pins for 14
+# rounds, as the top's first round had done in top-route-10.
+$(SLICE_STAMPS)/eco2: $(SLICE_BUILD)/5_3_eco.odb flow/common/extract.tcl flow/common/eco.tcl $(SLICE_LOAD) \
+  $(SLICE_ASAP7)/rcx_patterns.rules stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_MARGIN_SETTINGS) \
+	  $(SLICE_RCX_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS),$(SLICE_BUILD)/reports/eco1_route_drc.rpt)
+
+$(SLICE_BUILD)/5_3_eco2.odb: $(SLICE_STAMPS)/eco2
+	$(call slice_stage,5_3_extract2,flow/common/extract.tcl,$(SLICE_ROUTE_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_3_eco.odb OUTPUT_SPEF=$(SLICE_BUILD)/5_3_eco.spef)
+	$(call slice_stage,5_3_eco2,flow/common/eco.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_ECO_SETTINGS) INPUT_DB=$(SLICE_BUILD)/5_3_eco.odb \
+	  INPUT_SPEF=$(SLICE_BUILD)/5_3_eco.spef ECO_MARKERS=$(SLICE_BUILD)/reports/eco1_route_drc.rpt OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
 # The final stage reads the ECO's database. With the coalescer's spot at the lower density, the ECO's
 # router went from 1,390 markers to 0 in six rounds (slice-route-15), where it had not converged on
 # slice-route-13 and -14. A trial can skip the stage on the command line (make SLICE_ECO=0).
 SLICE_ECO ?= 1
-slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco,5_2_route).odb
+slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco2,5_2_route).odb
 
 $(SLICE_STAMPS)/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) $(SLICE_ASAP7)/rcx_patterns.rules stamp-always
 	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_FINAL_SETTINGS))
@@ -364,7 +379,7 @@ slice-place: $(SLICE_BUILD)/3_place.odb
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
-slice-eco: $(SLICE_BUILD)/5_3_eco.odb
+slice-eco: $(SLICE_BUILD)/5_3_eco2.odb
 slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib $(SLICE_BUILD)/abstract/l2p_slice_tt.lib
 

@@ -300,6 +300,20 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
 	  "$(TOP_LAYOUTS)" \
 	  'clk_pll|fakeram_256x64' > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }$(dry_mark)
 
+# README picture of the final top with the final slice drawn in each placement. It draws the DEFs that
+# are there and builds neither level, so the LEFs are not prerequisites.
+TOP_PICTURE_LEFS = $(TOP_LEFS) $(filter-out $(TOP_LEFS),$(SLICE_LEFS))
+
+$(TOP_BUILD)/picture.png: scripts/layout_picture.py $(TOP_BUILD)/6_final.def $(BUILD)/slice/6_final.def
+	@mkdir -p $(TOP_BUILD)/logs
+	klayout -zz -r scripts/layout_picture.py \
+	  -rd top_def=$(TOP_BUILD)/6_final.def \
+	  -rd slice_def=$(BUILD)/slice/6_final.def \
+	  -rd lef_files="$(TOP_PICTURE_LEFS)" \
+	  -rd ring=$(patsubst PLL_RING=%,%,$(filter PLL_RING=%,$(TOP_CTS_SETTINGS))) \
+	  -rd png=$@ -rd width=640 > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/logs/picture.log
+
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -308,10 +322,11 @@ top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco2.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+picture: $(TOP_BUILD)/picture.png
 
 # Floorplan, power and scan targets on the placed top
 TOP_CHECK_DB ?= $(TOP_BUILD)/3_place.odb
 top-check: $(TOP_CHECK_DB)
 	@$(TOP_SETTINGS) INPUT_DB=$(TOP_CHECK_DB) openroad -no_init -threads $(THREADS) -exit scripts/check_top_floorplan.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final picture top-check

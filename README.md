@@ -8,10 +8,15 @@ hashes updates to the slices, merges their deltas onto a credit-based output, sp
 over AXI4, and holds the APB registers and the control of an integrated PLL. The target is ASAP7 at
 1.0 GHz.
 
-<img src="runs/img/top_route10_final.png" width="320" alt="routed and filled top level: four slices beside the spine, PLL with its keep-out at the south end">
+<img src="runs/img/top_route10_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
 
-The picture is the routed and filled top level of run top-route-10: the four slices either side of
-the spine, and the PLL with its keep-out ring at the south end.
+The picture is the routed top level as `make picture` draws it, with the routed slice shown in each of
+its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
+left out. The nine SRAM macros of each slice are dark blue, the slices' own cells light grey and the
+spine's cells orange. The PLL is the dark red square at the south end of the spine, inside its hatched
+10 um keep-out ring. The green lines are the routed core clock nets from the PLL output through the
+trunk buffers to the four slice clock pins and to the spine's leaf buffers. The leaf nets from there to
+the spine's registers are not drawn.
 
 ## Status
 
@@ -83,3 +88,29 @@ Verilog (netlist and scan shift simulations); the OpenSTA `sta` command (flat ti
 CI runs `.ci/run`, which installs what is missing and calls `make test`. The CI run of 5dacbeb failed on the reset X-check, which Icarus could not compile (63728c4 fixed it). Its parts then ran with an empty HOME: the function checks with coverage at both levels on ecb8fab (3 jobs, 72 minutes), and the reset X-check, the slice through placement with its floorplan check and `signoff --early` at both levels on 340c6c1 (2 threads), all passing. A whole `.ci/run` in a clean clone was not run this time. Since RTL freeze, CI also runs coverage, in the same sign-off runs as the bench and the mutants. The mutant draws and the slice's synthesis and placement are most of the time.
 
 Build output goes to `build/`. Documents are in `doc/` (reStructuredText), run records in `runs/`.
+
+## Hand-off views
+
+`make views` collects what chip integration receives into `build/views/`, from the final databases of
+both levels and the parasitics of their sign-off runs. It starts no stage of the flow, and it stops
+before building anything while one of its inputs is missing. `build/views/MANIFEST` lists every file
+with its size in bytes and its SHA-256.
+
+| view | top | slice |
+|---|---|---|
+| GDS | `mehsana_l2p.gds`, checked for the four slices and the PLL | `l2p_slice.gds` |
+| LEF | `mehsana_l2p.lef`, abstract of the final database | `l2p_slice.lef`, as the top used it |
+| Liberty | `mehsana_l2p_ss.lib`, `_tt`, `_ff` | `l2p_slice_ss.lib`, `_tt`, `_ff`, as the top used them |
+| netlist | `mehsana_l2p.v` | `l2p_slice.v` |
+| SPEF | `mehsana_l2p_ss.spef`, `_tt`, `_ff` | `l2p_slice_ss.spef`, `_tt`, `_ff` |
+| SDC | `mehsana_l2p_func.sdc`, `mehsana_l2p_shift.sdc` | `l2p_slice_func.sdc`, `l2p_slice_shift.sdc` |
+
+The PLL's cell in the top's GDS is empty, because its layout comes from the analog group. The top's
+Liberty models the functional mode on the extracted wires, one corner a session and without port
+drivers. The core clock starts at the PLL output inside the top, so only the ports on `pclk` and
+`ref_clk` have arcs, and the ports on the core clock are timed from the SDC. Note that
+write_timing_model builds an output arc from the last buffer's own table, which leaves out the
+wire between that buffer and the pin, so the output arcs come out early. Each SDC is its mode's
+constraints written flat on the final netlist, with the port budgets counted from the clock arrival
+at SS, in ps and fF. The three SPEF files of a level are the same, because sign-off extracts with
+the kit's one set of rules.
