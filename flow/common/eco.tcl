@@ -89,6 +89,24 @@ proc stronger_master {master} {
   return $best
 }
 
+# Clock gates swapped to a stronger master (ECO_CLOCK_GATE_MASTER)
+# Each gate of the slice drives up to 32 registers with no buffer below it, and at TT their clock pins
+# reached 80 ps against the 60 ps limit for clock pins (1,961 of 9,144 pins, slice-route-17). ICGx8DC
+# gave 55.9 ps on the same wires. The function and the pins do not change.
+set swapped_gates 0
+if {[info exists ::env(ECO_CLOCK_GATE_MASTER)]} {
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $master ne $::env(ECO_CLOCK_GATE_MASTER)} {
+      if {![replace_cell [$inst getName] $::env(ECO_CLOCK_GATE_MASTER)]} {
+        error "clock gate [$inst getName] cannot take $::env(ECO_CLOCK_GATE_MASTER)"
+      }
+      incr swapped_gates
+    }
+  }
+}
+lappend summary "clock gates swapped to a stronger master: $swapped_gates"
+
 set slew_limit [expr {[rsz::default_max_slew] * 1e12}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set sized {}
@@ -166,6 +184,76 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# A buffer that drives one macro pin alone, on a net at a marker beside that macro, is moved in front of
+# the pin. Placed on the far side of a macro column, such a buffer left its net to find a way round the
+# column beside the macro's obstruction, which the router of slice-route-17 did not settle in 40 rounds.
+proc marker_pairs {path} {
+  global block
+  set pairs {}
+  set file [open [require_file $path]]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set macro ""
+    set net ""
+    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {[string match inst:* $source]} {
+        set inst [$block findInst [string range $source 5 end]]
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+          set macro $inst
+        }
+      } elseif {[string match net:* $source]} {
+        set net [$block findNet [string range $source 4 end]]
+      }
+    }
+    if {$macro ne "" && $net ne "" && $net ne "NULL"} {
+      lappend pairs [list $macro $net]
+    }
+  }
+  close $file
+  return $pairs
+}
+
+set moved_buffers 0
+if {[info exists ::env(ECO_MARKERS)]} {
+  foreach pair [marker_pairs $::env(ECO_MARKERS)] {
+    lassign $pair macro net
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} {
+      continue
+    }
+    set driver ""
+    set macro_pin ""
+    foreach iterm $iterms {
+      if {[[$iterm getInst] getMaster] eq [$macro getMaster] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set macro_pin $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || $macro_pin eq "" || ![[$driver getMaster] isCoreAutoPlaceable]
+        || [llength [[$driver getMaster] getMTerms]] > 4} {
+      continue
+    }
+    set pin_macro [[$macro_pin getInst] getBBox]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    if {$pin_x > ([$pin_macro xMin] + [$pin_macro xMax]) / 2} {
+      set x [expr {[$pin_macro xMax] + 1000}]
+    } else {
+      set x [expr {[$pin_macro xMin] - 1000 - [[$driver getMaster] getWidth]}]
+    }
+    $driver setPlacementStatus PLACED
+    $driver setLocation $x $pin_y
+    puts "eco: [$driver getName] moved in front of [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    incr moved_buffers
+  }
+}
+lappend summary "buffers moved in front of their macro pins: $moved_buffers"
+
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
