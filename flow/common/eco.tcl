@@ -107,6 +107,68 @@ if {[info exists ::env(ECO_CLOCK_GATE_MASTER)]} {
 }
 lappend summary "clock gates swapped to a stronger master: $swapped_gates"
 
+# Cells under a power strap (ECO_STRAP_CELLS, name patterns)
+# The SRAM clock buffers stand at the row ends beside their macros, 3.5 um from the first M5 strap
+# outside the macro's halo, and the rails between gave them the slice's largest static drop, 0.52%
+# against its 0.5% share (slice-route-17). Each is moved under the nearest M5 strap of VDD.
+set strap_moves 0
+if {[info exists ::env(ECO_STRAP_CELLS)]} {
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "no M5 straps of VDD"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set listed 0
+    foreach pattern $::env(ECO_STRAP_CELLS) {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      continue
+    }
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set half [expr {[$box getDX] / 2}]
+
+    # Only a strap over the cell's own row feeds its rail
+    set row_box ""
+    foreach row [$block getRows] {
+      set candidate [$row getBBox]
+      if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= $center && $center <= [$candidate xMax]} {
+        set row_box $candidate
+      }
+    }
+    if {$row_box eq ""} {
+      error "no row under $name"
+    }
+    set nearest ""
+    foreach strap $straps {
+      if {$strap - $half < [$row_box xMin] || $strap + $half > [$row_box xMax]} {
+        continue
+      }
+      if {$nearest eq "" || abs($strap - $center) < abs($nearest - $center)} {
+        set nearest $strap
+      }
+    }
+    if {$nearest ne "" && abs($nearest - $center) > 500} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] + $nearest - $center}] [$box yMin]
+      puts "eco: $name moved under the power strap at [expr {$nearest / 1000.0}] um"
+      incr strap_moves
+    }
+  }
+}
+lappend summary "cells moved under a power strap: $strap_moves"
+
 set slew_limit [expr {[rsz::default_max_slew] * 1e12}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set sized {}

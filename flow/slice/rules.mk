@@ -152,8 +152,10 @@ SLICE_DRT_SETTINGS = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 # Repaired nets come out slower once routed than the repair's estimate, so the ECO keeps 15 ps of
 # setup margin, and 15% of slew margin because two nets of slice-route-16 came out 8% over the limit
 # once extracted.
-# The clock gates drive their registers directly and go to ICGx8DC for the clock-pin slew limit at TT.
-SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 ECO_CLOCK_GATE_MASTER=ICGx8DC_ASAP7_75t_$(firstword $(SLICE_VTS))
+# The clock gates drive their registers directly and go to ICGx8DC for the clock-pin slew limit at TT,
+# and the SRAM clock buffers go under the nearest power strap for the static drop.
+SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 ECO_CLOCK_GATE_MASTER=ICGx8DC_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  ECO_STRAP_CELLS=clkbuf_sram_*
 
 # Every stage is given the settings up to placement, and the stages from the clock tree on also those
 # after it. Each stage's stamp holds only the groups that its scripts read.
