@@ -1536,7 +1536,9 @@ are these:
    * - ``hot_chunk``
      - 2,200 increments of one chunk in one slice with no credit, then 2,048
        hits that merge into the chunk in every cycle. The limit value 2,047
-       must leave while the merges go on, and no count may wrap.
+       must leave while the merges go on, and no count may wrap. In the first
+       part four open chunks hold the top of the coalescer, and the count
+       rests at 2,046 for 100 cycles, where the entry must stay open.
    * - ``one_slice_rate``
      - A warm hit-only stream into each slice alone, with credits returned in
        the cycle after each delta, from the reset values of the registers.
@@ -1558,12 +1560,27 @@ are sized for 16 entries and reach all of them there. At a larger depth they
 reach the entries nearest either end. ``make bench-depth DEPTH=48`` builds
 the bench on a copy of the RTL whose package sets another depth and runs all
 its runs outside CI, which checks the one-slice rate at the top of the
-accepted range. Our own
-scripts cover what sign-off does not measure: a scan shift simulation through
-every chain, a four-state reset simulation in Icarus in which no control
-output is unknown after reset, insertion delay and skew flat across both
-levels, flat timing on extracted parasitics, the SLVT share, slice utilization
-and channel widths, the PLL keep-out and the placement targets.
+accepted range.
+
+The slice's sign-off also runs the slice's own bench, which drives its ports
+directly. It flushes two lines of one set, so that one flush ends with a dirty
+line in the last walk operation, and checks ``upd_ready``, the idle status and
+the write-back acknowledgements against the Flush rules. It then pushes in
+every cycle that the ``UPD_LAG`` rule allows, with every fill held back.
+Twelve misses to new lines must take exactly the eight tracker entries, and 16
+updates to two such lines exactly the 16 held slots, while 12 more wait at the
+port. The eighth line's fill returns last with a double error injected into
+its tag word, so its held update misses again and the last entry must fill the
+line a second time. Once the fills return, every chunk's net count must be
+right. The spine delivers a push three cycles after ``upd_ready``, one cycle
+inside ``UPD_LAG``, so the top's runs fill at most seven entries and 15 held
+slots.
+
+Our own scripts cover what sign-off does not measure: a scan shift simulation
+through every chain, a four-state reset simulation in Icarus in which no
+control output is unknown after reset, insertion delay and skew flat across
+both levels, flat timing on extracted parasitics, the SLVT share, slice
+utilization and channel widths, the PLL keep-out and the placement targets.
 
 Model checking
 ~~~~~~~~~~~~~~

@@ -969,6 +969,10 @@ module mehsana_l2p_tb;
     #(22.0 * (4.0 * period_ns + 4.0 * core_period) * 1.1);
   endtask
 
+  // A copy taken on pclk without waiting for its synchronized request would only arrive earlier,
+  // which no read can tell from a fresh value, so the request compare of the counter crossing is not
+  // seen at the ports.
+  //
   // Which updates hit is only partly visible at the ports, so HITS and MISSES
   // are held to their sum and to the lookups whose outcome is certain. The counters are read again
   // until they match, and judged once the copy latency has passed since the call.
@@ -1791,7 +1795,10 @@ module mehsana_l2p_tb;
     chunk_t zero_block;
 
     // tracker and held updates: slow fills, a burst of new lines into each slice in turn, then
-    // two more updates to each line; three of the lines share set 6 and one waits for a way
+    // two more updates to each line; three of the lines share set 6 and one waits for a way. A push
+    // reaches its slice three cycles after upd_ready, one cycle inside UPD_LAG, so at most five
+    // pushes follow the last promise and a slice here holds at most seven entries and fifteen held
+    // updates. The last entry and the last held slot are filled by the slice's own bench.
     read_latency_min = 300;
     read_latency_max = 500;
     stalls_before = ready_low_cycles;
@@ -2013,6 +2020,9 @@ module mehsana_l2p_tb;
     check_all('0);
     check_log("no errors");
 
+    // ERR_INJECT flips only bit 0, or bits 0 and 1, so the correction of any other tag bit cannot be
+    // reached from the ports.
+    //
     // tag, single error on way 0's tag bit 0, flipped from 0 and from 1. The fill of the second line
     // stores the word, and both lines must keep hitting through the correction.
     for (int stored = 0; stored < 2; stored++) begin
@@ -2083,7 +2093,8 @@ module mehsana_l2p_tb;
       send(lba, pool_chunk(8), OPCODE_MAP);
     end
 
-    // the flush of the drain writes the lines back and meets the write errors
+    // the flush of the drain writes the lines back and meets the write errors. A miss that waits on a
+    // failed write-back is released without an install, and its next fill sets its buffer number again.
     foreach (lines[i]) begin
       write_failures[lines[i]] = 1 + i % 2;
     end
@@ -2599,10 +2610,26 @@ module mehsana_l2p_tb;
     end
     set_hold(16'hFFFF);
 
+    // Four open blockers take the top entries of the slice's coalescer, so the hot chunk's entry is
+    // the fifth from the top. Its count then rests one short of the limit, where the entry must
+    // stay open until the next increment brings it to 2,047.
+    for (int n = 0; n < 4; n++) begin
+      lba_t lba;
+      lba = make_lba(slice, 200 + n, 28'h33_0000 + 28'(n), 0);
+      model.dram[lba[39:2]] = '0;
+      send(lba, fresh_chunk(), OPCODE_MAP);
+      wait_sent();
+      core_cycles(40);
+    end
+
     // 2,200 increments of one chunk in one slice with no credit
     log_start = watch_log.size();
     for (int n = 0; n < 2200; n++) begin
       send({first[n / 4], 2'(n % 4)}, hot, OPCODE_MAP);
+      if (n == 2045) begin
+        wait_sent();
+        core_cycles(100);
+      end
     end
     wait_sent();
     core_cycles(200);
@@ -2835,7 +2862,9 @@ module mehsana_l2p_tb;
 
   // The core leaves reset once. LOCK reaches pclk through a synchronizer and PENDING falls a
   // synchronizer after the reference side is done, so a read up to four pclk periods after the
-  // release may still show them.
+  // release may still show them. PENDING, and the core reset request that follows it, cover every
+  // setting from its load to its acknowledge, so the reference side's loaded and settled flags add
+  // nothing at the ports while a setting is on its way.
   task automatic check_release(int releases_before, string what);
     if (releases != releases_before + 1) begin
       fail($sformatf("%s: rst_out_n rose %0d times", what, releases - releases_before));

@@ -783,6 +783,9 @@
   // fill returns at that point, so the held updates replay with no room beside the hits' deltas. Once
   // the credits come back and a flush completes, every chunk's net count must match the model.
   // COAL_HOLD at 0 closes every entry at once, so no delta merges and each takes an entry of its own.
+  // A replay let in with one queue slot too few would still lose nothing, because the probe register
+  // keeps a copy of the head and the queue then holds a fifteenth pair, so the exact room count of
+  // replays is not seen at the ports.
   task automatic run_held_replay();
     for (int s = 0; s < 4; s++) begin
       lba_t hits[$];
