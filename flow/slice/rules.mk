@@ -92,11 +92,14 @@ SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VTS),$(addsuffix _ASAP7_75t_$(vt),FILLE
 # branches early. Each SRAM now gets a two-buffer branch from the tree level that clocks it just before
 # the latest register, the gates drive their registers directly, and early leaf nets get a buffer until
 # they are within 30 ps of the latest sink (91 to 36 ps at global route on that placement).
+# A gate drives up to 32 registers with no buffer below it, so it is an ICGx8DC: with ICGx4 the clock
+# pins reached 80 ps at TT against the 60 ps limit (slice-route-17), and swapping the gates after
+# routing left the ECO's router at 5,000 markers.
 SLICE_CTS_SETTINGS = \
   CLOCK_RC_LAYER=M5 \
   SRAM_MASTERS=fakeram_256x64 \
   CTS_REMOVE_DELAY_BUFFERS=1 \
-  CLOCK_GATE_MASTER=ICGx4_ASAP7_75t_$(firstword $(SLICE_VTS)) \
+  CLOCK_GATE_MASTER=ICGx8DC_ASAP7_75t_$(firstword $(SLICE_VTS)) \
   CLOCK_GATE_FANOUT=32 \
   CTS_NDR=none \
   CTS_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(SLICE_VTS)),BUFx4 BUFx8 BUFx12f)" \
@@ -152,8 +155,8 @@ SLICE_DRT_SETTINGS = ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 # Repaired nets come out slower once routed than the repair's estimate, so the ECO keeps 15 ps of
 # setup margin, and 15% of slew margin because two nets of slice-route-16 came out 8% over the limit
 # once extracted.
-# The clock gates drive their registers directly and go to ICGx8DC for the clock-pin slew limit at TT,
-# and the SRAM clock buffers go under the nearest power strap for the static drop.
+# The ECO keeps every clock gate at the tree's master, and puts the SRAM clock buffers under the nearest
+# power strap for the static drop.
 SLICE_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=15 ECO_CLOCK_GATE_MASTER=ICGx8DC_ASAP7_75t_$(firstword $(SLICE_VTS)) \
   ECO_STRAP_CELLS=clkbuf_sram_*
 
