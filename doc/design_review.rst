@@ -458,3 +458,36 @@ changed the design or its flow.
        -0.5 ps at FF hold on the same pair).
      - ``scripts/view_flat_compare.tcl`` on top-route-10 with rewritten
        slice-route-15 views; on the next routed pair (not yet run)
+   * - DR-35
+     - Two pins of the routed slice were 25 ps over the 320 ps slew limit
+       once extracted, because the ECO's repair reads global-route
+       estimates (slice-route-16).
+     - medium
+     - The ECO sizes the drivers of nets over the limit less a 15% margin
+       on the extracted wires before its repair.
+     - slice-route-17: no pin over the limit (sign-off's electrical check)
+   * - DR-36
+     - The clock gates drive up to 32 registers each with no buffer below
+       them, and at TT their registers' clock pins reached 80.3 ps against
+       the 60 ps limit, 1,961 of 8,966 pins (slice-route-17).
+     - high
+     - The gates are ICGx8DC from the tree on (55.9 ps at worst on the same
+       wires). Swapping them after routing left the ECO's router at 4,983
+       markers.
+     - slice-route-18 (running at this landing)
+   * - DR-37
+     - The SRAM clock buffers stand at the row ends beside their macros,
+       3.5 um from the first M5 strap, and gave the slice's largest static
+       drop, 0.52% against its 0.5% share (slice-route-17).
+     - medium
+     - The ECO moves them under the nearest M5 strap over their row.
+     - slice-route-18 (running at this landing)
+   * - DR-38
+     - A buffer that drives one entry macro's data pin was placed east of
+       the middle macro columns, and its route round two columns left one
+       spacing marker beside the tag macro through two ECO rounds
+       (slice-route-17).
+     - medium
+     - The ECO moves a buffer that drives one macro pin alone, on a net at
+       a marker beside a macro, in front of that pin.
+     - slice-route-18 (running at this landing)

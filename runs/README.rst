@@ -457,15 +457,15 @@ The records below explain the runs that decided something.
      - 0 router markers; 1 pin over the slew limit (346.0 ps)
      - n/m
    * - slice-route-17
-     - 83b3cb5 (new slice clock tree)
+     - 83b3cb5 (new slice clock tree), ECO on 369aad9
      - slice
-     - detailed route (1 marker after 21 iterations); the ECO was stopped unfinished when the session landed
-     - +5.3 (global route)
+     - two ECO rounds and the layout's sign-off checks; fails routing (1 marker), clock-pin slew at TT (80.3 ps) and static drop (0.52%)
+     - +16.8
      - 0
-     - +9.8
+     - +9.7
      - 0
-     - 1 router marker
-     - n/m
+     - 1 router marker, deck 0
+     - 7,395
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)
      - slice and top
@@ -482,7 +482,7 @@ top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
-slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_.
+slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -530,3 +530,4 @@ slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_.
 .. _top-route-10: top-route-10.rst
 .. _clock-trials-1: clock-trials-1.rst
 .. _slice-route-16: slice-route-16.rst
+.. _slice-route-17: slice-route-17.rst
