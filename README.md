@@ -75,7 +75,7 @@ Verilog (netlist and scan shift simulations); the OpenSTA `sta` command (flat ti
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: bench and mutants at both levels, the four-state reset simulation, the slice through placement with its floorplan check and abstract, the top's synthesis, and `signoff --early` at both levels |
+| `make -j 4 test` | the CI checks, side by side: bench and mutants at both levels, the four-state reset simulation, the slice through placement with its floorplan check and abstract, the top's synthesis, and `signoff --early` at both levels |
 | `make slice-place`, `make slice-check` | slice synthesis, floorplan, power grid, scan, placement; the floorplan and scan targets |
 | `make top-place`, `make top-check` | the same for the top, against the views of the routed slice, which they build first (`SLICE_ABSTRACT_STAGE=place` or `cts` takes the earlier slice) |
 | `make slice-final`, `make top-final` | clock tree, global and detailed route, fill, and GDS at each level |
@@ -85,7 +85,15 @@ Verilog (netlist and scan shift simulations); the OpenSTA `sta` command (flat ti
 | `make bench-depth DEPTH=48` | the slice's bench on a copy of the RTL at another coalescer depth (outside CI) |
 | `make check-view-flat` | the slice views against flat timing at every slice pin (one of the own checks) |
 
-CI runs `.ci/run`, which installs what is missing and calls `make test`. The CI run of 5dacbeb failed on the reset X-check, which Icarus could not compile (63728c4 fixed it). Its parts then ran with an empty HOME: the function checks with coverage at both levels on ecb8fab (3 jobs, 72 minutes), and the reset X-check, the slice through placement with its floorplan check and `signoff --early` at both levels on 340c6c1 (2 threads), all passing. A whole `.ci/run` in a clean clone was not run this time. Since RTL freeze, CI also runs coverage, in the same sign-off runs as the bench and the mutants. The mutant draws and the slice's synthesis and placement are most of the time.
+CI runs `.ci/run`, which installs what is missing and calls `make -j 4 test`, the test command. The
+two levels' function checks (bench, coverage and mutants, `FUNCTION_JOBS` jobs each), the reset
+X-check and the layout checks (the slice through placement with its floorplan check, the top's
+synthesis, `signoff --early` at both levels) run side by side. A whole `.ci/run` of 511abf5 in a clean
+clone with an empty HOME passed in 3,235 s (54 minutes) at nice 10, on a machine that was routing the
+top and the slice with 16 threads at the same time, so the time on an idle machine was not measured.
+Its bench items took about 18 minutes each there, most of it the Verilator build, and the mutant
+items ended at 34 minutes (slice) and 54 minutes (top) from the start of their runs. The bench runs take 48 s (slice) and 54 s (top) of simulation, over the 40 s that
+sign-off suggests.
 
 Build output goes to `build/`. Documents are in `doc/` (reStructuredText), run records in `runs/`.
 
