@@ -347,9 +347,12 @@ slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLIC
 # Against flat timing of top-route-10 this took the largest optimism at a slice pin from +62.7 ps to
 # -0.3 ps at SS setup and from +18.1 to -0.5 ps at FF hold. A view takes 15 minutes so, and the views of
 # the earlier stages keep one transition.
+# The clock's lowest transition is 0 ps at every corner: the top's branch buffers give the slice pins
+# about 20 ps, and with 100 ps at SS the views read every input 9.5 to 11.7 ps better than flat
+# timing of top-route-11 did.
 SLICE_VIEW_GRID = ABSTRACT_INPUT_TRANSITION="20 50 100 160 240 320"
 slice_view_settings = $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_VIEW_GRID) \
-  ABSTRACT_CLOCK_TRANSITION="$(if $(filter FF,$(1)),0,100) 320",$(if $(filter SS,$(1)),ABSTRACT_INPUT_TRANSITION=150))
+  ABSTRACT_CLOCK_TRANSITION="0 320",$(if $(filter SS,$(1)),ABSTRACT_INPUT_TRANSITION=150))
 slice_abstract_inputs = $(slice_abstract_db) flow/common/abstract.tcl flow/common/abstract_retime.tcl $(call slice_load,$(1)) \
   $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_ASAP7)/rcx_patterns.rules)
 slice_abstract_stamp = $(call stamp,CORNERS=$(1) $(filter DESIGN=%,$(SLICE_FLOORPLAN_SETTINGS)) $(SLICE_LOAD_SETTINGS) \
