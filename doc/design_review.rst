@@ -434,7 +434,8 @@ changed the design or its flow.
      - high
      - The spine registers every fill and write-back response at the centre
        line beside the slice pins, one cycle more of latency.
-     - ``miss_fill``, ``axi_errors``; flat timing on the next routed top
+     - ``miss_fill``, ``axi_errors``; flat timing of top-route-11 with
+       slice-route-17, func setup +15.4 ps at SS
    * - DR-33
      - Skew over every core sink was 110.1 ps against 100: 87.0 ps inside each
        slice and an uneven spine tree (top-route-10 with slice-route-15).
@@ -444,8 +445,9 @@ changed the design or its flow.
        global route on slice-route-15's placement). The top's spine is fed by
        twelve taps balanced to the slices' mean register arrival (estimated
        flat skew 57 ps at global route). Run clock-trials-1.
-     - ``scripts/clock_skew_groups.tcl`` on slice-route-17;
-       ``scripts/clock_tree.tcl`` on the next routed pair (not yet run)
+     - ``scripts/clock_tree.tcl`` on top-route-11 with slice-route-17:
+       60.9 ps flat (54.6 ps inside each slice), insertion 431.5 to
+       492.4 ps
    * - DR-34
      - The slice's timing view read the fill response input 22 ps better than
        flat timing, and other pins up to 62.7 ps better at SS setup and
@@ -457,7 +459,9 @@ changed the design or its flow.
        range that favours neither check (largest optimism -0.3 ps at SS setup,
        -0.5 ps at FF hold on the same pair).
      - ``scripts/view_flat_compare.tcl`` on top-route-10 with rewritten
-       slice-route-15 views; on the next routed pair (not yet run)
+       slice-route-15 views; on top-route-11 with slice-route-17's views
+       the inputs read 11.7 ps better at SS, 3.1 ps once the views took a
+       0 ps clock edge (open)
    * - DR-35
      - Two pins of the routed slice were 25 ps over the 320 ps slew limit
        once extracted, because the ECO's repair reads global-route
@@ -465,7 +469,8 @@ changed the design or its flow.
      - medium
      - The ECO sizes the drivers of nets over the limit less a 15% margin
        on the extracted wires before its repair.
-     - slice-route-17: no pin over the limit (sign-off's electrical check)
+     - slice-route-17 and slice-route-18: no pin over the limit
+       (sign-off's electrical check)
    * - DR-36
      - The clock gates drive up to 32 registers each with no buffer below
        them, and at TT their registers' clock pins reached 80.3 ps against
@@ -474,14 +479,15 @@ changed the design or its flow.
      - The gates are ICGx8DC from the tree on (55.9 ps at worst on the same
        wires). Swapping them after routing left the ECO's router at 4,983
        markers.
-     - slice-route-18 (running at this landing)
+     - slice-route-18: 21 pins at 70.8 ps, behind two delta-queue slot
+       gates (open)
    * - DR-37
      - The SRAM clock buffers stand at the row ends beside their macros,
        3.5 um from the first M5 strap, and gave the slice's largest static
        drop, 0.52% against its 0.5% share (slice-route-17).
      - medium
      - The ECO moves them under the nearest M5 strap over their row.
-     - slice-route-18 (running at this landing)
+     - slice-route-18: 0.41% at sign-off
    * - DR-38
      - A buffer that drives one entry macro's data pin was placed east of
        the middle macro columns, and its route round two columns left one
@@ -490,4 +496,6 @@ changed the design or its flow.
      - medium
      - The ECO moves a buffer that drives one macro pin alone, on a net at
        a marker beside a macro, in front of that pin.
-     - slice-route-18 (running at this landing)
+     - The step moved ``place4083`` in an ECO of slice-route-17 that was
+       stopped for other reasons; slice-route-18 had no such marker, and no
+       routed result of the step exists yet

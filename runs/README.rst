@@ -466,6 +466,26 @@ The records below explain the runs that decided something.
      - 0
      - 1 router marker, deck 0
      - 7,395
+   * - slice-route-18
+     - f276ba8 (ICGx8DC gates), sign-off on ea807c7
+     - slice
+     - sign-off: 27 passed, fails clock-pin slew at TT (70.8 ps at 21 pins)
+     - +19.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,481
+   * - top-route-11
+     - 369aad9 (stage scripts), sign-off on 1f9c862
+     - top
+     - sign-off: 26 passed, fails the stale slack row and levels (slice-route-17 beside it); mutants open at 24 of 30
+     - +14.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,977
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)
      - slice and top
@@ -482,7 +502,7 @@ top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
-slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_.
+slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_, slice-route-18_, top-route-11_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -531,3 +551,5 @@ slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17
 .. _clock-trials-1: clock-trials-1.rst
 .. _slice-route-16: slice-route-16.rst
 .. _slice-route-17: slice-route-17.rst
+.. _slice-route-18: slice-route-18.rst
+.. _top-route-11: top-route-11.rst

@@ -8,10 +8,10 @@ hashes updates to the slices, merges their deltas onto a credit-based output, sp
 over AXI4, and holds the APB registers and the control of an integrated PLL. The target is ASAP7 at
 1.0 GHz.
 
-<img src="runs/img/top_route10_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
+<img src="runs/img/top_route11_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
 
-The picture is the routed top level as `make picture` draws it, with the routed slice shown in each of
-its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
+The picture is the routed top level of top-route-11 as `make picture` draws it, with the routed slice
+of slice-route-17 shown in each of its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
 left out. The nine SRAM macros of each slice are dark blue, the slices' own cells light grey and the
 spine's cells orange. The PLL is the dark red square at the south end of the spine, inside its hatched
 10 um keep-out ring. The green lines are the routed core clock nets from the PLL output through the
@@ -20,52 +20,62 @@ the spine's registers are not drawn.
 
 ## Status
 
-Neither level is signed off on the present RTL. The RTL was reopened for two changes, each with its
-reason from a report or a review: a delta queue ahead of the coalescer, so that one slice takes one
-hit update per cycle at every coalescer depth from 16 to 48 and the depth could drop to 16 (the slice
-from 56,565 to 45,350 cells), and the fill and write-back responses registered at the centre line,
-for the read-response path that top-route-10 missed by 22.2 ps. The RTL is frozen again (see the
-specification's section on RTL freeze). The slice on the new RTL (slice-route-16, sign-off on 55f5734, RTL frozen at 7e8c8a8) routed clean with setup +16.4 ps and hold +10.0 ps at sign-off, and fails two checks: two pins 25 ps over the slew limit, and mutants at 23 of 30 against 26 (seven survivors of a new draw, without tests yet). The top has not been rebuilt on the new RTL.
-Its figures below are those of top-route-10 (sign-off on 9389304) on the earlier RTL, and its open rows stand in
-`signoff/pending`. The slice's clock tree, the top's clock tree and the slice's timing views were
-reworked for the skew and view-against-flat findings, and judged at the tree and global route on
-placements (runs/clock-trials-1.rst), not yet on a routed pair.
+Neither level is signed off, and `make signoff` has not run from a clean checkout on the present flow.
+The RTL is frozen at 7e8c8a8 (the delta queue ahead of the coalescer at depth 16, and the fill and
+write-back responses registered at the centre line; see the specification's section on RTL freeze).
+
+- The slice, slice-route-18 (flow of f276ba8, sign-off on ea807c7), passes every sign-off check but
+  one: 21 clock pins behind the clock gates of two delta-queue slots reach 70.8 ps at TT against
+  60 ps. It was 1,961 pins at 80.3 ps with the ICGx4 gates of slice-route-17.
+- The top, top-route-11 (sign-off on 1f9c862), passes every check of its own, with setup +14.6 ps at
+  SS, hold +9.8 ps at FF, no router or deck marker and 1.43% of static drop. It fails the levels
+  check, because it was built over the views of slice-route-17, whose own checks failed. Its mutants
+  stand at 24 of 30, and the six survivors cannot be seen at the top's ports (the arguments are in
+  `signoff/pending`).
+- Flat timing, insertion delay and skew pass on top-route-11 with slice-route-17: setup +15.4 ps at
+  SS, hold +9.7 ps at FF, insertion 431.5 to 492.4 ps and skew 60.9 ps over every core register and
+  SRAM. The slice views still read the slice inputs up to 3.1 ps better than flat timing at SS setup,
+  and outputs 2.3 ps better at FF hold.
+
+The open items stand in `signoff/pending` with their figures and causes. The next work is one clean
+`make signoff` with the flow of this landing, so that the top is built over the slice it is signed
+off with.
 
 ## Targets and results
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-10 (9389304 sign-off) |
-| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-16 (55f5734), bench-depth on 55f5734 |
-| bench runs passing | all | 15 of 15 at the slice (slice-route-16 sign-off, 55f5734); 16 of 16 at the top on the present RTL (`signoff --only design,bench`, same bench), not yet in a full top sign-off | slice-route-16 (55f5734) |
-| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.37% on the earlier RTL | slice-route-16 (55f5734), top-route-10 (9389304) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 23 of 30 (missed; survivors 1, 4, 9, 11, 18, 24, 29 have no test yet) and 17 of 20; top 26 of 30 and 16 of 20 on the earlier RTL | slice-route-16 (55f5734), top-route-10 (9389304) |
-| slice setup and hold, routed, sign-off | 0 | setup +16.4 ps at SS, hold +10.0 ps at FF | slice-route-16 (55f5734 sign-off) |
-| slice slew at every pin | at most 320 ps | two pins at 346.9 and 344.6 ps (missed) | slice-route-16 (55f5734) |
-| slice global route overflow | 0 | 0, without a placement blockage | slice-route-16 (55f5734) |
-| slice detailed route violations | 0 | 0 after 8 iterations (35.6 min), 0 after the ECO; at sign-off no router marker, short or open, and no deck marker in the 56 of 280 windows sampled | slice-route-16 (55f5734) |
-| top setup WNS at SS, func, sign-off | 0 | -22.2 ps on one endpoint, the slice input u_slice0/fill_rsp_buffer (slice views now take setup at a 150 ps input); +18.2 ps in top-route-8 against views at an ideal input | top-route-10 (9389304 sign-off) |
-| top hold WNS at FF, sign-off | 0 | +10.2 ps in func, +42.2 ps in shift | top-route-10 (9389304) |
-| top global route overflow | 0 | 0 | top-route-10 (9389304) |
-| top detailed route violations | 0 | 0 after 7 iterations (58.6 min), 0 after the second ECO round; at sign-off no router marker, short or open, and no deck marker in the 327 of 1,634 windows sampled | top-route-10 (9389304) |
-| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 420.5 to 530.6 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-10 (9389304) with slice-route-15 (4a4d54c) |
-| skew | at most 100 ps | 110.1 ps flat over 41,283 flops and 36 SRAMs: 87.0 ps inside each slice, 18.7 ps between the slices' clock pins, 60.5 ps in the spine | top-route-10 (9389304) with slice-route-15 (4a4d54c) |
-| PLL configuration paths, setup and hold | 0 | worst of the 22 checks at FF a hold of +311.9 ps (+597.1 ps at SS), flat on the sign-off folders | top-route-10 (9389304) with slice-route-15 (4a4d54c) |
-| slice utilization | 53% | 52.1% at placement (sign-off: 7,528 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core); the floorplan check on the final database was not run | slice-route-16 (55f5734) |
-| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-16 (55f5734) |
+| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-11 (1f9c862 sign-off) |
+| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-18 (ea807c7), bench-depth on 55f5734 |
+| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16, on RTL and, in gate simulation, on both netlists | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
+| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 24 of 30 (missed, the six survivors shown unreachable at the ports, pending) and 17 of 20 | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
+| slice setup and hold, routed, sign-off | 0 | setup +19.0 ps at SS, hold +10.0 ps at FF; skew 58.2 ps and insertion 272.5 ps at SS (sign-off) | slice-route-18 (ea807c7) |
+| slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-18 (ea807c7) |
+| slice clock-pin slew at TT | at most 60 ps | 70.8 ps at 21 of 8,966 pins (missed; two delta-queue slot gates) | slice-route-18 (ea807c7) |
+| slice detailed route violations | 0 | 0 after 13 iterations (34.4 min at 8 threads), 0 after both ECO rounds; at sign-off no router marker, short or open, and no deck marker | slice-route-18 (ea807c7) |
+| top setup WNS at SS, func, sign-off | 0 | +14.6 ps | top-route-11 (1f9c862 sign-off) |
+| top hold WNS at FF, sign-off | 0 | +9.8 ps in func and shift | top-route-11 (1f9c862) |
+| top global route overflow | 0 | 0 | top-route-11 |
+| top detailed route violations | 0 | 0 after 7 iterations (52.7 min), 0 after the second ECO round; at sign-off no router marker, short or open, and no deck marker | top-route-11 (1f9c862) |
+| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 431.5 to 492.4 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-11 with slice-route-17 |
+| skew | at most 100 ps | 60.9 ps flat over 39,447 registers and 36 SRAMs: 54.6 ps inside each slice, 47.5 ps in the spine | top-route-11 with slice-route-17 |
+| PLL configuration paths, setup and hold | 0 | worst of the 22 checks at FF a hold of +277.1 ps, flat on the sign-off folders | top-route-11 with slice-route-17 |
+| flat timing on extracted parasitics | met | func setup +15.4 ps at SS, hold +21.4 ps at SS and +9.7 ps at FF; shift hold +30.5 ps at SS and +9.7 ps at FF; no pin over its slew limit (scripts/flat_timing.tcl) | top-route-11 with slice-route-17 |
+| slice views no more optimistic than flat timing | 0 ps at every slice pin | 3.1 ps at SS setup (inputs; 11.7 ps before the views took a 0 ps clock edge) and 2.3 ps at FF hold (outputs) (missed) | top-route-11 with slice-route-17's views rewritten on ea807c7 |
+| slice utilization | 53% | 52.1% at placement, 53.7% at sign-off (7,481 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-18 (ea807c7) |
+| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-18 (ea807c7) |
 | plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-15 (4a4d54c) |
-| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks | slice-route-15 (4a4d54c), top-route-7 (8ce3b0b flow) |
-| SLVT share of cells | at most 28% | 0% of 261,436 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists); the flow uses LVT and RVT only | top-route-10 (9389304) with slice-route-15 (4a4d54c) |
-| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,350 at coalescer depth 16 with the delta queue (56,565 at depth 40) | slice-route-16 (55f5734) |
-| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 20,513 (18,531 without buffers and ties, sign-off's size check) | top-route-10 (9389304) |
-| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels, 4,810 shift cycles (scripts/scan_shift.sh on the flow's final netlists) | slice-route-15 (4a4d54c), top-route-10 (9389304) |
-| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (61.5 mW on the workload, slice-route-16); top VDD 1.15%, VDDPLL 0.59% with the bump feed points, 1.56% from bump to slice cell against 2% (scripts/ir_rails.py, top-route-10 with slice-route-15) | slice-route-16 (55f5734), top-route-10 (9389304) |
-| flat timing on extracted parasitics | met | func setup -44.3 ps at SS (13 endpoints in the trackers of u_slice0 and u_slice2, behind the read response buffer flag from the spine's AXI pipeline), func hold +3.0 ps at FF, shift passes (hold +26.4 ps at SS, -17.5 ps before), no pin over its slew limit (228 before) (scripts/flat_timing.tcl) | top-route-10 (9389304) with slice-route-15 (4a4d54c) |
+| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks | slice-route-18, top-route-11 |
+| SLVT share of cells | at most 28% | 0% of 215,238 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-11 with slice-route-17 |
+| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,350 at coalescer depth 16 with the delta queue | slice-route-18 (ea807c7) |
+| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,061 (19,042 logic cells, sign-off's size check) | top-route-11 (1f9c862) |
+| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh); not run on the present pair | slice-route-15 (4a4d54c), top-route-10 (9389304) |
+| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (62.8 mW on the workload); top 1.43% (sign-off, with the bump feed points); the check across the levels (scripts/ir_rails.py) not run on the present pair | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
 
-The slice's cell count is still about twice the plan, because every flop is a scan flop, the tracker
+The slice's cell count is about twice the plan, because every flop is a scan flop, the tracker
 keeps sixteen 80-bit held updates, and the delta queue holds 14 pairs. The specification's section on
-the coalescer depth gives the count by unit. Rows that name top-route-10 or slice-route-15 were
-measured on the earlier RTL (coalescer depth 40, responses not registered at the centre line).
+the coalescer depth gives the count by unit.
 
 ## Building
 
