@@ -74,7 +74,7 @@ Sign-off
             fail l2p_slice: build/signoff/l2p_slice/report.json says FAIL
     SIGNOFF FAIL mehsana_l2p (not signed off): 26 passed; failed: slack, levels; open: mutants
 
-Every check of the top's own passed: setup +14.6 ps at SS and hold +9.8 ps at FF in both modes, no
+Every check of the top's own but the mutants passed: setup +14.6 ps at SS and hold +9.8 ps at FF in both modes, no
 pin over the electrical limits, clock-pin slew 31.1 ps at TT, no router marker and no deck marker,
 LVS, 1.43% of static drop with the bump feed points, bench 16 of 16 with the rate at 1,000, coverage
 99.87% of lines and 98.42% of branches, and gate simulation of both netlists. The slack item failed

@@ -95,12 +95,16 @@ SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VTS),$(addsuffix _ASAP7_75t_$(vt),FILLE
 # A gate drives up to 32 registers with no buffer below it, so it is an ICGx8DC: with ICGx4 the clock
 # pins reached 80 ps at TT against the 60 ps limit (slice-route-17), and swapping the gates after
 # routing left the ECO's router at 5,000 markers.
+# Groups of up to 16 registers a gate: with 32, two delta-queue slot gates still gave 21 pins 70.8 ps at
+# TT (slice-route-18). With 16 the worst clock pin at TT read 33.1 ps on placement estimates, against
+# 44.2 ps with 32, for 310 gates against 178 (trial on slice-route-18's placement, global route
+# -0.5 ps and no overflow).
 SLICE_CTS_SETTINGS = \
   CLOCK_RC_LAYER=M5 \
   SRAM_MASTERS=fakeram_256x64 \
   CTS_REMOVE_DELAY_BUFFERS=1 \
   CLOCK_GATE_MASTER=ICGx8DC_ASAP7_75t_$(firstword $(SLICE_VTS)) \
-  CLOCK_GATE_FANOUT=32 \
+  CLOCK_GATE_FANOUT=16 \
   CTS_NDR=none \
   CTS_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(SLICE_VTS)),BUFx4 BUFx8 BUFx12f)" \
   TEST_ENABLE_FANOUT=8 \

@@ -27,11 +27,11 @@ write-back responses registered at the centre line; see the specification's sect
 - The slice, slice-route-18 (flow of f276ba8, sign-off on ea807c7), passes every sign-off check but
   one: 21 clock pins behind the clock gates of two delta-queue slots reach 70.8 ps at TT against
   60 ps. It was 1,961 pins at 80.3 ps with the ICGx4 gates of slice-route-17.
-- The top, top-route-11 (sign-off on 1f9c862), passes every check of its own, with setup +14.6 ps at
-  SS, hold +9.8 ps at FF, no router or deck marker and 1.43% of static drop. It fails the levels
-  check, because it was built over the views of slice-route-17, whose own checks failed. Its mutants
-  stand at 24 of 30, and the six survivors cannot be seen at the top's ports (the arguments are in
-  `signoff/pending`).
+- The top, top-route-11 (sign-off on 1f9c862), passes every check of its own but the mutants, with
+  setup +14.6 ps at SS, hold +9.8 ps at FF, no router or deck marker and 1.43% of static drop. Its
+  mutants stand at 24 of 30, and the six survivors cannot be seen at the top's ports (the arguments
+  are in `signoff/pending`). It fails the levels check, because it was built over the views of
+  slice-route-17, whose own checks failed.
 - Flat timing, insertion delay and skew pass on top-route-11 with slice-route-17: setup +15.4 ps at
   SS, hold +9.7 ps at FF, insertion 431.5 to 492.4 ps and skew 60.9 ps over every core register and
   SRAM. The slice views still read the slice inputs up to 3.1 ps better than flat timing at SS setup,
