@@ -68,8 +68,8 @@ A trial of 16 registers a gate (CLOCK_GATE_FANOUT=16) on the same placement, tak
 (`make THREADS=8 slice-grt`): 310 gates against 178, the worst clock pin at TT 33.1 ps on placement
 estimates against 44.2 ps with 32 (the same OpenSTA session on both trees' databases; slice-route-18's
 44.2 ps came out at 70.8 ps once extracted), setup -0.5 ps at SS (one endpoint) and hold +9.7 ps at FF
-at global route against +5.1 and +10.0 ps, and no overflow. The flow takes 16 from e63a30b's
-successor on; the trial was not routed.
+at global route against +5.1 and +10.0 ps, and no overflow. The flow takes 16 from
+6b98729 on; the trial was not routed.
 
 Not run on this slice: its timing views (the top of this landing used slice-route-17's), the scan
 shift simulation, and the floorplan check on the final database.
