@@ -476,6 +476,16 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 7,481
+   * - slice-cts-16
+     - f276ba8 with CLOCK_GATE_FANOUT=16 (the setting of 6b98729)
+     - slice
+     - global route on slice-route-18's placement, trial (record in slice-route-18); worst TT clock pin 33.1 ps on placement estimates against 44.2 ps
+     - -0.5 (global route)
+     - -0.0005
+     - +9.7
+     - 0
+     - n/m
+     - n/m
    * - top-route-11
      - 369aad9 (stage scripts), sign-off on 1f9c862
      - top

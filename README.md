@@ -32,12 +32,15 @@ write-back responses registered at the centre line; see the specification's sect
   mutants stand at 24 of 30, and the six survivors cannot be seen at the top's ports (the arguments
   are in `signoff/pending`). It fails the levels check, because it was built over the views of
   slice-route-17, whose own checks failed.
-- Flat timing, insertion delay and skew pass on top-route-11 with slice-route-17: setup +15.4 ps at
-  SS, hold +9.7 ps at FF, insertion 431.5 to 492.4 ps and skew 60.9 ps over every core register and
-  SRAM. The slice views still read the slice inputs up to 3.1 ps better than flat timing at SS setup,
-  and outputs 2.3 ps better at FF hold.
+- Flat timing, insertion delay and skew pass on top-route-11 (1f9c862 sign-off) with slice-route-17
+  (ECO on 369aad9): setup +15.4 ps at SS, hold +9.7 ps at FF, insertion 431.5 to 492.4 ps and skew 60.9 ps over every core register and
+  SRAM. The slice views, rewritten on ea807c7, still read the slice inputs up to 3.1 ps better than
+  flat timing at SS setup, and outputs 2.3 ps better at FF hold.
 
-The open items stand in `signoff/pending` with their figures and causes. The next work is one clean
+The open items stand in `signoff/pending` with their figures and causes: the slice's clock-pin slew
+at TT, the top's levels check, the top's mutants, and the views' optimism against flat timing. The
+flow of 6b98729 cuts the clock gates' groups at 16 registers for the first of them, judged only at
+global route (slice-route-18's record). The next work is one clean
 `make signoff` with the flow of this landing, so that the top is built over the slice it is signed
 off with.
 
@@ -56,18 +59,18 @@ off with.
 | slice detailed route violations | 0 | 0 after 13 iterations (34.4 min at 8 threads), 0 after both ECO rounds; at sign-off no router marker, short or open, and no deck marker | slice-route-18 (ea807c7) |
 | top setup WNS at SS, func, sign-off | 0 | +14.6 ps | top-route-11 (1f9c862 sign-off) |
 | top hold WNS at FF, sign-off | 0 | +9.8 ps in func and shift | top-route-11 (1f9c862) |
-| top global route overflow | 0 | 0 | top-route-11 |
+| top global route overflow | 0 | 0 | top-route-11 (stage scripts of 369aad9) |
 | top detailed route violations | 0 | 0 after 7 iterations (52.7 min), 0 after the second ECO round; at sign-off no router marker, short or open, and no deck marker | top-route-11 (1f9c862) |
-| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 431.5 to 492.4 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-11 with slice-route-17 |
-| skew | at most 100 ps | 60.9 ps flat over 39,447 registers and 36 SRAMs: 54.6 ps inside each slice, 47.5 ps in the spine | top-route-11 with slice-route-17 |
-| PLL configuration paths, setup and hold | 0 | worst of the 22 checks at FF a hold of +277.1 ps, flat on the sign-off folders | top-route-11 with slice-route-17 |
-| flat timing on extracted parasitics | met | func setup +15.4 ps at SS, hold +21.4 ps at SS and +9.7 ps at FF; shift hold +30.5 ps at SS and +9.7 ps at FF; no pin over its slew limit (scripts/flat_timing.tcl) | top-route-11 with slice-route-17 |
-| slice views no more optimistic than flat timing | 0 ps at every slice pin | 3.1 ps at SS setup (inputs; 11.7 ps before the views took a 0 ps clock edge) and 2.3 ps at FF hold (outputs) (missed) | top-route-11 with slice-route-17's views rewritten on ea807c7 |
+| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 431.5 to 492.4 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
+| skew | at most 100 ps | 60.9 ps flat over 39,447 registers and 36 SRAMs: 54.6 ps inside each slice, 47.5 ps in the spine | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
+| PLL configuration paths, setup and hold | 0 | worst of the 22 checks at FF a hold of +277.1 ps, flat on the sign-off folders | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
+| flat timing on extracted parasitics | met | func setup +15.4 ps at SS, hold +21.4 ps at SS and +9.7 ps at FF; shift hold +30.5 ps at SS and +9.7 ps at FF; no pin over its slew limit (scripts/flat_timing.tcl) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
+| slice views no more optimistic than flat timing | 0 ps at every slice pin | 3.1 ps at SS setup (inputs; 11.7 ps before the views took a 0 ps clock edge) and 2.3 ps at FF hold (outputs) (missed) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9), the views rewritten on ea807c7 |
 | slice utilization | 53% | 52.1% at placement, 53.7% at sign-off (7,481 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-18 (ea807c7) |
 | slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-18 (ea807c7) |
 | plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-15 (4a4d54c) |
-| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks | slice-route-18, top-route-11 |
-| SLVT share of cells | at most 28% | 0% of 215,238 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-11 with slice-route-17 |
+| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks at placement | slice-route-18 (f276ba8 flow), top-route-11 (369aad9 flow) |
+| SLVT share of cells | at most 28% | 0% of 215,238 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
 | slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,350 at coalescer depth 16 with the delta queue | slice-route-18 (ea807c7) |
 | spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,061 (19,042 logic cells, sign-off's size check) | top-route-11 (1f9c862) |
 | scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh); not run on the present pair | slice-route-15 (4a4d54c), top-route-10 (9389304) |
