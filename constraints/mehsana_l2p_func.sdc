@@ -5,8 +5,10 @@ set constraints_dir [file dirname [file normalize [info script]]]
 set_case_analysis 0 [get_ports test_mode] ;# scan and clock-gate override off
 set_case_analysis 0 [get_ports scan_en] ;# scan flops capture functional data
 
-# The PLL's REFCLK to CLKOUT arc exists only in bypass, which is timed in shift
-set_case_analysis 0 [get_pins u_pll/BYPASS]
+# The PLL's REFCLK to CLKOUT arc is the bypass, which is timed in shift. Disabling the arc itself,
+# rather than holding BYPASS at 0, keeps BYPASS's setup and hold to REFCLK, since PLL_CTRL.BYPASS
+# changes it in functional use.
+set_disable_timing -from REFCLK -to CLKOUT [get_cells u_pll]
 
 # Core clock from the PLL output pin
 create_clock -name clk -period 1000 [get_pins u_pll/CLKOUT]

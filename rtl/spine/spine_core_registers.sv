@@ -156,13 +156,20 @@ module spine_core_registers
   // Counter events get one more register, so the counter adders have a cycle of their own.
   logic [3:0][7:0] event_q;
 
+  // A slice's sts_idle is a cycle late and leaves out the push in its cycle 0, which the dispatch
+  // no longer counts in the cycle after. The spine's own flag of the cycle before is ANDed in
+  // too, so that every cycle of an update's way into a slice reads busy.
+  logic spine_idle_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= '0;
+      spine_idle_q <= 1'b0;
       core_idle <= 1'b0;
     end else begin
       event_q <= sts_event;
-      core_idle <= (sts_idle == 4'hF) && spine_idle;
+      spine_idle_q <= spine_idle;
+      core_idle <= (sts_idle == 4'hF) && spine_idle && spine_idle_q;
     end
   end
 

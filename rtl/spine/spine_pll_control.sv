@@ -4,7 +4,9 @@
 // SETTLE_CYCLES reference cycles before the handshake is acknowledged. The PLL may keep
 // its old LOCK for up to 8 reference cycles after its pins change, so the core must not
 // trust LOCK before the settle count has run out. pll_settled is low from this domain's
-// reset and from every load until then, and holds the core in reset.
+// reset and from every load until then, and holds the core in reset. A request that
+// changes level during the settle comes from a sender that was reset and has sent again,
+// so the setting is loaded once more before the handshake is acknowledged.
 module spine_pll_control
   import spine_pkg::*;
 (
@@ -45,6 +47,12 @@ module spine_pll_control
   // cut by a reset of this domain is not taken and the register file sends it again.
   pll_payload_t setting_q;
   logic [3:0]   settle_count_q;
+  logic         loaded_level_q;
+  logic         request_moved_q;
+  logic         request_moved;
+
+  // The sender toggles only once acknowledged, so a move during the settle means its reset
+  assign request_moved = request_moved_q || req_sync != loaded_level_q;
 
   always_ff @(posedge ref_clk) begin
     if (!ref_rst_n) begin
@@ -52,20 +60,26 @@ module spine_pll_control
       setting_q <= PLL_RESET;
       settling_q <= 1'b0;
       settle_count_q <= '0;
+      loaded_level_q <= req_sync;
+      request_moved_q <= 1'b0;
       pll_loaded <= 1'b0;
       pll_settled <= 1'b0;
     end else if (receive) begin
       setting_q <= pll_held;
       settling_q <= 1'b1;
       settle_count_q <= 4'(SETTLE_CYCLES - 1);
+      loaded_level_q <= req_sync;
+      request_moved_q <= 1'b0;
       pll_settled <= 1'b0;
     end else if (settling_q) begin
       settle_count_q <= settle_count_q - 4'd1;
+      request_moved_q <= request_moved;
       if (settle_count_q == 4'd0) begin
-        ack_q <= req_sync;
+        // Acknowledging the other level makes the next cycle load the sender's data again
+        ack_q <= request_moved ? !req_sync : req_sync;
         settling_q <= 1'b0;
         pll_loaded <= 1'b1;
-        pll_settled <= 1'b1;
+        pll_settled <= !request_moved;
       end
     end
   end
