@@ -5,11 +5,6 @@ set constraints_dir [file dirname [file normalize [info script]]]
 set_case_analysis 0 [get_ports test_mode] ;# scan and clock-gate override off
 set_case_analysis 0 [get_ports scan_en] ;# scan flops capture functional data
 
-# The PLL's REFCLK to CLKOUT arc is the bypass, which is timed in shift. Disabling the arc itself,
-# rather than holding BYPASS at 0, keeps BYPASS's setup and hold to REFCLK, since PLL_CTRL.BYPASS
-# changes it in functional use.
-set_disable_timing -from REFCLK -to CLKOUT [get_cells u_pll]
-
 # Core clock from the PLL output pin
 create_clock -name clk -period 1000 [get_pins u_pll/CLKOUT]
 create_generated_clock -name clk_out -source [get_pins u_pll/CLKOUT] -divide_by 1 [get_ports clk_out]
@@ -17,6 +12,12 @@ create_generated_clock -name clk_out -source [get_pins u_pll/CLKOUT] -divide_by 
 # Pad reference and APB clock
 create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
+
+# The PLL's REFCLK to CLKOUT arc is the bypass, which is timed in shift. Here ref_clk is stopped at
+# CLKOUT, rather than BYPASS held at 0, so BYPASS keeps its setup and hold to REFCLK, because
+# PLL_CTRL.BYPASS changes it in functional use. A disabled arc would leave CLKOUT without a driver
+# model, and OpenSTA then gives every clk path 0 ps.
+set_sense -type clock -stop_propagation -clocks [get_clocks ref_clk] [get_pins u_pll/CLKOUT]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

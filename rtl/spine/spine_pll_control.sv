@@ -5,8 +5,8 @@
 // its old LOCK for up to 8 reference cycles after its pins change, so the core must not
 // trust LOCK before the settle count has run out. pll_settled is low from this domain's
 // reset and from every load until then, and holds the core in reset. A request that
-// changes level during the settle comes from a sender that was reset and has sent again,
-// so the setting is loaded once more before the handshake is acknowledged.
+// changes level during the settle comes from a sender that was reset, so the setting is
+// loaded again and settled once more, and only a settle without a change is acknowledged.
 module spine_pll_control
   import spine_pkg::*;
 (
@@ -74,12 +74,16 @@ module spine_pll_control
     end else if (settling_q) begin
       settle_count_q <= settle_count_q - 4'd1;
       request_moved_q <= request_moved;
-      if (settle_count_q == 4'd0) begin
-        // Acknowledging the other level makes the next cycle load the sender's data again
-        ack_q <= request_moved ? !req_sync : req_sync;
+      if (settle_count_q == 4'd0 && request_moved) begin
+        setting_q <= pll_held;
+        settle_count_q <= 4'(SETTLE_CYCLES - 1);
+        loaded_level_q <= req_sync;
+        request_moved_q <= 1'b0;
+      end else if (settle_count_q == 4'd0) begin
+        ack_q <= req_sync;
         settling_q <= 1'b0;
         pll_loaded <= 1'b1;
-        pll_settled <= !request_moved;
+        pll_settled <= 1'b1;
       end
     end
   end
