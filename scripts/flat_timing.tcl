@@ -53,21 +53,53 @@ if {[info exists env(FLAT_SESSION)]} {
     puts $summary "slew_pin [join $entry]"
   }
 
-  # PLL configuration inputs, sampled on REFCLK with the Liberty's 150 ps setup and 80 ps hold
+  # PLL configuration inputs, sampled on REFCLK with the Liberty's 150 ps setup and 80 ps hold. Each one
+  # must be timed unless the mode holds it constant. Such a constant must come from a case setting on a
+  # port or from a tie cell. A case setting on the PLL pin, or on any pin ahead of it, would hide a pin
+  # that the register file drives (as BYPASS held at 0 in func once did), so that pin counts as untimed.
   set pll [setting FLAT_PLL_INSTANCE u_pll]
-  set config_pins [get_pins -quiet -filter "direction == input" $pll/*]
+  if {[get_cells -quiet $pll] eq ""} {
+    error "PLL instance $pll not found"
+  }
+  set config_pins {}
+  foreach pin [get_pins -quiet -filter "direction == input" $pll/*] {
+    if {![get_property $pin is_clock]} {
+      lappend config_pins $pin
+    }
+  }
   set timed 0
   foreach pin $config_pins {
-    if {[get_property $pin is_clock]} continue
+    set name [get_full_name $pin]
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      set settings {}
+      foreach source [get_fanin -to $pin -flat -trace_arcs all] {
+        if {[$source is_top_level_port]} continue
+        if {[sta::pin_case_logic_value $source] ne "X" || [sta::pin_logic_value $source] ne "X"} {
+          lappend settings [get_full_name $source]
+        }
+      }
+      if {![llength $settings]} {
+        puts $summary "pll_constant $name $value"
+        continue
+      }
+      foreach check $checks {
+        puts $summary "pll_untimed $check $name constant $value set on [join $settings ,]"
+      }
+      continue
+    }
     foreach check $checks {
       set side [expr {$check eq "setup" ? "max" : "min"}]
       set slack [get_property $pin slack_$side]
-      if {$slack eq "INF"} continue
+      if {$slack eq "INF"} {
+        puts $summary "pll_untimed $check $name no path"
+        continue
+      }
       incr timed
-      puts $summary "pll $check [get_full_name $pin] [format %.1f $slack]"
+      puts $summary "pll $check $name [format %.1f $slack]"
     }
   }
-  puts $summary "pll_timed $timed"
+  puts $summary "pll_timed $timed [llength $config_pins]"
   if {$timed} {
     foreach check $checks {
       set side [expr {$check eq "setup" ? "max" : "min"}]
@@ -133,6 +165,10 @@ foreach session $sessions {
   set endpoints {}
   set pll_lines {}
   set pll_worst {}
+  set pll_constant {}
+  set pll_untimed {}
+  set pll_missing {}
+  set pll_pins 0
   foreach line $lines {
     switch -- [lindex $line 0] {
       result {
@@ -167,14 +203,28 @@ foreach session $sessions {
         lassign $line - pin slew slack
         lappend endpoints [format "  %-6s %-48s %10.1f" slew $pin $slack]
       }
+      pll_constant {
+        lassign $line - pin value
+        lappend pll_constant "$pin=$value"
+      }
+      pll_untimed {
+        set reason [lrange $line 3 end]
+        lappend pll_untimed [format "  %-6s %-24s untimed, %s" [lindex $line 1] [lindex $line 2] $reason]
+        dict lappend pll_missing [lindex $line 1] [lindex $line 2]
+      }
       pll_timed {
-        if {[lindex $line 1] == 0} {
+        lassign $line - pll_checks pll_pins
+        if {$pll_checks == 0} {
           lappend failures "$session no PLL configuration pin is timed"
         }
       }
     }
   }
   foreach check {setup hold} {
+    if {[dict exists $pll_missing $check]} {
+      set missing [dict get $pll_missing $check]
+      lappend failures "$session PLL configuration pins without a $check check: [join $missing { }]"
+    }
     if {[dict exists $pll_worst "$check count"]} {
       lappend failures "$session PLL configuration $check [dict get $pll_worst "$check slack"] ps over [dict get $pll_worst "$check count"] pins"
     }
@@ -183,8 +233,14 @@ foreach session $sessions {
     puts "  worst endpoints:"
     puts [join $endpoints \n]
   }
+  set constant [expr {[llength $pll_constant] ? [join $pll_constant { }] : "none"}]
+  puts [format "%-6s %-6s %-6s %d checks on %d pins, %d untimed, constant %s" $mode $corner pll \
+    [llength $pll_lines] $pll_pins [llength $pll_untimed] $constant]
+  foreach line $pll_untimed {
+    puts $line
+  }
   if {[llength $pll_lines]} {
-    puts "  PLL configuration pins ([llength $pll_lines] checks), worst first:"
+    puts "  PLL configuration checks, worst first:"
     foreach line [lrange [lsort -real -index 2 $pll_lines] 0 5] {
       puts $line
     }

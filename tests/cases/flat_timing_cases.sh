@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# scripts/flat_timing.tcl on the two-level test netlist: clean, a slow net in the slice (setup and slew), no PLL hold padding, a net without parasitics
+# scripts/flat_timing.tcl on the two-level test netlist: clean, a slow net in the slice (setup and slew), no PLL hold
+# padding, a net without parasitics, and PLL configuration pins left without their checks
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 cases=tests/cases
@@ -37,4 +38,16 @@ run missing_spef FAIL "could not run" FLAT_SLICE_SPEF=$inputs/no_such.spef
 awk '/^\*D_NET chain1 /{skip=1} skip && /^\*END/{skip=0; next} !skip' $inputs/flat_timing_slice.spef \
   > $inputs/flat_timing_slice_lost_net.spef
 run lost_net FAIL "loaded drivers without parasitics" FLAT_SLICE_SPEF=$inputs/flat_timing_slice_lost_net.spef
+
+# The functional constraint that held BYPASS at 0 on the PLL pin instead of stopping ref_clk at CLKOUT
+sed 's|^set_sense -type clock -stop_propagation .*|set_case_analysis 0 [get_pins u_pll/BYPASS]|' \
+  $cases/flat_timing_func.sdc > $inputs/flat_timing_bypass_held.sdc
+run bypass_held FAIL "func/SS PLL configuration pins without a setup check: u_pll/BYPASS" \
+  FLAT_SDC_FUNC=$inputs/flat_timing_bypass_held.sdc
+
+# A false path that takes one divider pin out of hold
+{ cat $cases/flat_timing_func.sdc; echo 'set_false_path -hold -to [get_pins {u_pll/FBDIV[0]}]'; } \
+  > $inputs/flat_timing_divider_false_path.sdc
+run divider_false_path FAIL "func/FF PLL configuration pins without a hold check: u_pll/FBDIV.0" \
+  FLAT_SDC_FUNC=$inputs/flat_timing_divider_false_path.sdc
 exit $status

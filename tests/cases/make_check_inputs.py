@@ -62,12 +62,46 @@ slice_nets += [
 ]
 
 # Top parasitics
-TOP_PORTS = [("ref_clk", "I"), ("test_mode", "I"), ("pd_in", "I"), ("data_in", "I"), ("data_out", "O")]
+TOP_PORTS = [("ref_clk", "I"), ("test_mode", "I"), ("config_in", "I"), ("data_in", "I"), ("data_out", "O")]
 SLICES = range(4)
 
+# PLL configuration inputs, each from its own register in ref_clk
+CONFIG_PINS = ["BYPASS", "PD"]
+CONFIG_PINS += [f"REFDIV[{bit}]" for bit in range(5, -1, -1)]
+CONFIG_PINS += [f"FBDIV[{bit}]" for bit in range(11, -1, -1)]
+CONFIG_PINS += [f"POSTDIV[{bit}]" for bit in range(2, -1, -1)]
+
+
+def config_stem(pin):
+    return pin.lower().replace("[", "_").rstrip("]")
+
+
+def config_net(pin, padded):
+    return f"{config_stem(pin)}_d3" if padded else f"{config_stem(pin)}_n"
+
+
+def config_nets(padded):
+    """Register to PLL pin, through three hold buffers when padded; BYPASS is forced by test_mode."""
+    nets = []
+    for pin in CONFIG_PINS:
+        stem = config_stem(pin)
+        target = "u_bypass_force:A" if pin == "BYPASS" else f"u_pll:{pin}"
+        if padded:
+            nets += [
+                (f"{stem}_n", f"r_{stem}:QN", [f"u_{stem}_hold1:A"]),
+                (f"{stem}_d1", f"u_{stem}_hold1:Y", [f"u_{stem}_hold2:A"]),
+                (f"{stem}_d2", f"u_{stem}_hold2:Y", [f"u_{stem}_hold3:A"]),
+                (f"{stem}_d3", f"u_{stem}_hold3:Y", [target]),
+            ]
+        else:
+            nets.append((f"{stem}_n", f"r_{stem}:QN", [target]))
+    nets.append(("bypass", "u_bypass_force:Y", ["u_pll:BYPASS"]))
+    return nets
+
+
 top_nets = [
-    ("ref_clk", "ref_clk", ["u_pll:REFCLK", "r_pd:CLK"]),
-    ("test_mode", "test_mode", ["u_pll:BYPASS"]),
+    ("ref_clk", "ref_clk", ["u_pll:REFCLK"] + [f"r_{config_stem(pin)}:CLK" for pin in CONFIG_PINS]),
+    ("test_mode", "test_mode", ["u_bypass_force:B"]),
     ("clk", "u_pll:CLKOUT", ["u_clk_root:A"]),
     ("clk_root", "u_clk_root:Y", ["u_clk_spine:A"] + [f"u_slice{k}:clk" for k in SLICES]),
     ("clk_spine", "u_clk_spine:Y", ["r_send:CLK"] + [f"r_take{k}:CLK" for k in SLICES]),
@@ -78,16 +112,8 @@ top_nets += [(f"slice_out[{k}]", f"u_slice{k}:out_data", [f"r_take{k}:D"]) for k
 top_nets += [(f"take_n[{k}]", f"r_take{k}:QN", [f"u_take_all:{'ABCD'[k]}"]) for k in SLICES]
 top_nets += [
     ("data_out", "u_take_all:Y", ["data_out"]),
-    ("pd_in", "pd_in", ["r_pd:D"]),
+    ("config_in", "config_in", [f"r_{config_stem(pin)}:D" for pin in CONFIG_PINS]),
 ]
-
-padded_pd_nets = [
-    ("pd_n", "r_pd:QN", ["u_pd_hold1:A"]),
-    ("pd_d1", "u_pd_hold1:Y", ["u_pd_hold2:A"]),
-    ("pd_d2", "u_pd_hold2:Y", ["u_pd_hold3:A"]),
-    ("pd_d3", "u_pd_hold3:Y", ["u_pll:PD"]),
-]
-bare_pd_nets = [("pd_n", "r_pd:QN", ["u_pll:PD"])]
 top_loaded = {"clk_root": (12.0, 120.0)}
 
 # Netlists
@@ -128,91 +154,76 @@ module l2p_slice (clk, in_data, out_data);
 endmodule
 """
 
-TOP_NETLIST = """\
-// Two-level netlist for the flat timing scripts: a PLL, four slices and a few spine registers
-module mehsana_l2p (ref_clk, test_mode, pd_in, data_in, data_out);
-  input ref_clk;
-  input test_mode;
-  input pd_in;
-  input data_in;
-  output data_out;
+def top_netlist(padded):
+    """Two-level top: a PLL, four slices, a few spine registers and the PLL configuration registers."""
+    wires = []
+    for pin in CONFIG_PINS:
+        stem = config_stem(pin)
+        wires += [f"{stem}_n", f"{stem}_d1", f"{stem}_d2", f"{stem}_d3"] if padded else [f"{stem}_n"]
+    bus = {name: ", ".join(config_net(pin, padded) for pin in CONFIG_PINS if pin.startswith(name + "["))
+           for name in ("REFDIV", "FBDIV", "POSTDIV")}
 
-  wire clk;
-  wire clk_root;
-  wire clk_spine;
-  wire send_n;
-  wire pd_n;
-  wire pd_d1;
-  wire pd_d2;
-  wire pd_d3;
-  wire [3:0] slice_out;
-  wire [3:0] take_n;
+    lines = [
+        "// Two-level netlist for the flat timing scripts: a PLL, four slices and a few spine registers"
+        if padded else
+        "// The two-level test netlist with its PLL configuration registers wired straight to the PLL, so hold fails",
+        "module mehsana_l2p (ref_clk, test_mode, config_in, data_in, data_out);",
+        "  input ref_clk;",
+        "  input test_mode;",
+        "  input config_in;",
+        "  input data_in;",
+        "  output data_out;",
+        "",
+        "  wire clk;",
+        "  wire clk_root;",
+        "  wire clk_spine;",
+        "  wire send_n;",
+        "  wire bypass;",
+    ]
+    lines += [f"  wire {wire};" for wire in wires]
+    lines += [
+        "  wire [3:0] slice_out;",
+        "  wire [3:0] take_n;",
+        "",
+        f"  clk_pll u_pll (.REFCLK(ref_clk), .CLKOUT(clk), .LOCK(), .BYPASS(bypass), .PD({config_net('PD', padded)}),",
+        f"    .REFDIV({{{bus['REFDIV']}}}),",
+        f"    .FBDIV({{{bus['FBDIV']}}}),",
+        f"    .POSTDIV({{{bus['POSTDIV']}}}));",
+        "",
+        "  BUFx4_ASAP7_75t_R u_clk_root (.A(clk), .Y(clk_root));",
+        "  BUFx4_ASAP7_75t_R u_clk_spine (.A(clk_root), .Y(clk_spine));",
+        "",
+        "  DFFHQNx1_ASAP7_75t_R r_send (.CLK(clk_spine), .D(data_in), .QN(send_n));",
+        "",
+    ]
+    lines += [f"  l2p_slice u_slice{k} (.clk(clk_root), .in_data(send_n), .out_data(slice_out[{k}]));" for k in SLICES]
+    lines.append("")
+    lines += [f"  DFFHQNx1_ASAP7_75t_R r_take{k} (.CLK(clk_spine), .D(slice_out[{k}]), .QN(take_n[{k}]));"
+              for k in SLICES]
+    lines += [
+        "  AND4x1_ASAP7_75t_R u_take_all (.A(take_n[0]), .B(take_n[1]), .C(take_n[2]), .D(take_n[3]), .Y(data_out));",
+        "",
+        "  // PLL configuration registers in ref_clk, with hold padding ahead of the PLL pins"
+        if padded else
+        "  // PLL configuration registers in ref_clk, with no hold padding",
+    ]
+    for pin in CONFIG_PINS:
+        stem = config_stem(pin)
+        lines.append(f"  DFFHQNx1_ASAP7_75t_R r_{stem} (.CLK(ref_clk), .D(config_in), .QN({stem}_n));")
+        if padded:
+            lines += [
+                f"  HB4xp67_ASAP7_75t_R u_{stem}_hold1 (.A({stem}_n), .Y({stem}_d1));",
+                f"  HB4xp67_ASAP7_75t_R u_{stem}_hold2 (.A({stem}_d1), .Y({stem}_d2));",
+                f"  HB4xp67_ASAP7_75t_R u_{stem}_hold3 (.A({stem}_d2), .Y({stem}_d3));",
+            ]
+    lines += [
+        "",
+        "  // Scan test forces the PLL bypass",
+        f"  OR2x2_ASAP7_75t_R u_bypass_force (.A({config_net('BYPASS', padded)}), .B(test_mode), .Y(bypass));",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
 
-  clk_pll u_pll (.REFCLK(ref_clk), .CLKOUT(clk), .LOCK(), .BYPASS(test_mode), .PD(pd_d3));
-
-  BUFx4_ASAP7_75t_R u_clk_root (.A(clk), .Y(clk_root));
-  BUFx4_ASAP7_75t_R u_clk_spine (.A(clk_root), .Y(clk_spine));
-
-  DFFHQNx1_ASAP7_75t_R r_send (.CLK(clk_spine), .D(data_in), .QN(send_n));
-
-  l2p_slice u_slice0 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[0]));
-  l2p_slice u_slice1 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[1]));
-  l2p_slice u_slice2 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[2]));
-  l2p_slice u_slice3 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[3]));
-
-  DFFHQNx1_ASAP7_75t_R r_take0 (.CLK(clk_spine), .D(slice_out[0]), .QN(take_n[0]));
-  DFFHQNx1_ASAP7_75t_R r_take1 (.CLK(clk_spine), .D(slice_out[1]), .QN(take_n[1]));
-  DFFHQNx1_ASAP7_75t_R r_take2 (.CLK(clk_spine), .D(slice_out[2]), .QN(take_n[2]));
-  DFFHQNx1_ASAP7_75t_R r_take3 (.CLK(clk_spine), .D(slice_out[3]), .QN(take_n[3]));
-  AND4x1_ASAP7_75t_R u_take_all (.A(take_n[0]), .B(take_n[1]), .C(take_n[2]), .D(take_n[3]), .Y(data_out));
-
-  // PLL configuration register in ref_clk, with hold padding ahead of the PLL pin
-  DFFHQNx1_ASAP7_75t_R r_pd (.CLK(ref_clk), .D(pd_in), .QN(pd_n));
-  HB4xp67_ASAP7_75t_R u_pd_hold1 (.A(pd_n), .Y(pd_d1));
-  HB4xp67_ASAP7_75t_R u_pd_hold2 (.A(pd_d1), .Y(pd_d2));
-  HB4xp67_ASAP7_75t_R u_pd_hold3 (.A(pd_d2), .Y(pd_d3));
-endmodule
-"""
-
-PLL_HOLD_TOP_NETLIST = """\
-// The two-level test netlist with its PLL configuration register wired straight to the PLL, so hold fails
-module mehsana_l2p (ref_clk, test_mode, pd_in, data_in, data_out);
-  input ref_clk;
-  input test_mode;
-  input pd_in;
-  input data_in;
-  output data_out;
-
-  wire clk;
-  wire clk_root;
-  wire clk_spine;
-  wire send_n;
-  wire pd_n;
-  wire [3:0] slice_out;
-  wire [3:0] take_n;
-
-  clk_pll u_pll (.REFCLK(ref_clk), .CLKOUT(clk), .LOCK(), .BYPASS(test_mode), .PD(pd_n));
-
-  BUFx4_ASAP7_75t_R u_clk_root (.A(clk), .Y(clk_root));
-  BUFx4_ASAP7_75t_R u_clk_spine (.A(clk_root), .Y(clk_spine));
-
-  DFFHQNx1_ASAP7_75t_R r_send (.CLK(clk_spine), .D(data_in), .QN(send_n));
-
-  l2p_slice u_slice0 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[0]));
-  l2p_slice u_slice1 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[1]));
-  l2p_slice u_slice2 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[2]));
-  l2p_slice u_slice3 (.clk(clk_root), .in_data(send_n), .out_data(slice_out[3]));
-
-  DFFHQNx1_ASAP7_75t_R r_take0 (.CLK(clk_spine), .D(slice_out[0]), .QN(take_n[0]));
-  DFFHQNx1_ASAP7_75t_R r_take1 (.CLK(clk_spine), .D(slice_out[1]), .QN(take_n[1]));
-  DFFHQNx1_ASAP7_75t_R r_take2 (.CLK(clk_spine), .D(slice_out[2]), .QN(take_n[2]));
-  DFFHQNx1_ASAP7_75t_R r_take3 (.CLK(clk_spine), .D(slice_out[3]), .QN(take_n[3]));
-  AND4x1_ASAP7_75t_R u_take_all (.A(take_n[0]), .B(take_n[1]), .C(take_n[2]), .D(take_n[3]), .Y(data_out));
-
-  // PLL configuration register in ref_clk, with no hold padding
-  DFFHQNx1_ASAP7_75t_R r_pd (.CLK(ref_clk), .D(pd_in), .QN(pd_n));
-endmodule
-"""
 
 SLVT_HEAVY_NETLIST = """\
 // Netlist with too many SLVT cells in the slice: 3 of 7 standard cells, beside a tap, fill and an SRAM
@@ -261,14 +272,14 @@ endmodule
 # Write files
 files = {
     "flat_timing_slice.v": SLICE_NETLIST,
-    "flat_timing_top.v": TOP_NETLIST,
-    "flat_timing_pll_hold_top.v": PLL_HOLD_TOP_NETLIST,
+    "flat_timing_top.v": top_netlist(padded=True),
+    "flat_timing_pll_hold_top.v": top_netlist(padded=False),
     "vt_share_slvt_heavy.v": SLVT_HEAVY_NETLIST,
     "flat_timing_slice.spef": spef("l2p_slice", SLICE_PORTS, slice_nets, {}),
     "flat_timing_slice_heavy_net.spef": spef("l2p_slice", SLICE_PORTS, slice_nets, {"slow_net": (120.0, 2500.0)}),
     "clock_tree_slice_heavy_clock.spef": spef("l2p_slice", SLICE_PORTS, slice_nets, {"clk_local": (60.0, 1500.0)}),
-    "flat_timing_top.spef": spef("mehsana_l2p", TOP_PORTS, top_nets + padded_pd_nets, top_loaded),
-    "flat_timing_pll_hold_top.spef": spef("mehsana_l2p", TOP_PORTS, top_nets + bare_pd_nets, top_loaded),
+    "flat_timing_top.spef": spef("mehsana_l2p", TOP_PORTS, top_nets + config_nets(padded=True), top_loaded),
+    "flat_timing_pll_hold_top.spef": spef("mehsana_l2p", TOP_PORTS, top_nets + config_nets(padded=False), top_loaded),
 }
 
 default_folder = Path(__file__).resolve().parents[2] / "build" / "checks_cases"
