@@ -101,10 +101,12 @@ loses the dirty lines of the map cache.
 PLL lock
 --------
 
-The block relies on one property of the PLL that its datasheet must
-guarantee. After any configuration pin (``PD``, ``REFDIV``, ``FBDIV`` or
-``POSTDIV``) changes, ``LOCK`` falls within 8 ``ref_clk`` cycles if the PLL
-loses lock, even though the output may change at once. The spine holds the
+The block relies on two properties of the PLL that its datasheet must
+guarantee. In bypass the core clock is ``ref_clk`` and ``LOCK`` reads 1,
+whatever ``PD`` is, because scan shift runs through the bypass. After any
+configuration pin (``PD``, ``REFDIV``, ``FBDIV`` or ``POSTDIV``) changes,
+``LOCK`` falls within 8 ``ref_clk`` cycles if the PLL loses lock, even
+though the output may change at once. The spine holds the
 core in reset for 16 reference cycles after it loads a new setting onto the
 pins, and then until ``LOCK`` is high, so a ``LOCK`` that still shows the
 old setting cannot release the core. A PLL that takes longer to drop

@@ -637,7 +637,8 @@ be older than the map. The map cache of a
 slice has two ways per set with LRU replacement, so a line stays cached at
 least until two other lines of its set and slice have been used after its
 last use, and no fill of another line of the set is pending at that use. A
-write-back carries the four words as they are stored, without correction.
+held update uses its line when it replays. A write-back carries the four
+words as they are stored, without correction.
 
 Deltas
 ~~~~~~
@@ -666,12 +667,11 @@ A slice sends a held delta when any of these holds:
 
 * its count has reached the limit of the field (+2047 or -2048), in which
   case the limit value is sent and later changes of the chunk are held anew,
-* the slice's coalescer holds more than COAL_CTRL.HIGH_WATER deltas. One of
-  the oldest is then sent, or two with more than HIGH_WATER + 1 held, taken
-  among the deltas whose age is within one step of the oldest one's, so
-  deltas that started within one step of each other may leave in either
-  order. HIGH_WATER is never above ``COALESCE_DEPTH`` - 10, so this can send
-  a delta well before COAL_HOLD, for example during a burst into one slice,
+* the slice's coalescer holds more than COAL_CTRL.HIGH_WATER deltas. One
+  held delta is then sent, or two with more than HIGH_WATER + 1 held, and
+  which one is free. HIGH_WATER is never above ``COALESCE_DEPTH`` - 10, so
+  this can send a delta well before COAL_HOLD, for example during a burst
+  into one slice,
 * it has been held for more than COAL_HOLD core cycles (0 sends it at once).
   The age is counted in steps of about COAL_HOLD / 8, so the delta is ready
   to leave within COAL_HOLD + ceil(COAL_HOLD / 8) + 7 cycles,
@@ -927,12 +927,17 @@ COAL_CTRL.HIGH_WATER and RETRY. The core keeps its own copy, which is sent
 from ``pclk`` by a handshake after each write and again in full each time the
 core leaves reset. Updates taken between a write and the rise of CFG_VALID
 may see either the old or the new value. CFG_VALID rises within 12 ``pclk``
-periods plus 16 core cycles of the end of the write.
+periods plus 16 core cycles of the end of the write, or of ``rst_out_n``
+rising.
 
 The 40-bit MAP_BASE and 38-bit MAP_LINES are each written as two registers.
 Software must change them only while ENABLE is 0 and the block is idle,
 because cached lines are written back to the address that is current at
-eviction. MAP_BASE is 32-byte aligned (bits 4:0 read 0).
+eviction. The map cache keeps its lines across the change. Moving the map
+therefore needs the DRAM image copied while the block is idle, and switching
+to another map needs a flush and a core reset first. MAP_BASE is 32-byte
+aligned (bits 4:0 read 0). The line address MAP_BASE + 32 x line is taken
+modulo 2\ :sup:`40`, so MAP_LINES must not exceed 2\ :sup:`35`.
 
 COAL_HOLD sets how many core cycles a delta may wait in a coalescer for
 others of its chunk. COAL_CTRL.HIGH_WATER is a count of coalescer entries in
@@ -1054,7 +1059,9 @@ TAG = 1 the next tag word written by a fill in that slice is stored with an
 error. SINGLE inverts word bit 0, and DOUBLE inverts bits 0 and 1 (DOUBLE wins
 when both are set). A new command replaces one that has not been used yet,
 and a write with neither SINGLE nor DOUBLE set has no effect. Entry writes of
-fills are never corrupted.
+fills are never corrupted. A core reset clears a command already sent to the
+core, and a command written while the core is in reset is armed when the
+core leaves reset.
 
 PLL control
 ~~~~~~~~~~~
@@ -1070,8 +1077,8 @@ The PLL control registers themselves sit in the ``ref_clk`` domain. They are
 loaded by a handshake after each accepted write, and again each time the APB
 domain or the PLL control domain leaves reset. PLL_STATUS.PENDING is 1 from
 the write until the ``ref_clk`` side holds the values. PLL_STATUS.LOCK is the
-same bit as STATUS.PLL_LOCK. In bypass the PLL holds LOCK high, so the core
-does not wait for lock.
+same bit as STATUS.PLL_LOCK. In bypass the core clock is ``ref_clk`` and
+LOCK reads 1, whatever PD is, so the core does not wait for lock.
 
 The core is held in reset from every accepted PLL write, and from the
 assertion of ``ref_rst_n``, until the ``ref_clk`` side has loaded the values
@@ -1102,9 +1109,10 @@ The counters count as follows:
   the number of updates that reached the slice, and replays after a fill are
   not counted again.
 * CORRECTED_s counts old entries with a single error, and tag words with a
-  single error once for each lookup that uses them. A corrected tag word is
-  not rewritten, so it counts again at each lookup in that set until a fill
-  writes the set's tag word.
+  single error once for each lookup that uses them. The replay of a held
+  update reads the tag word as a lookup does, and counts a corrected word
+  too. A corrected tag word is not rewritten, so it counts again at each
+  lookup in that set until a fill writes the set's tag word.
 * UNCORRECTABLE_s counts old entries and tag words with an uncorrectable
   error.
 * DROPPED_s counts dropped updates, plus one for every dirty line that is
@@ -1130,9 +1138,12 @@ Errors
      - Corrected before the lookup uses it. CORRECTED_s + 1 for each read.
    * - Uncorrectable tag word
      - Both ways of the set are invalidated, and the update that read it
-       continues as a miss. UNCORRECTABLE_s + 1, IRQ bit 1, log code 2 with
-       the set. Each dirty line of the set is lost (DROPPED_s + 1 each) and
-       its DRAM image stays as it was.
+       continues as a miss. The replay of a held update reads the tag word as
+       a lookup does, so an uncorrectable word found by a replay invalidates
+       the set in the same way, and the replay continues as a miss.
+       UNCORRECTABLE_s + 1, IRQ bit 1, log code 2 with the set. Each dirty
+       line of the set is lost (DROPPED_s + 1 each) and its DRAM image stays
+       as it was.
    * - Fill error
      - Nothing is installed and the read is repeated, up to RETRY times.
        After the last failure, log code 3 with the line address and IRQ bit
@@ -1219,8 +1230,9 @@ Performance
    * - Hit latency inside a slice
      - Deltas merged, allocated or queued in the slice's delta queue within 8
        cycles of the slice's handshake
-   * - Delta latency at the ports (COAL_HOLD = 0, no other traffic)
-     - At most 32 core cycles from the update's transfer to its deltas
+   * - Delta latency at the ports (no other traffic, credits at hand)
+     - At most 32 + COAL_HOLD + ceil(COAL_HOLD / 8) core cycles from the
+       update's transfer to its deltas
    * - Outstanding AXI transactions
      - At most 2 reads and 2 writes per slice
 
@@ -1257,6 +1269,17 @@ Where requests meet
    * - Several updates changing one chunk
      - May be merged into fewer deltas within a slice. Only the net count is
        fixed.
+   * - Update of the line that a pending fill of its set will evict
+     - It hits and leaves with the fill's write-back, or it misses after the
+       fill and waits for a fill of its own. Either is allowed.
+   * - Update of a line transferred just after the last failed read
+       response for that line
+     - It is dropped with the failure, or it starts a new fill. Either is
+       allowed up to *n* core cycles after the response at the pins, where
+       *n* is the number of updates held for the line (1 when only the
+       update that missed is held, at most 16). The window is longer while
+       the slice's error log cannot take a record. An update transferred
+       after the window starts a new fill.
    * - Fill of a line whose write-back is outstanding
      - The read waits for the write response.
    * - Two slices requesting the AXI master

@@ -377,10 +377,12 @@ are free in the next cycle. An open entry closes in any of these cases:
   the second chosen one with more than *L* + 1 open. It then closes in the
   next cycle. The choice is made among the open entries whose age is within
   one tick of the oldest open entry's age, the lowest-numbered first and the
-  highest-numbered second. The oldest age is registered, so in a cycle after
-  every such entry has been chosen, the choice is made among all open
-  entries. Entries allocated within one tick of each other can therefore
-  close in either order,
+  highest-numbered second. The oldest age is registered a cycle before the
+  choice. In the cycle after an age tick every age has moved on by one tick
+  while the registered one has not, so the choice is then made among the
+  entries within two ticks of the oldest, and in a cycle after every such
+  entry has been chosen, among all open entries. Which open entry closes is
+  therefore not fixed by age,
 * its age passes COAL_HOLD (0 sends it at once). The age is counted in ticks
   of about COAL_HOLD / 8 cycles, so four bits suffice, and an entry closes
   after more than COAL_HOLD and at most COAL_HOLD + ceil(COAL_HOLD / 8) + 7
