@@ -836,6 +836,14 @@ accepted only while the core is held in reset by CTRL.CORE_RESET, and the
 PLL settings are sent to ``ref_clk`` again each time the APB domain or the PLL
 control domain leaves reset.
 
+STATUS.IDLE is registered in ``clk`` from the four slices' ``sts_idle`` and the
+idle flags of the dispatch and the delta merge, and synchronized into
+``pclk``. A slice's ``sts_idle`` is registered, so it shows the slice a cycle
+late, and it leaves out the push in the slice's cycle 0. The spine's own flags
+are therefore taken both in the current cycle and in the one before, so that
+an update on its way from the dispatch into a slice is counted in every
+cycle.
+
 Only the slice hash, five levels of two-input XOR, sits between the
 ``upd_data`` pins and the dispatch's port register. The opcode and range
 check, with its 38-bit compare against MAP_LINES, works on the register
@@ -922,7 +930,9 @@ clock after lock and the reference clock in bypass. The pins are ``REFCLK``,
 with 150 ps setup and 80 ps hold, which is why the PLL control registers sit
 in the ``ref_clk`` domain. ``LOCK`` is asynchronous and is synchronized into
 ``clk`` and ``pclk``. The Liberty has a bypass arc from ``REFCLK`` to
-``CLKOUT``, which case analysis disables in ``func``.
+``CLKOUT``, which the ``func`` constraints disable. ``BYPASS`` itself keeps
+its setup and hold checks in ``func``, because PLL_CTRL.BYPASS drives it from
+a ``ref_clk`` register. In ``shift`` it is held at 1 by ``test_mode``.
 
 We assume that the PLL, when a configuration pin (``PD`` or a divider)
 changes, drops ``LOCK`` within 8 reference cycles if it loses lock, and that
@@ -959,6 +969,18 @@ cycles would be enough. The count of 16 also covers the ``pclk`` view, so
 software that reads PLL_STATUS.PENDING = 0 and LOCK = 1 sees the lock of the
 new setting. The PLL control domain acknowledges a setting only after the
 count, which keeps PENDING at 1 until then.
+
+The register file's sender can be reset by ``presetn`` while the PLL control
+domain is still settling a setting. Its request toggle then returns to 0, and
+when it sends the reset values after the release, the toggle can come back to
+the level that is being settled. Acknowledging that level would end the
+handshake without loading the reset values. The sender can toggle only after
+an acknowledge, so the PLL control domain takes any change of the request
+during the settle as a reset of the sender. At the end of that settle it
+loads the sender's current setting again and starts a new settle, and it
+acknowledges only a settle in which the request did not change. PENDING
+stays 1 until then. A ``presetn`` of the minimum length holds the request at
+0 for more than three ``ref_clk`` periods, so the synchronizer sees it.
 
 The core is held in reset from each accepted PLL write until the count has
 run out and ``LOCK`` is high, by two register outputs that feed the core
