@@ -76,10 +76,10 @@
       "+test=ecc_errors",
       "+test=axi_errors,lost_pair,held_replay",
       "+test=reset_core",
-      "+test=reset_apb,reset_rate",
+      "+test=reset_apb,reset_rate,reset_apb_pll_load",
       "+test=reset_ref",
       "+test=reset_min",
-      "+test=pll_program,leftover_rate",
+      "+test=pll_program,leftover_rate,status_idle",
       "+test=flush_writeback,delta_order,hot_chunk,one_slice_rate,pll_retune"
     ],
     "timescale": "1ns/1ps"

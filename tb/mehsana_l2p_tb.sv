@@ -324,6 +324,7 @@ module mehsana_l2p_tb;
   longint      transfers;
   longint      updates_queued;
   longint      last_transfer_cycle;
+  realtime     last_transfer_time;
   longint      ready_low_cycles;
 
   // Core cycle of the last accepted update of each line. A line whose last update is older than
@@ -348,6 +349,7 @@ module mehsana_l2p_tb;
       line_changed[upd_data[39:2]] = core_cycle;
       transfers++;
       last_transfer_cycle = core_cycle;
+      last_transfer_time = $realtime;
       if (transfer_logging) begin
         transfer_log.push_back('{core_cycle, $realtime, upd_data});
       end
@@ -397,6 +399,7 @@ module mehsana_l2p_tb;
   longint last_delta_cycle;
   longint deltas_received;
   longint delta_arrival[chunk_t];
+  realtime delta_time[chunk_t];
 
   // Deltas of watched chunks in arrival order
   typedef struct {
@@ -440,6 +443,7 @@ module mehsana_l2p_tb;
           end
           model.receive_delta(chunk, int'(count));
           delta_arrival[chunk] = core_cycle;
+          delta_time[chunk] = $realtime;
           if (watched.exists(chunk)) begin
             watch_log.push_back('{chunk, int'(count), core_cycle});
           end
@@ -3417,7 +3421,8 @@ module mehsana_l2p_tb;
 
     watchdog_us = 0;
     foreach (case_names[i]) begin
-      watchdog_us += case_names[i] inside {"reset_min", "miss_fill"} ? 400 : 120;
+      watchdog_us += case_names[i] == "reset_apb_pll_load" ? 600 :
+                     case_names[i] inside {"reset_min", "miss_fill", "status_idle"} ? 400 : 120;
     end
     fork
       begin
@@ -3472,6 +3477,8 @@ module mehsana_l2p_tb;
         "held_replay": run_held_replay();
         "reset_rate": run_reset_rate();
         "leftover_rate": run_leftover_rate();
+        "status_idle": run_status_idle();
+        "reset_apb_pll_load": run_reset_apb_pll_load();
         default: fail($sformatf("no run named %s", name));
       endcase
     end

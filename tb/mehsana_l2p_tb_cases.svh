@@ -1030,3 +1030,347 @@
     set_hold(coal_hold);
     check_all('0);
   endtask
+
+  // STATUS.IDLE around a lone hit
+
+  realtime pclk_rise;
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+  end
+
+  real shortest_latency;
+  real longest_latency;
+
+  function automatic real fraction(real value);
+    return value - $floor(value);
+  endfunction
+
+  // Waits for a delta of each chunk after the given time, then for STATUS.IDLE
+  task automatic wait_deltas_idle(chunk_t chunks[$], realtime after, string what);
+    int waited;
+    waited = 0;
+    foreach (chunks[i]) begin
+      while (!delta_time.exists(chunks[i]) || delta_time[chunks[i]] <= after) begin
+        @(posedge clk_out);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: no delta of chunk %h", what, chunks[i]));
+          return;
+        end
+      end
+    end
+    pclk_cycles(4);
+    poll(REG_STATUS, STATUS_IDLE, STATUS_IDLE, 20, what);
+    model.settle_all();
+  endtask
+
+  // One MAP of a cached LBA with nothing else in flight. The transfer is placed so that the pclk
+  // edges after it fall the given tenths of a period later, and STATUS is then read back to back,
+  // each read sampled on every second edge from the third or fourth period on. IDLE must read 0
+  // until both deltas have left, and 1 soon after. A read queued after one pclk edge is sampled
+  // two edges later, at the start of its access phase.
+  task automatic idle_after_hit(lba_t lba, int hold, int tenth, int parity, string what, ref int sampled[int]);
+    chunk_t old_chunk;
+    chunk_t new_chunk;
+    chunk_t chunks[$];
+    realtime planned;
+    realtime transfer_time;
+    realtime deadline;
+    real phase;
+    int tries;
+    int reads_after;
+    bit done;
+    longint transfers_before;
+
+    old_chunk = model.map_get(lba).chunk;
+    new_chunk = fresh_chunk();
+    transfers_before = transfers;
+
+    // Core edge whose transfer lands at the wanted phase
+    tries = 0;
+    do begin
+      @(posedge clk_out);
+      #0.1;
+      planned = last_core_edge + 2.0 * core_period;
+      phase = 1.0 - fraction((planned - pclk_rise) / pclk_period_ns);
+      tries++;
+    end while ((phase < tenth / 10.0 + 0.01 || phase > (tenth + 1) / 10.0 - 0.01) && tries < 2000);
+    send(lba, new_chunk, OPCODE_MAP);
+
+    do begin
+      @(posedge pclk);
+    end while ($realtime - planned < (parity + 0.5 + phase) * pclk_period_ns);
+    #0.1;
+
+    deadline = planned + (hold + (hold + 7) / 8 + 64) * core_period + 40.0 * pclk_period_ns;
+    reads_after = 0;
+    done = 1'b0;
+    while (!done) begin
+      int numbers[$];
+      for (int n = 0; n < 8; n++) begin
+        numbers.push_back(apb_queue(1'b0, REG_STATUS, 32'b0));
+      end
+      foreach (numbers[n]) begin
+        logic [31:0] status;
+        logic error;
+        realtime sample;
+        real offset;
+        bit left;
+        apb_wait(numbers[n], status, error);
+        if (done) begin
+          continue;
+        end
+        if (transfers != transfers_before + 1) begin
+          fail($sformatf("%s: %0d transfers where one MAP was offered", what, transfers - transfers_before));
+          done = 1'b1;
+          continue;
+        end
+        transfer_time = last_transfer_time;
+        sample = apb_last_time - pclk_period_ns;
+        offset = (sample - transfer_time) / pclk_period_ns;
+        left = delta_time.exists(new_chunk) && delta_time.exists(old_chunk) && delta_time[old_chunk] > transfer_time &&
+               delta_time[old_chunk] < sample && delta_time[new_chunk] < sample;
+        if (offset < 2.999) begin
+          continue;
+        end
+        if (!left) begin
+          if (offset < 11.0) begin
+            sampled[int'($floor(offset)) * 10 + int'($floor(fraction(offset) * 10.0))]++;
+          end
+          if (status & STATUS_IDLE) begin
+            fail($sformatf("%s: STATUS.IDLE read 1 in a read sampled %0.2f pclk periods after the transfer, with its deltas still held",
+                           what, offset));
+            done = 1'b1;
+          end
+        end else if (status & STATUS_IDLE) begin
+          done = 1'b1;
+        end else begin
+          reads_after++;
+          if (reads_after > 20) begin
+            fail($sformatf("%s: STATUS.IDLE still 0 in 20 reads after both deltas left", what));
+            done = 1'b1;
+          end
+        end
+        if (!done && $realtime > deadline) begin
+          fail($sformatf("%s: the deltas of the MAP had not left %0.1f ns after the transfer", what,
+                         $realtime - transfer_time));
+          done = 1'b1;
+        end
+      end
+    end
+
+    // Both deltas held for more than COAL_HOLD, and out within the port's bound
+    chunks.push_back(old_chunk);
+    chunks.push_back(new_chunk);
+    foreach (chunks[i]) begin
+      real latency;
+      if (!delta_time.exists(chunks[i]) || delta_time[chunks[i]] <= transfer_time) begin
+        continue;
+      end
+      latency = (delta_time[chunks[i]] - transfer_time) / core_period;
+      shortest_latency = latency < shortest_latency ? latency : shortest_latency;
+      longest_latency = latency > longest_latency ? latency : longest_latency;
+      if (latency < hold + 0.5 || latency > 32 + hold + (hold + 7) / 8 + 0.5) begin
+        fail($sformatf("%s: delta of chunk %h left %0.1f core cycles after the transfer with COAL_HOLD at %0d", what,
+                       chunks[i], latency, hold));
+      end
+    end
+    wait_deltas_idle(chunks, transfer_time, $sformatf("%s: STATUS.IDLE once the deltas left", what));
+  endtask
+
+  // Every whole period from 3 to 10 and every tenth of a period, with COAL_HOLD at 400
+  task automatic idle_sweep(string mode);
+    lba_t lba;
+    chunk_t chunks[$];
+    entry_t previous;
+    int sampled[int];
+    int judged;
+    int hold;
+    hold = 400;
+
+    shortest_latency = 1.0e9;
+    longest_latency = 0.0;
+
+    // The line cached, nothing held
+    lba = random_lba();
+    previous = model.map_get(lba);
+    chunks.push_back(fresh_chunk());
+    if (previous.mapped) begin
+      chunks.push_back(previous.chunk);
+    end
+    send(lba, chunks[0], OPCODE_MAP);
+    wait_sent();
+    wait_deltas_idle(chunks, 0, $sformatf("%s: first update of the line", mode));
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int tenth = 0; tenth < 10; tenth++) begin
+        idle_after_hit(lba, hold, tenth, parity, $sformatf("%s, phase %0d/10", mode, tenth), sampled);
+      end
+    end
+    judged = 0;
+    foreach (sampled[key]) begin
+      judged += sampled[key];
+    end
+    for (int whole = 3; whole <= 10; whole++) begin
+      for (int tenth = 0; tenth < 10; tenth++) begin
+        if (!sampled.exists(whole * 10 + tenth)) begin
+          fail($sformatf("%s: no STATUS read sampled %0d.%0d pclk periods after a transfer", mode, whole, tenth));
+        end
+      end
+    end
+    $display("STATUS.IDLE %s: %0d reads judged between 3 and 11 pclk periods after the transfer, deltas out after %0.1f to %0.1f core cycles",
+             mode, judged, shortest_latency, longest_latency);
+  endtask
+
+  // The core clock as ref_clk in bypass, then from the PLL at 400 MHz
+  task automatic run_status_idle();
+    if (transfers != flushed_transfers) begin
+      drain();
+    end
+    planned_reset("flush before bypass");
+    apb_write(REG_PLL_CTRL, 32'h2);
+    apb_write(REG_COAL_HOLD, 32'd400);
+    wait_pll_ready("PLL bypass");
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    core_cycles(4);
+    if (core_period < period_ns * 0.99 || core_period > period_ns * 1.01) begin
+      fail($sformatf("core clock period %0.3f ns in bypass", core_period));
+    end
+    idle_sweep("bypass");
+
+    planned_reset("flush before 400 MHz");
+    apb_write(REG_PLL_CTRL, 32'h0);
+    apb_write(REG_PLL_DIV, {11'b0, 3'd3, 12'd12, 6'd1});
+    wait_pll_ready("PLL lock at 400 MHz");
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    core_cycles(4);
+    if (core_period < 2.49 || core_period > 2.51) begin
+      fail($sformatf("core clock period %0.3f ns, the setting gives 2.5 ns", core_period));
+    end
+    idle_sweep("400 MHz");
+
+    planned_reset("flush before 1 GHz");
+    apb_write(REG_PLL_DIV, PLL_DIV_DEFAULT);
+    apb_write(REG_COAL_HOLD, {16'b0, coal_hold});
+    wait_pll_ready("PLL lock at 1 GHz");
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    drain();
+    check_all(7'h40);
+    clear_irq();
+  endtask
+
+  // presetn while a PLL setting is on its way
+
+  realtime ref_rise;
+
+  always @(posedge ref_clk) begin
+    ref_rise = $realtime;
+  end
+
+  // The PLL runs locked at the reset divider with the core held in reset, and PLL_DIV is written
+  // for 800 MHz. presetn then starts the given time after the end of that write, or after the
+  // reference edge that loads the write into the PLL. The reset values of PLL_CTRL and PLL_DIV
+  // must win, so once PENDING reads 0 the PLL is powered down: LOCK reads 0, and 2 us later it
+  // still does and clk_out is still.
+  task automatic pll_load_cut(realtime start, realtime length, bit from_load, string what);
+    logic [31:0] value;
+    logic error;
+    realtime written;
+    longint edges;
+    int number;
+    int tries;
+
+    apb_write(REG_PLL_CTRL, 32'h0);
+    wait_pll_ready(what);
+    apb_write(REG_CTRL, 32'h3);
+
+    // PLL_DIV written, then presetn
+    number = apb_queue(1'b1, REG_PLL_DIV, PLL_DIV_SLOW);
+    do begin
+      @(posedge pclk);
+    end while (!(apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr == REG_PLL_DIV));
+    written = $realtime;
+
+    // The PLL takes new pins at the reference edge after they load, and its output runs at
+    // 800 MHz within two core periods of that edge, so the load was one reference period earlier
+    if (from_load) begin
+      tries = 0;
+      do begin
+        @(posedge clk_out);
+        #0.01;
+        tries++;
+      end while ((core_period < 1.24 || core_period > 1.26) && tries < 2000);
+      if (core_period < 1.24 || core_period > 1.26) begin
+        fail($sformatf("%s: clk_out never ran at 800 MHz after the PLL_DIV write", what));
+      end
+      written = ref_rise - period_ns;
+    end
+    if (written + start < $realtime) begin
+      fail($sformatf("%s: the start of presetn had already passed", what));
+      start = $realtime - written;
+    end
+    #(written + start - $realtime);
+    presetn = 1'b0;
+    #(length);
+    presetn = 1'b1;
+    apb_wait(number, value, error);
+    if (error) begin
+      fail($sformatf("%s: PLL_DIV write with CTRL.CORE_RESET set ended with PSLVERR", what));
+    end
+    pclk_cycles(4);
+
+    // The reset setting, and no lock of it, once PENDING falls
+    tries = 0;
+    do begin
+      apb_read(REG_PLL_STATUS, value);
+      tries++;
+    end while (value[1] && tries < 2000);
+    if (value[1]) begin
+      fail($sformatf("%s: PLL_STATUS.PENDING never fell", what));
+    end else if (value[0]) begin
+      fail($sformatf("%s: PLL_STATUS reads LOCK 1 with PENDING 0, while the reset setting powers the PLL down", what));
+    end
+    apb_expect(REG_PLL_CTRL, '1, 32'h1, $sformatf("%s: PLL_CTRL", what));
+    apb_expect(REG_PLL_DIV, '1, PLL_DIV_DEFAULT, $sformatf("%s: PLL_DIV", what));
+
+    // Still powered down 2 us later
+    #2000.0;
+    edges = core_cycle;
+    #200.0;
+    if (core_cycle != edges) begin
+      fail($sformatf("%s: clk_out made %0d edges in 200 ns, 2 us after PENDING fell with the PLL powered down", what,
+                     core_cycle - edges));
+    end
+    apb_expect(REG_PLL_STATUS, 32'h3, 32'h0, $sformatf("%s: PLL_STATUS 2 us after PENDING fell", what));
+    apb_expect(REG_STATUS, 32'h1, 32'h0, $sformatf("%s: STATUS.PLL_LOCK 2 us after PENDING fell", what));
+  endtask
+
+  // presetn of 30 and 40 ns across the transfer of PLL_DIV to the reference side and its settle
+  task automatic run_reset_apb_pll_load();
+    line_t lines[$];
+    if (transfers != flushed_transfers) begin
+      drain();
+    end
+    planned_reset("flush before the PLL loads");
+
+    for (int step = 0; step <= 60; step++) begin
+      pll_load_cut(1.0 + 5.0 * step, step % 2 == 0 ? 30.0 : 40.0, 1'b0,
+                   $sformatf("presetn %0d ns after the PLL_DIV write", 1 + 5 * step));
+    end
+
+    // The load shows at clk_out only a reference cycle later, so the first two cycles of the settle
+    // are left to the sweep above
+    for (int cycle = 2; cycle <= 16; cycle++) begin
+      pll_load_cut((cycle + 0.3) * period_ns, 30.0, 1'b1, $sformatf("presetn early in reference cycle %0d of the settle", cycle));
+      pll_load_cut((cycle + 0.7) * period_ns, 40.0, 1'b1, $sformatf("presetn late in reference cycle %0d of the settle", cycle));
+    end
+
+    bring_up();
+    clear_irq();
+    settle_and_check(lines, 7'h40);
+    clear_irq();
+  endtask
