@@ -229,7 +229,14 @@ if {[info exists ::env(ECO_KEEP_MASTERS)]} {
   }
   puts "cells kept through setup repair: [llength $kept_cells]"
 }
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+# A level may also leave out the moves that join or split nets (ECO_SETUP_SIZING_ONLY=1). On
+# top-route-12 the removal of a placement buffer stopped the repair with RSZ-0074, because the
+# incremental router opened on the routed database held a route for one part of the joined net only.
+set sizing_only {}
+if {[info exists ::env(ECO_SETUP_SIZING_ONLY)] && $::env(ECO_SETUP_SIZING_ONLY)} {
+  set sizing_only {-skip_buffer_removal -skip_gate_cloning}
+}
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering {*}$sizing_only
 if {[llength $kept_cells]} {
   unset_dont_touch $kept_cells
 }

@@ -120,7 +120,8 @@ TOP_GRT_SETTINGS = \
 # ECO rounds
 TOP_ECO_SETTINGS = \
   ECO_SETUP_MARGIN=25 \
-  ECO_KEEP_MASTERS="HB*"
+  ECO_KEEP_MASTERS="HB*" \
+  ECO_SETUP_SIZING_ONLY=1
 
 # Fill and extraction; the ECO extracts with the same rules
 TOP_FINAL_SETTINGS = \
