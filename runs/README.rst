@@ -496,6 +496,26 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 3,977
+   * - slice-route-19
+     - 6b98729 (16 registers a gate), sign-off on be7c424
+     - slice
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +14.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,625
+   * - top-route-12
+     - 507ec43 (RTL, stage scripts), 63c9f93 (ECO), sign-off on be7c424
+     - top
+     - sign-off: 25 passed, fails shift removal on rst_n (-10.0 ps), one V1.S.2 marker in u_slice2, and the stale levels row; mutants open at 25 of 30
+     - +24.3
+     - 0
+     - +10.1 (func); -10.0 removal, shift SS
+     - 0
+     - 1 (deck, inside u_slice2)
+     - 3,986
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)
      - slice and top
@@ -512,7 +532,8 @@ top-place-3_, top-place-4_, slice-route-1_, slice-route-2_, top-cts-1_ (with top
 slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_, slice-route-6_, slice-route-7_, slice-route-8_, top-route-2_, slice-route-9_,
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
-slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_, slice-route-18_, top-route-11_.
+slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_, slice-route-18_, top-route-11_,
+slice-route-19_, top-route-12_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -563,3 +584,5 @@ slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17
 .. _slice-route-17: slice-route-17.rst
 .. _slice-route-18: slice-route-18.rst
 .. _top-route-11: top-route-11.rst
+.. _slice-route-19: slice-route-19.rst
+.. _top-route-12: top-route-12.rst

@@ -8,10 +8,10 @@ hashes updates to the slices, merges their deltas onto a credit-based output, sp
 over AXI4, and holds the APB registers and the control of an integrated PLL. The target is ASAP7 at
 1.0 GHz.
 
-<img src="runs/img/top_route11_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
+<img src="runs/img/top_route12_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
 
-The picture is the routed top level of top-route-11 as `make picture` draws it, with the routed slice
-of slice-route-17 shown in each of its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
+The picture is the routed top level of top-route-12 as `make picture` draws it, with the routed slice
+of slice-route-19 shown in each of its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
 left out. The nine SRAM macros of each slice are dark blue, the slices' own cells light grey and the
 spine's cells orange. The PLL is the dark red square at the south end of the spine, inside its hatched
 10 um keep-out ring. The green lines are the routed core clock nets from the PLL output through the
@@ -20,61 +20,61 @@ the spine's registers are not drawn.
 
 ## Status
 
-Neither level is signed off, and `make signoff` has not run from a clean checkout on the present flow.
-The RTL is frozen at 7e8c8a8 (the delta queue ahead of the coalescer at depth 16, and the fill and
-write-back responses registered at the centre line; see the specification's section on RTL freeze).
+The slice is signed off. The top is not: it misses one removal check in scan shift by 10 ps, and
+the deck finds one via spacing marker inside a placed slice.
 
-- The slice, slice-route-18 (flow of f276ba8, sign-off on ea807c7), passes every sign-off check but
-  one: 21 clock pins behind the clock gates of two delta-queue slots reach 70.8 ps at TT against
-  60 ps. It was 1,961 pins at 80.3 ps with the ICGx4 gates of slice-route-17.
-- The top, top-route-11 (sign-off on 1f9c862), passes every check of its own but the mutants, with
-  setup +14.6 ps at SS, hold +9.8 ps at FF, no router or deck marker and 1.43% of static drop. Its
-  mutants stand at 24 of 30, and the six survivors cannot be seen at the top's ports (the arguments
-  are in `signoff/pending`). It fails the levels check, because it was built over the views of
-  slice-route-17, whose own checks failed.
-- Flat timing, insertion delay and skew pass on top-route-11 (1f9c862 sign-off) with slice-route-17
-  (ECO on 369aad9): setup +15.4 ps at SS, hold +9.7 ps at FF, insertion 431.5 to 492.4 ps and skew 60.9 ps over every core register and
-  SRAM. The slice views, rewritten on ea807c7, still read the slice inputs up to 3.1 ps better than
-  flat timing at SS setup, and outputs 2.3 ps better at FF hold.
+- The slice, slice-route-19 (flow of 6b98729, RTL of 7e8c8a8), gives SIGNOFF PASS, sign-off on
+  be7c424. Its clock gates now drive at most 16 registers, which took the worst clock pin at TT
+  from 70.8 ps to 37.3 ps.
+- The top, top-route-12, carries the repairs of the STATUS.IDLE gap and of a `presetn` during a PLL
+  load, and its functional constraints time the PLL's BYPASS input (RTL and constraints of 507ec43;
+  its run record lists each change with its reason). Its sign-off on be7c424 fails slack on one
+  class: in `shift`, `rst_n` reaches the two stages of the core reset synchronizer 10.0 ps early
+  for their removal check at SS (8.3 ps at TT, 5.8 ps at FF). The flow gives `rst_n` no shift-mode
+  hold relation, because its synchronizer runs on `clk` in `func` and on `ref_clk` through the PLL
+  bypass in `shift`, so no stage repaired it. The deck also found one V1.S.2 marker (23 nm
+  corner-to-corner spacing of two V1 cuts) inside `u_slice2`, at a point that the slice's own
+  sign-off did not draw. The levels check itself passed, and the mutants stand at 25 of 30 (83.3%
+  against 85%) with arguments in `signoff/pending`.
+- Flat timing on the two sign-off folders meets every functional target, all 23 configuration
+  inputs of the PLL included, and fails the same shift-mode removal by 7.8 ps. Insertion delay and
+  skew pass (424.2 to 498.1 ps, 73.9 ps).
 
-The open items stand in `signoff/pending` with their figures and causes: the slice's clock-pin slew
-at TT, the top's levels check, the top's mutants, and the views' optimism against flat timing. The
-flow of 6b98729 cuts the clock gates' groups at 16 registers for the first of them, judged only at
-global route (slice-route-18's record). The next work is one clean
-`make signoff` with the flow of this landing, so that the top is built over the slice it is signed
-off with.
+The open items stand in `signoff/pending` with their figures and causes. The next work is a scripted
+ECO on the routed top that delays `rst_n` ahead of the two synchronizer stages, the diagnosis of the
+V1 marker in the slice, then both sign-offs again.
 
 ## Targets and results
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-11 (1f9c862 sign-off) |
-| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-18 (ea807c7), bench-depth on 55f5734 |
-| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16, on RTL and, in gate simulation, on both netlists | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
-| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 24 of 30 (missed, the six survivors shown unreachable at the ports, pending) and 17 of 20 | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
-| slice setup and hold, routed, sign-off | 0 | setup +19.0 ps at SS, hold +10.0 ps at FF; skew 58.2 ps and insertion 272.5 ps at SS (sign-off) | slice-route-18 (ea807c7) |
-| slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-18 (ea807c7) |
-| slice clock-pin slew at TT | at most 60 ps | 70.8 ps at 21 of 8,966 pins (missed; two delta-queue slot gates) | slice-route-18 (ea807c7) |
-| slice detailed route violations | 0 | 0 after 13 iterations (34.4 min at 8 threads), 0 after both ECO rounds; at sign-off no router marker, short or open, and no deck marker | slice-route-18 (ea807c7) |
-| top setup WNS at SS, func, sign-off | 0 | +14.6 ps | top-route-11 (1f9c862 sign-off) |
-| top hold WNS at FF, sign-off | 0 | +9.8 ps in func and shift | top-route-11 (1f9c862) |
-| top global route overflow | 0 | 0 | top-route-11 (stage scripts of 369aad9) |
-| top detailed route violations | 0 | 0 after 7 iterations (52.7 min), 0 after the second ECO round; at sign-off no router marker, short or open, and no deck marker | top-route-11 (1f9c862) |
-| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 431.5 to 492.4 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
-| skew | at most 100 ps | 60.9 ps flat over 39,447 registers and 36 SRAMs: 54.6 ps inside each slice, 47.5 ps in the spine | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
-| PLL configuration paths, setup and hold | 0 | worst of the 22 checks at FF a hold of +277.1 ps, flat on the sign-off folders | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
-| flat timing on extracted parasitics | met | func setup +15.4 ps at SS, hold +21.4 ps at SS and +9.7 ps at FF; shift hold +30.5 ps at SS and +9.7 ps at FF; no pin over its slew limit (scripts/flat_timing.tcl) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
-| slice views no more optimistic than flat timing | 0 ps at every slice pin | 3.1 ps at SS setup (inputs; 11.7 ps before the views took a 0 ps clock edge) and 2.3 ps at FF hold (outputs) (missed) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9), the views rewritten on ea807c7 |
-| slice utilization | 53% | 52.1% at placement, 53.7% at sign-off (7,481 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-18 (ea807c7) |
-| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-18 (ea807c7) |
+| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-12 (be7c424 sign-off) |
+| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-19 (be7c424 sign-off), bench-depth on 55f5734 |
+| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16 (with status_idle and reset_apb_pll_load), on RTL and, in gate simulation, on both netlists | slice-route-19, top-route-12 (both be7c424 sign-off) |
+| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-19, top-route-12 (both be7c424 sign-off) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 25 of 30 (missed, the five survivors argued unreachable at the ports, pending) and 17 of 20 | slice-route-19, top-route-12 (both be7c424 sign-off) |
+| slice setup and hold, routed, sign-off | 0 | setup +14.6 ps at SS, hold +8.1 ps at FF; skew 53.4 ps and insertion 278.4 ps at SS (sign-off) | slice-route-19 (be7c424 sign-off) |
+| slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-19 (be7c424 sign-off) |
+| slice clock-pin slew at TT | at most 60 ps | 37.3 ps, no pin over (at most 16 registers a clock gate) | slice-route-19 (be7c424 sign-off) |
+| slice detailed route violations | 0 | 0 after 8 iterations (50.8 min at 8 threads beside the top's router), 0 after both ECO rounds; at sign-off no router marker, short or open, and no deck marker | slice-route-19 (be7c424 sign-off) |
+| top setup WNS at SS, func, sign-off | 0 | +24.3 ps | top-route-12 (be7c424 sign-off) |
+| top hold WNS at FF, sign-off | 0 | +10.1 ps in func; shift removal -10.0 ps at SS, -5.8 ps at FF from rst_n to the core reset synchronizer (missed, pending) | top-route-12 (be7c424 sign-off) |
+| top global route overflow | 0 | 0 | top-route-12 (stage scripts of 507ec43) |
+| top detailed route violations | 0 | 0 after 10 iterations (94.3 min beside the slice's router), 0 after each ECO round; at sign-off no router marker, short or open; the deck finds one V1.S.2 marker inside u_slice2 (missed, pending) | top-route-12 (be7c424 sign-off) |
+| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 424.2 to 498.1 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-12 (be7c424 sign-off) with slice-route-19 (be7c424 sign-off) |
+| skew | at most 100 ps | 73.9 ps flat over 39,448 registers and 36 SRAMs: 61.9 ps inside each slice, 51.2 ps in the spine | top-route-12 with slice-route-19 (both be7c424 sign-off) |
+| PLL configuration paths, setup and hold | 0 | all 23 inputs timed in func, BYPASS included (46 checks at SS, 23 at FF); worst hold +276.3 ps at FF (REFDIV[4]), BYPASS +285.6 ps; flat on the sign-off folders | top-route-12 with slice-route-19 (both be7c424 sign-off) |
+| flat timing on extracted parasitics | met | func setup +14.6 ps at SS, hold +26.7 ps at SS and +8.1 ps at FF, no pin over its slew limit; shift hold -7.8 ps at SS at the two stages of the core reset synchronizer (missed, pending) (scripts/flat_timing.tcl) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
+| slice views no more optimistic than flat timing | 0 ps at every slice pin | 2.4 ps at SS setup (inputs) and 2.1 ps at FF hold (outputs) (missed) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
+| slice utilization | 53% | 52.1% at placement, 54.3% at sign-off (7,625 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-19 (be7c424 sign-off) |
+| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-19 (be7c424 sign-off) |
 | plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-15 (4a4d54c) |
-| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks at placement | slice-route-18 (f276ba8 flow), top-route-11 (369aad9 flow) |
-| SLVT share of cells | at most 28% | 0% of 215,238 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-11 (1f9c862 sign-off) with slice-route-17 (ECO on 369aad9) |
-| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,350 at coalescer depth 16 with the delta queue | slice-route-18 (ea807c7) |
-| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,061 (19,042 logic cells, sign-off's size check) | top-route-11 (1f9c862) |
-| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh); not run on the present pair | slice-route-15 (4a4d54c), top-route-10 (9389304) |
-| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (62.8 mW on the workload); top 1.43% (sign-off, with the bump feed points); the check across the levels (scripts/ir_rails.py) not run on the present pair | slice-route-18 (ea807c7), top-route-11 (1f9c862) |
+| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks on the final databases | slice-route-19 (6b98729 flow), top-route-12 (507ec43 and 63c9f93 flow) |
+| SLVT share of cells | at most 28% | 0% of 218,201 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
+| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,341 at coalescer depth 16 with the delta queue | slice-route-19 (be7c424 sign-off) |
+| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,185 | top-route-12 (be7c424 sign-off) |
+| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh on the sign-off netlists) | slice-route-19, top-route-12 (both be7c424 sign-off) |
+| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (63.8 mW on the workload); top 1.49% (sign-off, with the bump feed points); across the levels VDD 1.81% from bump to slice cell and VDDPLL 0.59% of 2% (scripts/ir_rails.py) | slice-route-19, top-route-12 (both be7c424 sign-off) |
 
 The slice's cell count is about twice the plan, because every flop is a scan flop, the tracker
 keeps sixteen 80-bit held updates, and the delta queue holds 14 pairs. The specification's section on
