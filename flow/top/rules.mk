@@ -271,14 +271,35 @@ $(TOP_BUILD)/5_3_eco2.odb: $(TOP_STAMPS)/eco2
 	$(call top_stage,5_3_extract2,flow/common/extract.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_3_eco.odb OUTPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef)
 	$(call top_stage,5_3_eco2,flow/common/eco.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_3_eco.odb INPUT_SPEF=$(TOP_BUILD)/5_3_eco.spef \
 	  ECO_MARKERS=$(TOP_BUILD)/reports/eco1_route_drc.rpt OUTPUT_DB=$@)
+	cp $(TOP_BUILD)/reports/eco_route_drc.rpt $(TOP_BUILD)/reports/eco2_route_drc.rpt
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+# Hold repair in scan shift on the routed wires. The other stages read the functional constraints only,
+# where the core reset synchronizer runs on clk, so rst_n into it has no hold relation there. In shift the
+# synchronizer runs on ref_clk through the PLL bypass and rst_n is a plain input, and top-route-12 missed
+# its removal check by 10.0 ps at SS. The round reads the shift constraints with scan_en and test_mode held
+# as sign-off holds them, and takes inputs at their budget, since these wires are extracted.
+TOP_SHIFT_ECO_SETTINGS = \
+  SDC_FILE=constraints/mehsana_l2p_shift.sdc \
+  FREE_TEST_PINS= \
+  INPUT_HOLD_MARGIN=0
+
+$(TOP_STAMPS)/eco_shift: $(TOP_BUILD)/5_3_eco2.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_LOAD) \
+  constraints/mehsana_l2p_shift.sdc $(TOP_ASAP7)/rcx_patterns.rules stamp-always
+	$(call stamp,$(TOP_ECO_STAMP_SETTINGS) $(TOP_SHIFT_ECO_SETTINGS),$(TOP_BUILD)/reports/eco2_route_drc.rpt)
+
+$(TOP_BUILD)/5_3_eco_shift.odb: $(TOP_STAMPS)/eco_shift
+	$(call top_stage,5_3_extract3,flow/common/extract.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_3_eco2.odb OUTPUT_SPEF=$(TOP_BUILD)/5_3_eco2.spef)
+	$(call top_stage,5_3_eco_shift,flow/common/eco.tcl,$(TOP_ROUTE_SETTINGS) $(TOP_SHIFT_ECO_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_3_eco2.odb \
+	  INPUT_SPEF=$(TOP_BUILD)/5_3_eco2.spef ECO_MARKERS=$(TOP_BUILD)/reports/eco2_route_drc.rpt OUTPUT_DB=$@)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 
 # The routed top over the slice abstract that sign-off reads, which may be newer than the one it was routed with
-$(TOP_STAMPS)/views: $(TOP_BUILD)/5_3_eco2.odb flow/top/slice_views.tcl $(TOP_LEFS) stamp-always
+$(TOP_STAMPS)/views: $(TOP_BUILD)/5_3_eco_shift.odb flow/top/slice_views.tcl $(TOP_LEFS) stamp-always
 	$(call stamp,$(TOP_LEF_SETTINGS) $(filter SIGNAL_LAYERS=%,$(TOP_LAYER_SETTINGS)))
 
 $(TOP_BUILD)/5_4_views.odb: $(TOP_STAMPS)/views
-	@$(TOP_SETTINGS) WRITE_DEF=1 INPUT_DB=$(TOP_BUILD)/5_3_eco2.odb OUTPUT_DB=$@ openroad -no_init -exit flow/top/slice_views.tcl > $(TOP_BUILD)/logs/5_4_views_def.log 2>&1$(dry_mark)
+	@$(TOP_SETTINGS) WRITE_DEF=1 INPUT_DB=$(TOP_BUILD)/5_3_eco_shift.odb OUTPUT_DB=$@ openroad -no_init -exit flow/top/slice_views.tcl > $(TOP_BUILD)/logs/5_4_views_def.log 2>&1$(dry_mark)
 	@$(TOP_SETTINGS) OUTPUT_DB=$@ openroad -no_init -exit flow/top/slice_views.tcl > $(TOP_BUILD)/logs/5_4_views.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_4_views.log; exit 1; }
 
@@ -321,7 +342,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_3_eco2.odb
+top-eco: $(TOP_BUILD)/5_3_eco_shift.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 picture: $(TOP_BUILD)/picture.png
 
