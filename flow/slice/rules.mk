@@ -303,11 +303,22 @@ $(SLICE_BUILD)/5_3_eco2.odb: $(SLICE_STAMPS)/eco2
 	  INPUT_SPEF=$(SLICE_BUILD)/5_3_eco.spef ECO_MARKERS=$(SLICE_BUILD)/reports/eco1_route_drc.rpt OUTPUT_DB=$@)
 	@cat $(SLICE_BUILD)/reports/eco_summary.txt
 
+# Router vias beside a cell's own V1 cuts, at the rule deck's corner spacing of V1.S.2 (um)
+SLICE_CUT_SETTINGS = CUT_CORNER_SPACING=0.023
+
+$(SLICE_STAMPS)/cuts: $(SLICE_BUILD)/5_3_eco2.odb flow/common/cut_spacing.tcl $(SLICE_LOAD) stamp-always
+	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_LAYER_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_CUT_SETTINGS))
+
+$(SLICE_BUILD)/5_3_cuts.odb: $(SLICE_STAMPS)/cuts
+	$(call slice_stage,5_3_cuts,flow/common/cut_spacing.tcl,$(SLICE_ROUTE_SETTINGS) $(SLICE_GRT_SETTINGS) $(SLICE_DRT_SETTINGS) $(SLICE_CUT_SETTINGS) \
+	  INPUT_DB=$(SLICE_BUILD)/5_3_eco2.odb OUTPUT_DB=$@)
+	@cat $(SLICE_BUILD)/reports/cut_spacing_summary.txt
+
 # The final stage reads the ECO's database. With the coalescer's spot at the lower density, the ECO's
 # router went from 1,390 markers to 0 in six rounds (slice-route-15), where it had not converged on
 # slice-route-13 and -14. A trial can skip the stage on the command line (make SLICE_ECO=0).
 SLICE_ECO ?= 1
-slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_eco2,5_2_route).odb
+slice_final_input = $(SLICE_BUILD)/$(if $(filter 1,$(SLICE_ECO)),5_3_cuts,5_2_route).odb
 
 $(SLICE_STAMPS)/final: $(slice_final_input) flow/common/final.tcl $(SLICE_LOAD) $(SLICE_ASAP7)/rcx_patterns.rules stamp-always
 	$(call stamp,$(SLICE_LOAD_SETTINGS) $(SLICE_CORNER_SETTINGS) $(SLICE_FINAL_SETTINGS))
@@ -392,7 +403,7 @@ slice-place: $(SLICE_BUILD)/3_place.odb
 slice-cts: $(SLICE_BUILD)/4_cts.odb
 slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
-slice-eco: $(SLICE_BUILD)/5_3_eco2.odb
+slice-eco: $(SLICE_BUILD)/5_3_cuts.odb
 slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
 slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib $(SLICE_BUILD)/abstract/l2p_slice_tt.lib
 
