@@ -278,11 +278,14 @@ $(TOP_BUILD)/5_3_eco2.odb: $(TOP_STAMPS)/eco2
 # where the core reset synchronizer runs on clk, so rst_n into it has no hold relation there. In shift the
 # synchronizer runs on ref_clk through the PLL bypass and rst_n is a plain input, and top-route-12 missed
 # its removal check by 10.0 ps at SS. The round reads the shift constraints with scan_en and test_mode held
-# as sign-off holds them, and takes inputs at their budget, since these wires are extracted.
+# as sign-off holds them. Its input margin is the offset of the port budgets' reference register: with
+# both corners in one session the flow picks one register for both (u_dispatch.upd_ready), and leaves the
+# slice views out of the mean arrival, while sign-off picks one a corner. On top-route-12 the flow read
+# rst_n's removal 15.0 ps better than sign-off at SS and 13.8 ps at FF.
 TOP_SHIFT_ECO_SETTINGS = \
   SDC_FILE=constraints/mehsana_l2p_shift.sdc \
   FREE_TEST_PINS= \
-  INPUT_HOLD_MARGIN=0
+  INPUT_HOLD_MARGIN=20
 
 $(TOP_STAMPS)/eco_shift: $(TOP_BUILD)/5_3_eco2.odb flow/common/extract.tcl flow/common/eco.tcl $(TOP_LOAD) \
   constraints/mehsana_l2p_shift.sdc $(TOP_ASAP7)/rcx_patterns.rules stamp-always
