@@ -499,3 +499,23 @@ changed the design or its flow.
      - The step moved ``place4083`` in an ECO of slice-route-17 that was
        stopped for other reasons; slice-route-18 had no such marker, and no
        routed result of the step exists yet
+   * - DR-39
+     - In ``shift`` ``rst_n`` reached both stages of the core reset
+       synchronizer 10.0 ps early for their removal check at SS
+       (top-route-12). The flow's stages read the functional constraints
+       only, where the synchronizer runs on ``clk`` and ``rst_n`` has no hold
+       relation.
+     - high
+     - A hold repair round in ``shift`` on the routed top, after both ECO
+       rounds, with a 20 ps input margin for the flow's budget reference.
+     - Sign-off of top-route-13, slack in ``shift``; flat timing
+   * - DR-40
+     - The router reached an ICGx8DC clock pin through M1 with a VIA12
+       18.5 nm corner to corner from the pin's own V1 (V1.S.2 asks 23 nm),
+       because the technology LEF gives V1 no corner rule (slice-route-19,
+       seen in the top's deck inside ``u_slice2``).
+     - medium
+     - The slice's flow looks for router cuts that close to a cell's cut
+       after its ECO rounds, blocks each and routes its net again.
+     - ``flow/common/cut_spacing.tcl`` on slice-route-20 (one cut found, none
+       left); sign-off drc of slice-route-20 and top-route-13

@@ -1456,6 +1456,24 @@ top runs the stage twice, because in top-route-10 the first round's router
 kept 420 markers on nets that the round had added or resized, and a second
 round that routed those nets again reached none.
 
+Every stage before that reads the functional constraints only, where the
+core reset synchronizer runs on ``clk`` and ``rst_n`` into it has no hold
+relation. In ``shift`` the synchronizer runs on ``ref_clk`` through the PLL
+bypass and ``rst_n`` is a plain input, so the top runs one more round with the
+shift constraints, which repairs hold only. Its inputs take a margin of 20 ps
+for the flow's own reference register of the port budgets, which read
+``rst_n``'s removal 15 ps better than sign-off did on top-route-12.
+
+The technology LEF gives V1 an 18 nm spacing and no corner rule, while the
+kit's rule deck asks for 23 nm from corner to corner between two cuts with M2
+end caps (V1.S.2). The router keeps its rule against the V1 cuts inside the
+scan flops, the clock gates and a few logic cells, and on slice-route-19 it
+reached one clock gate's clock pin through M1 with a cut 18.5 nm from the
+pin's own. After its ECO rounds the slice therefore looks for router cuts
+closer than 23 nm to a cell's cut (``flow/common/cut_spacing.tcl``), puts a V1
+blockage over each, routes its net again and takes the blockages out. The top
+has no such cut.
+
 Verification
 ------------
 
