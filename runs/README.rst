@@ -516,6 +516,26 @@ The records below explain the runs that decided something.
      - 0
      - 1 (deck, inside u_slice2)
      - 3,986
+   * - slice-route-20
+     - 5f5bfad (cut spacing stage), rebuilt and signed off on e0540d3
+     - slice
+     - sign-off: SIGNOFF PASS, 28 passed
+     - +14.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,625
+   * - top-route-13
+     - 21106a8 (shift hold round), rebuilt and signed off on e0540d3
+     - top
+     - sign-off: SIGNOFF OPEN, 28 passed; mutants open at 25 of 30
+     - +23.9
+     - 0
+     - +10.0 (func); +122.3 removal, shift SS
+     - 0
+     - 0
+     - 3,986
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)
      - slice and top
@@ -533,7 +553,7 @@ slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
 slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_, slice-route-18_, top-route-11_,
-slice-route-19_, top-route-12_.
+slice-route-19_, top-route-12_, slice-route-20_, top-route-13_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -586,3 +606,5 @@ slice-route-19_, top-route-12_.
 .. _top-route-11: top-route-11.rst
 .. _slice-route-19: slice-route-19.rst
 .. _top-route-12: top-route-12.rst
+.. _slice-route-20: slice-route-20.rst
+.. _top-route-13: top-route-13.rst

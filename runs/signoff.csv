@@ -15,16 +15,16 @@ l2p_slice,timed_endpoints,38792
 l2p_slice,wire_length_um,501461
 mehsana_l2p,bench_hit_updates_per_kcycle,1000
 mehsana_l2p,bench_one_slice_hit_updates_per_kcycle,1000
-mehsana_l2p,cell_area_um2,3985.63
+mehsana_l2p,cell_area_um2,3985.73
 mehsana_l2p,core_area_um2,38944.7
 mehsana_l2p,die_area_um2,148345
 mehsana_l2p,excepted_endpoints,4228
 mehsana_l2p,exceptions,27
-mehsana_l2p,hold_slack_ns,-0.010027
+mehsana_l2p,hold_slack_ns,0.010044
 mehsana_l2p,max_delays_ns,16
 mehsana_l2p,period_ns,10
-mehsana_l2p,power_mw,268.136
-mehsana_l2p,setup_slack_ns,0.024315
+mehsana_l2p,power_mw,268.137
+mehsana_l2p,setup_slack_ns,0.023931
 mehsana_l2p,synth_cells,21180
 mehsana_l2p,timed_endpoints,23351
-mehsana_l2p,wire_length_um,576976
+mehsana_l2p,wire_length_um,576977

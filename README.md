@@ -8,10 +8,10 @@ hashes updates to the slices, merges their deltas onto a credit-based output, sp
 over AXI4, and holds the APB registers and the control of an integrated PLL. The target is ASAP7 at
 1.0 GHz.
 
-<img src="runs/img/top_route12_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
+<img src="runs/img/top_route13_final.png" width="320" alt="routed top level: four slices with their SRAMs beside the spine, the PLL and its keep-out ring at the south end, and the core clock trunk">
 
-The picture is the routed top level of top-route-12 as `make picture` draws it, with the routed slice
-of slice-route-19 shown in each of its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
+The picture is the routed top level of top-route-13 as `make picture` draws it, with the routed slice
+of slice-route-20 shown in each of its four placements. Cells are drawn as outlines, and fill, tap and decap cells and the power grid are
 left out. The nine SRAM macros of each slice are dark blue, the slices' own cells light grey and the
 spine's cells orange. The PLL is the dark red square at the south end of the spine, inside its hatched
 10 um keep-out ring. The green lines are the routed core clock nets from the PLL output through the
@@ -20,61 +20,60 @@ the spine's registers are not drawn.
 
 ## Status
 
-The slice is signed off. The top is not: it misses one removal check in scan shift by 10 ps, and
-the deck finds one via spacing marker inside a placed slice.
+The slice is signed off. The top passes every check but mutants, which stand at 25 of 30 against
+26, so the top is not signed off.
 
-- The slice, slice-route-19 (flow of 6b98729, RTL of 7e8c8a8), gives SIGNOFF PASS, sign-off on
-  be7c424. Its clock gates now drive at most 16 registers, which took the worst clock pin at TT
-  from 70.8 ps to 37.3 ps.
-- The top, top-route-12, carries the repairs of the STATUS.IDLE gap and of a `presetn` during a PLL
-  load, and its functional constraints time the PLL's BYPASS input (RTL and constraints of 507ec43;
-  its run record lists each change with its reason). Its sign-off on be7c424 fails slack on one
-  class: in `shift`, `rst_n` reaches the two stages of the core reset synchronizer 10.0 ps early
-  for their removal check at SS (8.3 ps at TT, 5.8 ps at FF). The flow gives `rst_n` no shift-mode
-  hold relation, because its synchronizer runs on `clk` in `func` and on `ref_clk` through the PLL
-  bypass in `shift`, so no stage repaired it. The deck also found one V1.S.2 marker (23 nm
-  corner-to-corner spacing of two V1 cuts) inside `u_slice2`, at a point that the slice's own
-  sign-off did not draw. The levels check itself passed, and the mutants stand at 25 of 30 (83.3%
-  against 85%) with arguments in `signoff/pending`.
-- Flat timing on the two sign-off folders meets every functional target, all 23 configuration
-  inputs of the PLL included, and fails the same shift-mode removal by 7.8 ps. Insertion delay and
-  skew pass (424.2 to 498.1 ps, 73.9 ps).
+- The slice, slice-route-20, gives SIGNOFF PASS (sign-off on e0540d3). It is slice-route-19's
+  layout (flow of 6b98729, RTL of 7e8c8a8) with one router via moved by the cut spacing stage,
+  because the top's rule deck had found a V1 cut 18.5 nm corner to corner from a clock gate's own
+  cut, where V1.S.2 asks 23 nm.
+- The top, top-route-13, is top-route-12's layout (RTL and constraints of 507ec43) with a hold
+  repair round in `shift`, which put one delay cell on `rst_n` ahead of the core reset
+  synchronizer. Its sign-off on e0540d3 ends SIGNOFF OPEN, with 28 checks passed and the mutants
+  open. The arguments for the five survivors stand in `signoff/pending`. Three need slice inputs
+  that the spine never produces, one only makes a counter copy arrive earlier, and one repeats a
+  term of the core reset that another source already holds.
+- Both levels were built again from synthesis on e0540d3 after the machine was replaced, in the
+  order and at the thread counts of the first build, and every stage summary, router count and the
+  picture came out the same. The sign-offs and own checks below are those of the rebuild.
+- Flat timing on the two sign-off folders meets every target, all 23 configuration inputs of the
+  PLL included, in `func` and `shift`. Insertion delay, skew, IR per rail, SLVT share and scan
+  shift pass. The slice views still read some slice pins up to 2.4 ps better than flat timing
+  does, which the own check counts as a miss.
 
-The open items stand in `signoff/pending` with their figures and causes. The next work is a scripted
-ECO on the routed top that delays `rst_n` ahead of the two synchronizer stages, the diagnosis of the
-V1 marker in the slice, then both sign-offs again.
+The open items stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-12 (be7c424 sign-off) |
-| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-19 (be7c424 sign-off), bench-depth on 55f5734 |
-| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16 (with status_idle and reset_apb_pll_load), on RTL and, in gate simulation, on both netlists | slice-route-19, top-route-12 (both be7c424 sign-off) |
-| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-19, top-route-12 (both be7c424 sign-off) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 25 of 30 (missed, the five survivors argued unreachable at the ports, pending) and 17 of 20 | slice-route-19, top-route-12 (both be7c424 sign-off) |
-| slice setup and hold, routed, sign-off | 0 | setup +14.6 ps at SS, hold +8.1 ps at FF; skew 53.4 ps and insertion 278.4 ps at SS (sign-off) | slice-route-19 (be7c424 sign-off) |
-| slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-19 (be7c424 sign-off) |
-| slice clock-pin slew at TT | at most 60 ps | 37.3 ps, no pin over (at most 16 registers a clock gate) | slice-route-19 (be7c424 sign-off) |
-| slice detailed route violations | 0 | 0 after 8 iterations (50.8 min at 8 threads beside the top's router), 0 after both ECO rounds; at sign-off no router marker, short or open, and no deck marker | slice-route-19 (be7c424 sign-off) |
-| top setup WNS at SS, func, sign-off | 0 | +24.3 ps | top-route-12 (be7c424 sign-off) |
-| top hold WNS at FF, sign-off | 0 | +10.1 ps in func; shift removal -10.0 ps at SS, -5.8 ps at FF from rst_n to the core reset synchronizer (missed, pending) | top-route-12 (be7c424 sign-off) |
-| top global route overflow | 0 | 0 | top-route-12 (stage scripts of 507ec43) |
-| top detailed route violations | 0 | 0 after 10 iterations (94.3 min beside the slice's router), 0 after each ECO round; at sign-off no router marker, short or open; the deck finds one V1.S.2 marker inside u_slice2 (missed, pending) | top-route-12 (be7c424 sign-off) |
-| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 424.2 to 498.1 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-12 (be7c424 sign-off) with slice-route-19 (be7c424 sign-off) |
-| skew | at most 100 ps | 73.9 ps flat over 39,448 registers and 36 SRAMs: 61.9 ps inside each slice, 51.2 ps in the spine | top-route-12 with slice-route-19 (both be7c424 sign-off) |
-| PLL configuration paths, setup and hold | 0 | all 23 inputs timed in func, BYPASS included (46 checks at SS, 23 at FF); worst hold +276.3 ps at FF (REFDIV[4]), BYPASS +285.6 ps; flat on the sign-off folders | top-route-12 with slice-route-19 (both be7c424 sign-off) |
-| flat timing on extracted parasitics | met | func setup +14.6 ps at SS, hold +26.7 ps at SS and +8.1 ps at FF, no pin over its slew limit; shift hold -7.8 ps at SS at the two stages of the core reset synchronizer (missed, pending) (scripts/flat_timing.tcl) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
-| slice views no more optimistic than flat timing | 0 ps at every slice pin | 2.4 ps at SS setup (inputs) and 2.1 ps at FF hold (outputs) (missed) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
-| slice utilization | 53% | 52.1% at placement, 54.3% at sign-off (7,625 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-19 (be7c424 sign-off) |
-| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-19 (be7c424 sign-off) |
+| hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-13 (e0540d3 sign-off) |
+| hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-20 (e0540d3 sign-off), bench-depth on 55f5734 |
+| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16 (with status_idle and reset_apb_pll_load), on RTL and, in gate simulation, on both netlists | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 25 of 30 (missed, pending; the five survivors are argued to change nothing at the ports) and 17 of 20 | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| slice setup and hold, routed, sign-off | 0 | setup +14.6 ps at SS, hold +8.1 ps at FF; skew 53.4 ps and insertion 278.4 ps at SS (sign-off) | slice-route-20 (e0540d3 sign-off) |
+| slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-20 (e0540d3 sign-off) |
+| slice clock-pin slew at TT | at most 60 ps | 37.3 ps, no pin over (at most 16 registers a clock gate) | slice-route-20 (e0540d3 sign-off) |
+| slice detailed route violations | 0 | 0 after 8 iterations (21.7 min at 8 threads beside the top's router), 0 after both ECO rounds and the cut spacing stage; at sign-off no router marker, short or open, and no deck marker | slice-route-20 (e0540d3 sign-off) |
+| top setup WNS at SS, func, sign-off | 0 | +23.9 ps | top-route-13 (e0540d3 sign-off) |
+| top hold WNS at FF, sign-off | 0 | +10.0 ps in func; shift hold +8.1 ps at FF, and the removal of the core reset synchronizer from rst_n +122.3 ps at SS, +53.9 ps at FF | top-route-13 (e0540d3 sign-off) |
+| top global route overflow | 0 | 0 | top-route-13 (stage scripts of 507ec43, rebuilt on e0540d3) |
+| top detailed route violations | 0 | 0 after 10 iterations (39.6 min at 7 threads beside the slice's router), 0 after each of the three ECO rounds; at sign-off no router marker, short or open, and no deck marker | top-route-13 (e0540d3 sign-off) |
+| insertion delay, PLL pin to every core flop and SRAM | at most 595 ps | 424.2 to 498.1 ps at SS, flat on the sign-off folders (scripts/clock_tree.tcl) | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| skew | at most 100 ps | 73.9 ps flat over 39,448 registers and 36 SRAMs: 61.9 ps inside each slice, 51.2 ps in the spine | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| PLL configuration paths, setup and hold | 0 | all 23 inputs timed in func, BYPASS included (46 checks at SS, 23 at FF); worst hold +276.3 ps at FF (REFDIV[4]), BYPASS +285.6 ps; flat on the sign-off folders | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| flat timing on extracted parasitics | met | func setup +14.6 ps at SS, hold +26.7 ps at SS and +8.1 ps at FF, no pin over its slew limit; shift hold +30.7 ps at SS and +8.1 ps at FF, the core reset synchronizer's removal +124.2 ps at SS (scripts/flat_timing.tcl) | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| slice views no more optimistic than flat timing | 0 ps at every slice pin | 2.4 ps at SS setup (inputs) and 2.1 ps at FF hold (outputs) (missed, pending) | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| slice utilization | 53% | 52.1% at placement, 54.3% at sign-off (7,625 um2 of cells and 6,320 um2 of macros in 25,885 um2 of core) | slice-route-20 (e0540d3 sign-off) |
+| slice aspect ratio and outline | 1.5:1, die at most 29,040 um2 | die 132.408 x 198.180 um (26,241 um2), core 131.328 x 197.100 um, 1.50 | slice-route-20 (e0540d3 sign-off) |
 | plain channels in a slice | at most 12 um | held (floorplan check); outer logic channel 12.1 um, macro row gaps 6.05 um | slice-route-15 (4a4d54c) |
-| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks on the final databases | slice-route-19 (6b98729 flow), top-route-12 (507ec43 and 63c9f93 flow) |
-| SLVT share of cells | at most 28% | 0% of 218,201 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-12 with slice-route-19 (both be7c424 sign-off) |
-| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,341 at coalescer depth 16 with the delta queue | slice-route-19 (be7c424 sign-off) |
-| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,185 | top-route-12 (be7c424 sign-off) |
-| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh on the sign-off netlists) | slice-route-19, top-route-12 (both be7c424 sign-off) |
-| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (63.8 mW on the workload); top 1.49% (sign-off, with the bump feed points); across the levels VDD 1.81% from bump to slice cell and VDDPLL 0.59% of 2% (scripts/ir_rails.py) | slice-route-19, top-route-12 (both be7c424 sign-off) |
+| routing layers | slice M1-M5, top M1-M7, power M8-M9 | set in the flow and held by the floorplan checks on the final databases | slice-route-20, top-route-13 (both rebuilt on e0540d3) |
+| SLVT share of cells | at most 28% | 0% of 218,202 cells (the top once and four slices; scripts/vt_share.tcl on the sign-off netlists) | top-route-13 with slice-route-20 (both e0540d3 sign-off) |
+| slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,341 at coalescer depth 16 with the delta queue | slice-route-20 (e0540d3 sign-off) |
+| spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,180 | top-route-13 (e0540d3 sign-off) |
+| scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh on the sign-off netlists) | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (63.8 mW on the workload); top 1.49% (sign-off, with the bump feed points); across the levels VDD 1.81% from bump to slice cell and VDDPLL 0.59% of 2% (scripts/ir_rails.py) | slice-route-20, top-route-13 (both e0540d3 sign-off) |
 
 The slice's cell count is about twice the plan, because every flop is a scan flop, the tracker
 keeps sixteen 80-bit held updates, and the delta queue holds 14 pairs. The specification's section on
