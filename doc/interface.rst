@@ -1109,10 +1109,9 @@ The counters count as follows:
   the number of updates that reached the slice, and replays after a fill are
   not counted again.
 * CORRECTED_s counts old entries with a single error, and tag words with a
-  single error once for each lookup that uses them. The replay of a held
-  update reads the tag word as a lookup does, and counts a corrected word
-  too. A corrected tag word is not rewritten, so it counts again at each
-  lookup in that set until a fill writes the set's tag word.
+  single error at each read by a lookup, a replay or a fill, but not by a
+  flush walk. A corrected tag word is not rewritten, so it counts again at
+  each such read until a fill writes the set's tag word.
 * UNCORRECTABLE_s counts old entries and tag words with an uncorrectable
   error.
 * DROPPED_s counts dropped updates, plus one for every dirty line that is
@@ -1279,7 +1278,10 @@ Where requests meet
        *n* is the number of updates held for the line (1 when only the
        update that missed is held, at most 16). The window is longer while
        the slice's error log cannot take a record. An update transferred
-       after the window starts a new fill.
+       after the window starts a new fill. An update that the spine still
+       holds for its slice when the response arrives (``upd_ready`` low from
+       its transfer until then) is likewise dropped with the failure or
+       starts a new fill.
    * - Fill of a line whose write-back is outstanding
      - The read waits for the write response.
    * - Two slices requesting the AXI master

@@ -650,7 +650,8 @@ operation writes the way state. A later update then misses and reads the
 DRAM image, which is the line's content after the failure. An uncorrectable
 tag word is handled as on a lookup, so both ways are invalidated and their
 dirty lines are dropped and counted. A corrected tag word is used but not
-counted, because CORRECTED counts lookups and the walk is not one.
+counted, because CORRECTED counts tag reads by lookups, replays and fills,
+and the walk is none of these.
 
 The coalescer closes every entry while the flush lasts, including the entries
 that replays create during the drain, so every held delta leaves as credits

@@ -709,7 +709,7 @@ module slice_rmw_pipeline
     s4_unmap <= s3_unmap;
   end
 
-  // Events; CORRECTED counts lookups, so the walk's tag reads leave it alone
+  // Events; CORRECTED skips the walk's tag reads
   logic [1:0] dropped_ways;
 
   assign dropped_ways = invalidate ? (s3_ways_valid_now & s3_dirty_ways) : 2'b00;
