@@ -70,7 +70,7 @@ coverage:
 # Constraints and taps before routing: the placed slice, and the top's netlist against the placed slice's
 # abstract
 signoff-early:
-	$(MAKE) slice-place slice-abstract top-synth SLICE_ABSTRACT_STAGE=place
+	$(MAKE) slice-place slice-abstract top-synth SLICE_ABSTRACT_STAGE=place TOP_LAYOUT_VIEWS=$(BUILD)/slice/abstract
 	signoff run signoff/l2p_slice.toml --early $(BUILD)/slice/3_place.odb --out $(BUILD)/signoff/l2p_slice.early
 	signoff run signoff/mehsana_l2p.toml --early $(BUILD)/top/synth.v --out $(BUILD)/signoff/mehsana_l2p.early
 
@@ -78,17 +78,38 @@ reset-xcheck:
 	scripts/xcheck_reset.sh
 
 # Both levels from RTL to GDS, every sign-off check, then the project's own checks. It takes hours, so it
-# runs outside CI. The slice's sign-off runs beside the top's layout, and must stand under
-# build/signoff/l2p_slice, where the top's levels check reads it.
+# runs outside CI. The top is laid out to detailed route over the slice's clock-tree views while the slice
+# routes, and its ECO rounds and final stage read the routed slice's views. Every stage runs at a fixed
+# thread count, whatever THREADS says, because the detailed router gives another layout at another count.
+# These are the counts that built slice-route-20 and top-route-13, whose margins at the top are small
+# (static drop 1.49% against 1.5%), so another layout need not pass. The slice's sign-off runs beside the
+# top's ECO rounds, and must stand under build/signoff/l2p_slice, where the top's levels check reads it.
 signoff:
-	$(MAKE) slice-final
-	$(MAKE) -j 4 slice-abstract SLICE_ABSTRACT_STAGE=final
-	$(MAKE) -j 2 signoff-slice top-final SLICE_ABSTRACT_STAGE=final
-	signoff run signoff/mehsana_l2p.toml --out $(BUILD)/signoff/mehsana_l2p
+	$(MAKE) slice-cts THREADS=8
+	$(MAKE) -j 4 slice-abstract-cts THREADS=4
+	$(MAKE) -j 2 signoff-slice-layout signoff-top-route
+	$(MAKE) -j 2 signoff-slice signoff-top-layout
+	signoff run signoff/mehsana_l2p.toml -j 10 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mehsana_l2p
 	$(MAKE) -k own-checks
 
+signoff-slice-layout:
+	$(MAKE) $(BUILD)/slice/5_3_eco2.odb THREADS=8
+	$(MAKE) slice-final THREADS=4
+	$(MAKE) -j 4 slice-abstract THREADS=3
+
+# The slice's clock-tree views are taken as they are, so that this make leaves the slice's files to the
+# one beside it
+signoff-top-route:
+	$(MAKE) top-route THREADS=7 $(addprefix -o $(BUILD)/slice/abstract_cts/,l2p_slice.lef l2p_slice_ss.lib l2p_slice_ff.lib)
+
+signoff-top-layout:
+	$(MAKE) $(BUILD)/top/5_3_eco2.odb THREADS=8
+	$(MAKE) top-eco THREADS=4
+	$(MAKE) top-final picture THREADS=8
+
+# make signoff SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv
 signoff-slice:
-	signoff run signoff/l2p_slice.toml --out $(BUILD)/signoff/l2p_slice
+	signoff run signoff/l2p_slice.toml -j 5 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/l2p_slice
 
 # Targets that the sign-off command does not measure, on the signed-off layouts and their parasitics.
 # Each is a target of its own, so that `make -k own-checks` reports every one.
@@ -129,4 +150,5 @@ layout-checks:
 	$(MAKE) signoff-early
 	$(MAKE) slice-check
 
-.PHONY: help signoff-function signoff-function-slice signoff-function-top layout-checks coverage signoff-early reset-xcheck test signoff signoff-slice own-checks stamp-always
+.PHONY: help signoff-function signoff-function-slice signoff-function-top layout-checks coverage signoff-early reset-xcheck test signoff \
+  signoff-slice-layout signoff-top-route signoff-top-layout signoff-slice own-checks stamp-always

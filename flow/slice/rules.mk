@@ -341,21 +341,22 @@ $(SLICE_BUILD)/6_final.gds: $(SLICE_STAMPS)/gds
 	  "$(SLICE_LAYOUTS)" \
 	  'fakeram_256x64' > $(SLICE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/6_gds.log; exit 1; }$(dry_mark)
 
-# Abstract, one session a corner: of the routed slice (the default) for the top's layout and sign-off,
-# of the placed slice (SLICE_ABSTRACT_STAGE=place) for the top's early checks in CI, or of the slice
-# with its clock tree (SLICE_ABSTRACT_STAGE=cts) for trials of the top's layout while the slice routes.
-# All three have the same outline, pins and obstructions.
+# Abstract, one session a corner: of the routed slice (the default) for the top's ECO rounds, final stage
+# and sign-off, of the placed slice (SLICE_ABSTRACT_STAGE=place) for the top's early checks in CI, or of
+# the slice with its clock tree (SLICE_ABSTRACT_STAGE=cts). The top's layout stages up to detailed route
+# read the clock-tree views from a folder of their own (abstract_cts), so that the top is laid out while
+# the slice routes. All of them have the same outline, pins and obstructions.
 SLICE_ABSTRACT_STAGE ?= final
-slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(SLICE_ABSTRACT_STAGE)),3_place,$(if $(filter cts,$(SLICE_ABSTRACT_STAGE)),4_cts,6_final)).odb
+slice_abstract_db = $(SLICE_BUILD)/$(if $(filter place,$(1)),3_place,$(if $(filter cts,$(1)),4_cts,6_final)).odb
 # Every view carries the cell libraries' slew limit of 320 ps at its pins. In the flat timing of
 # top-route-8 with slice-route-14, 228 slice input buffers saw more than that (up to 831 ps at SS), which
 # the top's repair and sign-off had not seen at the model's pins. The slow view takes its setup values at
 # an input transition of 150 ps, because the first cell inside ran 55 ps slower than the model said on a
 # 233 ps input (flat timing of the same pair). The fast view keeps the ideal input, which is the harder
 # case for hold.
-slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_TREE_BUILT=1) \
-  $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules) \
-  $(if $(filter place,$(SLICE_ABSTRACT_STAGE)),,CLOCK_RC_LAYER=M5)
+slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(1)),,CLOCK_TREE_BUILT=1) \
+  $(if $(filter final,$(1)),RCX_RULES=$(SLICE_ASAP7)/rcx_patterns.rules) \
+  $(if $(filter place,$(1)),,CLOCK_RC_LAYER=M5)
 # The routed slice's views are timed again with the derates, which write_timing_model sets aside
 # (22 ps of the fill response input's setup in top-route-10), as tables over the data transitions that
 # the top gives the pins, with the clock edge inside at the end of its range that favours neither check.
@@ -366,36 +367,42 @@ slice_abstract_settings = ABSTRACT_MAX_TRANSITION=320 $(if $(filter place,$(SLIC
 # about 20 ps, and with 100 ps at SS the views read every input 9.5 to 11.7 ps better than flat
 # timing of top-route-11 did.
 SLICE_VIEW_GRID = ABSTRACT_INPUT_TRANSITION="20 50 100 160 240 320"
-slice_view_settings = $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_VIEW_GRID) \
+slice_view_settings = $(if $(filter final,$(2)),$(SLICE_VIEW_GRID) \
   ABSTRACT_CLOCK_TRANSITION="0 320",$(if $(filter SS,$(1)),ABSTRACT_INPUT_TRANSITION=150))
-slice_abstract_inputs = $(slice_abstract_db) flow/common/abstract.tcl flow/common/abstract_retime.tcl $(call slice_load,$(1)) \
-  $(if $(filter final,$(SLICE_ABSTRACT_STAGE)),$(SLICE_ASAP7)/rcx_patterns.rules)
+slice_abstract_inputs = $(call slice_abstract_db,$(2)) flow/common/abstract.tcl flow/common/abstract_retime.tcl \
+  $(call slice_load,$(1)) $(if $(filter final,$(2)),$(SLICE_ASAP7)/rcx_patterns.rules)
 slice_abstract_stamp = $(call stamp,CORNERS=$(1) $(filter DESIGN=%,$(SLICE_FLOORPLAN_SETTINGS)) $(SLICE_LOAD_SETTINGS) \
   $(call slice_corner_settings,$(1)) $(2))
 
-$(SLICE_STAMPS)/abstract_lef: $(call slice_abstract_inputs,SS) stamp-always
-	$(call slice_abstract_stamp,SS)
+# The LEF and the three Liberty views of one stage in one folder: $(1) folder name, $(2) stage
+define slice_views
+$(SLICE_STAMPS)/$(1)_lef: $(call slice_abstract_inputs,SS,$(2)) stamp-always
+	$$(call slice_abstract_stamp,SS)
 
-$(SLICE_BUILD)/abstract/l2p_slice.lef: $(SLICE_STAMPS)/abstract_lef
-	$(call slice_stage,abstract_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) ABSTRACT_LEF=$@)
+$(SLICE_BUILD)/$(1)/l2p_slice.lef: $(SLICE_STAMPS)/$(1)_lef
+	$$(call slice_stage,$(1)_lef,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(call slice_abstract_db,$(2)) ABSTRACT_LEF=$$@)
 
-$(SLICE_STAMPS)/abstract_ss: $(call slice_abstract_inputs,SS) stamp-always
-	$(call slice_abstract_stamp,SS,$(slice_abstract_settings) $(call slice_view_settings,SS))
+$(SLICE_STAMPS)/$(1)_ss: $(call slice_abstract_inputs,SS,$(2)) stamp-always
+	$$(call slice_abstract_stamp,SS,$(call slice_abstract_settings,$(2)) $(call slice_view_settings,SS,$(2)))
 
-$(SLICE_BUILD)/abstract/l2p_slice_ss.lib: $(SLICE_STAMPS)/abstract_ss
-	$(call slice_stage,abstract_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,SS) ABSTRACT_LIB=$@)
+$(SLICE_BUILD)/$(1)/l2p_slice_ss.lib: $(SLICE_STAMPS)/$(1)_ss
+	$$(call slice_stage,$(1)_ss,flow/common/abstract.tcl,CORNERS=SS INPUT_DB=$(call slice_abstract_db,$(2)) $(call slice_abstract_settings,$(2)) $(call slice_view_settings,SS,$(2)) ABSTRACT_LIB=$$@)
 
-$(SLICE_STAMPS)/abstract_ff: $(call slice_abstract_inputs,FF) stamp-always
-	$(call slice_abstract_stamp,FF,$(slice_abstract_settings) $(call slice_view_settings,FF))
+$(SLICE_STAMPS)/$(1)_ff: $(call slice_abstract_inputs,FF,$(2)) stamp-always
+	$$(call slice_abstract_stamp,FF,$(call slice_abstract_settings,$(2)) $(call slice_view_settings,FF,$(2)))
 
-$(SLICE_BUILD)/abstract/l2p_slice_ff.lib: $(SLICE_STAMPS)/abstract_ff
-	$(call slice_stage,abstract_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,FF) ABSTRACT_LIB=$@)
+$(SLICE_BUILD)/$(1)/l2p_slice_ff.lib: $(SLICE_STAMPS)/$(1)_ff
+	$$(call slice_stage,$(1)_ff,flow/common/abstract.tcl,CORNERS=FF INPUT_DB=$(call slice_abstract_db,$(2)) $(call slice_abstract_settings,$(2)) $(call slice_view_settings,FF,$(2)) ABSTRACT_LIB=$$@)
 
-$(SLICE_STAMPS)/abstract_tt: $(call slice_abstract_inputs,TT) stamp-always
-	$(call slice_abstract_stamp,TT,$(slice_abstract_settings) $(call slice_view_settings,TT))
+$(SLICE_STAMPS)/$(1)_tt: $(call slice_abstract_inputs,TT,$(2)) stamp-always
+	$$(call slice_abstract_stamp,TT,$(call slice_abstract_settings,$(2)) $(call slice_view_settings,TT,$(2)))
 
-$(SLICE_BUILD)/abstract/l2p_slice_tt.lib: $(SLICE_STAMPS)/abstract_tt
-	$(call slice_stage,abstract_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(slice_abstract_db) $(slice_abstract_settings) $(call slice_view_settings,TT) ABSTRACT_LIB=$@)
+$(SLICE_BUILD)/$(1)/l2p_slice_tt.lib: $(SLICE_STAMPS)/$(1)_tt
+	$$(call slice_stage,$(1)_tt,flow/common/abstract.tcl,CORNERS=TT INPUT_DB=$(call slice_abstract_db,$(2)) $(call slice_abstract_settings,$(2)) $(call slice_view_settings,TT,$(2)) ABSTRACT_LIB=$$@)
+endef
+
+$(eval $(call slice_views,abstract,$(SLICE_ABSTRACT_STAGE)))
+$(eval $(call slice_views,abstract_cts,cts))
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_2_pdn.odb $(SLICE_BUILD)/abstract/l2p_slice_floorplan.lef
@@ -405,7 +412,8 @@ slice-grt: $(SLICE_BUILD)/5_1_grt.odb
 slice-route: $(SLICE_BUILD)/5_2_route.odb
 slice-eco: $(SLICE_BUILD)/5_3_cuts.odb
 slice-final: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds
-slice-abstract: $(SLICE_BUILD)/abstract/l2p_slice.lef $(SLICE_BUILD)/abstract/l2p_slice_ss.lib $(SLICE_BUILD)/abstract/l2p_slice_ff.lib $(SLICE_BUILD)/abstract/l2p_slice_tt.lib
+slice-abstract: $(addprefix $(SLICE_BUILD)/abstract/,l2p_slice.lef l2p_slice_ss.lib l2p_slice_ff.lib l2p_slice_tt.lib)
+slice-abstract-cts: $(addprefix $(SLICE_BUILD)/abstract_cts/,l2p_slice.lef l2p_slice_ss.lib l2p_slice_ff.lib l2p_slice_tt.lib)
 
 # Floorplan and scan targets on the placed slice
 SLICE_CHECK_DB ?= $(SLICE_BUILD)/3_place.odb
@@ -413,7 +421,8 @@ slice-check: $(SLICE_CHECK_DB)
 	@$(SLICE_SETTINGS) PLACED_DB=$(SLICE_CHECK_DB) \
 	  openroad -no_init -exit scripts/check_slice_floorplan.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract slice-abstract-cts \
+  slice-check
 
 # Any OpenROAD script on a slice database with the stage settings, for reports: make slice-tcl SCRIPT=... DB=...
 slice-tcl:

@@ -14,13 +14,18 @@ TOP_SDC := constraints/mehsana_l2p_func.sdc constraints/mehsana_l2p_common.tcl /
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Views of the routed slice (SLICE_ABSTRACT_STAGE, in the slice's rules), one file a corner
+# Views of the slice, one file a corner. The stages up to detailed route read the views of the slice with
+# its clock tree (TOP_LAYOUT_VIEWS), so that the top is laid out while the slice routes. The ECO rounds,
+# the final stage, sign-off and the hand-off views read those of the routed slice (SLICE_ABSTRACT, of
+# SLICE_ABSTRACT_STAGE in the slice's rules).
 SLICE_ABSTRACT ?= $(BUILD)/slice/abstract
 SLICE_LEF ?= $(SLICE_ABSTRACT)/l2p_slice.lef
 SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/l2p_slice_ss.lib
 SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/l2p_slice_ff.lib
+TOP_LAYOUT_VIEWS ?= $(BUILD)/slice/abstract_cts
 
-# Cell libraries of the synthesis Vt flavours, the slice abstract and the PLL, at each corner
+# Cell libraries of the synthesis Vt flavours, the slice abstract and the PLL, at each corner; $(2) names
+# the folder of the slice views where they are not the routed slice's
 TOP_VTS := $(patsubst %VT,%,$(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/top/config.mk))
 top_libs = $(foreach vt,$(TOP_VTS),\
   $(TOP_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -28,28 +33,36 @@ top_libs = $(foreach vt,$(TOP_VTS),\
   $(TOP_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(TOP_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(TOP_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
-  $(SLICE_LIB_$(1)) views/clk_pll_$(shell echo $(1) | tr A-Z a-z).lib
-TOP_LEFS = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VTS),$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF) views/clk_pll.lef
+  $(if $(2),$(2)/l2p_slice_$(shell echo $(1) | tr A-Z a-z).lib,$(SLICE_LIB_$(1))) views/clk_pll_$(shell echo $(1) | tr A-Z a-z).lib
+top_lefs = $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_VTS),$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(1) views/clk_pll.lef
+TOP_LEFS = $(call top_lefs,$(SLICE_LEF))
+TOP_LAYOUT_LEFS = $(call top_lefs,$(TOP_LAYOUT_VIEWS)/l2p_slice.lef)
 
 # Files that load.tcl reads in every OpenROAD stage
 TOP_LOAD = flow/common/load.tcl $(TOP_SDC) $(TOP_ASAP7)/setRC.tcl $(call top_libs,SS) $(call top_libs,FF)
+TOP_LAYOUT_LOAD = flow/common/load.tcl $(TOP_SDC) $(TOP_ASAP7)/setRC.tcl $(call top_libs,SS,$(TOP_LAYOUT_VIEWS)) \
+  $(call top_libs,FF,$(TOP_LAYOUT_VIEWS))
 
 # Settings by stage
 
 # Synthesis
-TOP_SYNTH_SETTINGS = DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SS)
+TOP_SYNTH_SETTINGS = DONT_USE_CELLS="$(TOP_DONT_USE)" SLICE_LEF=$(TOP_LAYOUT_VIEWS)/l2p_slice.lef \
+  SLICE_LIB_SLOW=$(TOP_LAYOUT_VIEWS)/l2p_slice_ss.lib
 
 # Every OpenROAD stage: constraints, libraries, wire RC and cells kept out
-TOP_LOAD_SETTINGS = \
+top_load_settings = \
   SDC_FILE=constraints/mehsana_l2p_func.sdc \
-  LIB_FILES_SS="$(strip $(call top_libs,SS))" \
-  LIB_FILES_FF="$(strip $(call top_libs,FF))" \
+  LIB_FILES_SS="$(strip $(call top_libs,SS,$(1)))" \
+  LIB_FILES_FF="$(strip $(call top_libs,FF,$(1)))" \
   SET_RC_TCL=$(TOP_ASAP7)/setRC.tcl \
   DONT_USE="$(TOP_DONT_USE)" \
   FREE_TEST_PINS="scan_en"
+TOP_LOAD_SETTINGS = $(call top_load_settings)
+TOP_LAYOUT_LOAD_SETTINGS = $(call top_load_settings,$(TOP_LAYOUT_VIEWS))
 
 # Cell, slice and PLL abstracts, which the floorplan and the slice view swap read
 TOP_LEF_SETTINGS = LEF_FILES="$(TOP_LEFS)"
+TOP_LAYOUT_LEF_SETTINGS = LEF_FILES="$(TOP_LAYOUT_LEFS)"
 
 # Floorplan; the placement repair reads the tap cell too
 TOP_FLOORPLAN_SETTINGS = \
@@ -91,7 +104,7 @@ TOP_CTS_SETTINGS = \
   SLICE_BRANCH_BUFFER=BUFx12f_ASAP7_75t_$(firstword $(TOP_VTS)) \
   SPINE_TAP_HEIGHT=50 \
   CLOCK_BALANCE_TCL=flow/top/balance_spine.tcl \
-  SLICE_TIMING_MODEL=$(SLICE_LIB_SS) \
+  SLICE_TIMING_MODEL=$(TOP_LAYOUT_VIEWS)/l2p_slice_ss.lib \
   BALANCE_CORNER=SS \
   SLICE_TRIM_BUFFERS="$(addsuffix _ASAP7_75t_$(firstword $(TOP_VTS)),BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4)" \
   SLICE_PIN_TOLERANCE=1 \
@@ -131,9 +144,7 @@ TOP_RCX_SETTINGS = $(filter RCX_RULES=%,$(TOP_FINAL_SETTINGS))
 
 # Every stage is given the settings up to placement, and the stages from the clock tree on also those
 # after it. Each stage's stamp holds only the groups that its scripts read.
-TOP_SETTINGS = \
-  $(TOP_LOAD_SETTINGS) \
-  $(TOP_LEF_SETTINGS) \
+TOP_STAGE_SETTINGS = \
   $(TOP_FLOORPLAN_SETTINGS) \
   $(TOP_LAYER_SETTINGS) \
   $(TOP_SCAN_SETTINGS) \
@@ -141,6 +152,8 @@ TOP_SETTINGS = \
   $(TOP_STITCH_SETTINGS) \
   $(TOP_PLACE_SETTINGS) \
   REPORT_DIR=$(TOP_BUILD)/reports
+TOP_SETTINGS = $(TOP_LOAD_SETTINGS) $(TOP_LEF_SETTINGS) $(TOP_STAGE_SETTINGS)
+TOP_LAYOUT_SETTINGS = $(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_LAYOUT_LEF_SETTINGS) $(TOP_STAGE_SETTINGS)
 TOP_ROUTE_SETTINGS = \
   $(TOP_CONSTRAINT_SETTINGS) \
   $(TOP_CTS_SETTINGS) \
@@ -150,12 +163,14 @@ TOP_ROUTE_SETTINGS = \
   $(TOP_FINAL_SETTINGS)
 # Stages from the clock tree on load the constraints with their own settings
 TOP_ROUTE_LOAD_SETTINGS = $(TOP_LOAD_SETTINGS) $(TOP_CONSTRAINT_SETTINGS)
+TOP_LAYOUT_ROUTE_LOAD_SETTINGS = $(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_CONSTRAINT_SETTINGS)
 
-# One OpenROAD stage: $(1) name, $(2) script, $(3) inputs and outputs
+# One OpenROAD stage: $(1) name, $(2) script, $(3) inputs and outputs, $(4) the settings where they are
+# the layout stages'
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports$(dry_mark)
 	@echo "top $(1)"
-	@$(TOP_SETTINGS) $(3) /usr/bin/time -f '$(1): %e s elapsed, %M kB peak' -o $(TOP_BUILD)/logs/$(1).time \
+	@$(or $(4),$(TOP_SETTINGS)) $(3) /usr/bin/time -f '$(1): %e s elapsed, %M kB peak' -o $(TOP_BUILD)/logs/$(1).time \
 	  openroad -no_init -threads $(THREADS) -exit $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 	@! grep -q '^Error' $(TOP_BUILD)/logs/$(1).log
@@ -164,7 +179,8 @@ endef
 
 # Synthesis
 # make -n runs the ORFS make of the recipe as well, so the log folder is made in a dry run too
-$(TOP_STAMPS)/synth: $(TOP_RTL_FILES) $(TOP_SDC) flow/top/config.mk $(SLICE_LEF) $(SLICE_LIB_SS) \
+$(TOP_STAMPS)/synth: $(TOP_RTL_FILES) $(TOP_SDC) flow/top/config.mk $(TOP_LAYOUT_VIEWS)/l2p_slice.lef \
+  $(TOP_LAYOUT_VIEWS)/l2p_slice_ss.lib \
   views/clk_pll.lef views/clk_pll_ss.lib stamp-always
 	$(call stamp,$(TOP_SYNTH_SETTINGS) FLOW_HOME=$(FLOW_HOME))
 
@@ -181,68 +197,68 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
 	@grep -m1 ' cells$$' $(TOP_BUILD)/reports/synth_stat.txt
 
 # Floorplan, power grid and bump feed points
-$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.toml $(TOP_LOAD) \
-  $(TOP_LEFS) $(TOP_ASAP7)/openRoad/make_tracks.tcl stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_LEF_SETTINGS) $(TOP_FLOORPLAN_SETTINGS))
+$(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/bumps.toml $(TOP_LAYOUT_LOAD) \
+  $(TOP_LAYOUT_LEFS) $(TOP_ASAP7)/openRoad/make_tracks.tcl stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_LAYOUT_LEF_SETTINGS) $(TOP_FLOORPLAN_SETTINGS))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan
-	$(call top_stage,2_1_floorplan,flow/top/floorplan.tcl,INPUT_NETLIST=$(TOP_BUILD)/synth.v OUTPUT_DB=$@)
+	$(call top_stage,2_1_floorplan,flow/top/floorplan.tcl,INPUT_NETLIST=$(TOP_BUILD)/synth.v OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 	@cmp $(TOP_BUILD)/bumps.toml flow/top/bumps.toml || \
 	  { echo "bump feed points of this floorplan differ from flow/top/bumps.toml"; rm -f $@; exit 1; }
 
 # Scan swap, placement and stitch
-$(TOP_STAMPS)/scan: $(TOP_BUILD)/2_1_floorplan.odb flow/common/scan_swap.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_SCAN_SETTINGS))
+$(TOP_STAMPS)/scan: $(TOP_BUILD)/2_1_floorplan.odb flow/common/scan_swap.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_SCAN_SETTINGS))
 
 $(TOP_BUILD)/2_2_scan.odb: $(TOP_STAMPS)/scan
-	$(call top_stage,2_2_scan,flow/common/scan_swap.tcl,INPUT_DB=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@)
+	$(call top_stage,2_2_scan,flow/common/scan_swap.tcl,INPUT_DB=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP_STAMPS)/gplace: $(TOP_BUILD)/2_2_scan.odb flow/common/global_place.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_GPLACE_SETTINGS))
+$(TOP_STAMPS)/gplace: $(TOP_BUILD)/2_2_scan.odb flow/common/global_place.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_GPLACE_SETTINGS))
 
 $(TOP_BUILD)/3_1_gplace.odb: $(TOP_STAMPS)/gplace
-	$(call top_stage,3_1_gplace,flow/common/global_place.tcl,INPUT_DB=$(TOP_BUILD)/2_2_scan.odb OUTPUT_DB=$@)
+	$(call top_stage,3_1_gplace,flow/common/global_place.tcl,INPUT_DB=$(TOP_BUILD)/2_2_scan.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP_STAMPS)/stitch: $(TOP_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_STITCH_SETTINGS))
+$(TOP_STAMPS)/stitch: $(TOP_BUILD)/3_1_gplace.odb flow/common/scan_stitch.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_STITCH_SETTINGS))
 
 $(TOP_BUILD)/3_2_stitch.odb: $(TOP_STAMPS)/stitch
-	$(call top_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(TOP_BUILD)/3_1_gplace.odb OUTPUT_DB=$@)
+	$(call top_stage,3_2_stitch,flow/common/scan_stitch.tcl,INPUT_DB=$(TOP_BUILD)/3_1_gplace.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP_STAMPS)/detail: $(TOP_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_PLACE_SETTINGS))
+$(TOP_STAMPS)/detail: $(TOP_BUILD)/3_2_stitch.odb flow/common/detail_place.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/3_3_detail.odb: $(TOP_STAMPS)/detail
-	$(call top_stage,3_3_detail,flow/common/detail_place.tcl,INPUT_DB=$(TOP_BUILD)/3_2_stitch.odb OUTPUT_DB=$@)
+	$(call top_stage,3_3_detail,flow/common/detail_place.tcl,INPUT_DB=$(TOP_BUILD)/3_2_stitch.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP_STAMPS)/repair: $(TOP_BUILD)/3_3_detail.odb flow/top/repair.tcl flow/top/ring_guard.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(filter TAP_CELL=%,$(TOP_FLOORPLAN_SETTINGS)))
+$(TOP_STAMPS)/repair: $(TOP_BUILD)/3_3_detail.odb flow/top/repair.tcl flow/top/ring_guard.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(filter TAP_CELL=%,$(TOP_FLOORPLAN_SETTINGS)))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/repair
-	$(call top_stage,3_4_repair,flow/top/repair.tcl,INPUT_DB=$(TOP_BUILD)/3_3_detail.odb OUTPUT_DB=$@)
+	$(call top_stage,3_4_repair,flow/top/repair.tcl,INPUT_DB=$(TOP_BUILD)/3_3_detail.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 	@cat $(TOP_BUILD)/reports/top_place_summary.txt
 
 # Clock tree, routing and fill
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb flow/common/cts.tcl flow/top/clock_trunk.tcl flow/top/balance_spine.tcl \
-  flow/top/ring_guard.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS))
+  flow/top/ring_guard.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts
-	$(call top_stage,4_cts,flow/common/cts.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/3_place.odb OUTPUT_DB=$@)
+	$(call top_stage,4_cts,flow/common/cts.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/3_place.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
-$(TOP_STAMPS)/grt: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/top/ring_guard.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_GRT_SETTINGS))
+$(TOP_STAMPS)/grt: $(TOP_BUILD)/4_cts.odb flow/common/global_route.tcl flow/top/ring_guard.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_GRT_SETTINGS))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt
-	$(call top_stage,5_1_grt,flow/common/global_route.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/4_cts.odb OUTPUT_DB=$@)
+	$(call top_stage,5_1_grt,flow/common/global_route.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/4_cts.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 	@cat $(TOP_BUILD)/reports/grt_summary.txt
 
-$(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_LOAD) stamp-always
-	$(call stamp,$(TOP_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS))
+$(TOP_STAMPS)/route: $(TOP_BUILD)/5_1_grt.odb flow/common/detail_route.tcl $(TOP_LAYOUT_LOAD) stamp-always
+	$(call stamp,$(TOP_LAYOUT_ROUTE_LOAD_SETTINGS) $(TOP_LAYER_SETTINGS))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_STAMPS)/route
-	$(call top_stage,5_2_route,flow/common/detail_route.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_1_grt.odb OUTPUT_DB=$@)
+	$(call top_stage,5_2_route,flow/common/detail_route.tcl,$(TOP_ROUTE_SETTINGS) INPUT_DB=$(TOP_BUILD)/5_1_grt.odb OUTPUT_DB=$@,$(TOP_LAYOUT_SETTINGS))
 
 # Repair of the last setup, hold and slew misses on the routed wires, then the router on the nets that
 # changed and on the nets at the detailed router's last markers. The round's own markers are kept for
