@@ -74,7 +74,7 @@
       "+test=miss_fill",
       "+test=full_tables,lane_turns,ladder",
       "+test=ecc_errors",
-      "+test=axi_errors,lost_pair,held_replay",
+      "+test=axi_errors,lost_pair,held_replay,config_writes",
       "+test=reset_core",
       "+test=reset_apb,reset_rate,reset_apb_pll_load",
       "+test=reset_ref",

@@ -1539,6 +1539,12 @@ are these:
        update port stops. The fill then returns, so the held updates replay
        while the coalescer and the delta queue are full. After the credits
        return and a flush, every chunk's net count must match the model.
+   * - ``config_writes``
+     - A write to the read-only ID, followed at once by six STATUS reads that
+       must all show CFG_VALID. Then CTRL.ENABLE is cleared alone while
+       updates stream in. From 12 ``pclk`` periods plus 16 core cycles after
+       the write, ``upd_ready`` must stay low for 200 core cycles, and once
+       ENABLE is set again the rest of the stream must be taken.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, power-up with early credits, an access
        in the first cycle after the reset.

@@ -3479,6 +3479,7 @@ module mehsana_l2p_tb;
         "leftover_rate": run_leftover_rate();
         "status_idle": run_status_idle();
         "reset_apb_pll_load": run_reset_apb_pll_load();
+        "config_writes": run_config_writes();
         default: fail($sformatf("no run named %s", name));
       endcase
     end

@@ -1374,3 +1374,60 @@
     settle_and_check(lines, 7'h40);
     clear_irq();
   endtask
+
+  // CTRL written alone while the core runs, and a write to the read-only ID
+  task automatic run_config_writes();
+    line_t lines[$];
+    int numbers[$];
+    logic [31:0] status;
+    logic error;
+    realtime settled;
+    int ready_cycles;
+
+    // ID write followed at once by STATUS reads. The write is ignored, so CFG_VALID stays 1.
+    wait_configured();
+    numbers.push_back(apb_queue(1'b1, REG_ID, 32'h0));
+    for (int n = 0; n < 6; n++) begin
+      numbers.push_back(apb_queue(1'b0, REG_STATUS, 32'h0));
+    end
+    foreach (numbers[i]) begin
+      apb_wait(numbers[i], status, error);
+      if (error) begin
+        fail($sformatf("access %0d after the ID write ended with PSLVERR", i));
+      end else if (i > 0 && (status & 32'h6) != 32'h4) begin
+        fail($sformatf("STATUS read %0d after a write to the read-only ID shows %h, CFG_VALID fell", i, status));
+      end
+    end
+
+    // ENABLE cleared in mid-traffic
+    queue_traffic(800, lines);
+    core_cycles(300);
+    apb_write(REG_CTRL, 32'h0);
+
+    // Updates may still be taken until CFG_VALID rises, at the latest 12 pclk periods plus 16
+    // core cycles after the write
+    settled = apb_last_time + 12.0 * pclk_period_ns + 16.0 * core_period;
+    if (settled > $realtime) begin
+      #(settled - $realtime);
+    end
+    ready_cycles = 0;
+    repeat (200) begin
+      @(posedge clk_out);
+      if (upd_ready) begin
+        ready_cycles++;
+      end
+    end
+    if (ready_cycles > 0) begin
+      fail($sformatf("upd_ready high in %0d of 200 core cycles once CFG_VALID was due after CTRL.ENABLE was cleared",
+                     ready_cycles));
+    end
+    if (update_queue.size() == 0) begin
+      fail("the update stream ran out while CTRL.ENABLE was 0");
+    end
+
+    // ENABLE set again takes the rest of the stream
+    apb_write(REG_CTRL, 32'h2);
+    wait_configured();
+    drain();
+    check_all('0);
+  endtask

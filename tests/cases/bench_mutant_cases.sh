@@ -5,7 +5,8 @@
 # and both runs must pass.
 #   tests/cases/bench_mutant_cases.sh                  every case
 #   tests/cases/bench_mutant_cases.sh late_demand      some of unchanged, wrong_free_entry, early_release,
-#                                                      late_demand, slots_short, youngest_replay, early_limit
+#                                                      late_demand, slots_short, youngest_replay, early_limit,
+#                                                      wrong_config_word
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -13,7 +14,7 @@ work=${BENCH_CASES:-build/bench_cases}
 threads=${THREADS:-4}
 cases=("$@")
 if ((${#cases[@]} == 0)); then
-  cases=(unchanged wrong_free_entry early_release late_demand slots_short youngest_replay early_limit)
+  cases=(unchanged wrong_free_entry early_release late_demand slots_short youngest_replay early_limit wrong_config_word)
 fi
 
 for tool in verilator python3 patch; do
@@ -112,6 +113,11 @@ for name in "${cases[@]}"; do
       bench=top
       run=hot_chunk
       expect='BENCH FAIL: credits withheld: the limit value 2047 was never sent'
+      ;;
+    wrong_config_word)
+      bench=top
+      run=config_writes
+      expect='BENCH FAIL: (STATUS read [1-6] after a write to the read-only ID shows [0-9a-f]+, CFG_VALID fell|upd_ready high in [0-9]+ of 200 core cycles once CFG_VALID was due after CTRL.ENABLE was cleared)'
       ;;
     *)
       echo "no case named $name" >&2
