@@ -105,7 +105,8 @@ signoff-top-route:
 signoff-top-layout:
 	$(MAKE) $(BUILD)/top/5_3_eco2.odb THREADS=8
 	$(MAKE) top-eco THREADS=4
-	$(MAKE) top-final picture THREADS=8
+	$(MAKE) top-final THREADS=8
+	$(MAKE) picture
 
 # make signoff SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv
 signoff-slice:
