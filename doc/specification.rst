@@ -1205,7 +1205,10 @@ of capacitance. Against flat timing of top-route-10 with slice-route-15, the
 largest optimism of a view at any slice pin went from +62.7 to -0.3 ps at SS
 setup and from +18.1 to -0.5 ps at FF hold (scripts/view_flat_compare.tcl).
 The views of the placed slice and of the slice with its tree keep one value at
-a 150 ps input, since they serve the top's trials and CI only.
+a 150 ps input. The placed slice's views serve CI only. The top's stages up to
+detailed route read the views of the slice with its tree, so that the top is
+laid out while the slice routes, and its ECO rounds, final stage and sign-off
+read those of the routed slice.
 
 Top floorplan
 ~~~~~~~~~~~~~

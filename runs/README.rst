@@ -536,6 +536,16 @@ The records below explain the runs that decided something.
      - 0
      - 0
      - 3,986
+   * - make-signoff-1
+     - 6576e8e, then 7ce1cd3 (``make signoff`` from an empty build folder)
+     - slice and top
+     - sign-off: slice SIGNOFF PASS, 28 passed; top SIGNOFF OPEN, 28 passed, mutants open at 25 of 30
+     - +14.6 (slice), +23.9 (top)
+     - 0
+     - +8.1 (slice), +10.0 (top, func)
+     - 0
+     - 0
+     - 7,625 (slice), 3,986 (top)
    * - clock-trials-1
      - 83b3cb5 (slice), 08c7504 (top)
      - slice and top
@@ -553,7 +563,7 @@ slice-route-3_, top-route-1_, bench-4_, slice-route-4_, bench-5_, slice-route-5_
 top-route-3_, bench-6_, bench-7_, slice-route-10_, slice-route-11_, top-route-4_, slice-route-12_, slice-route-13_,
 top-route-5_, top-route-6_, slice-eco-1_, top-route-7_, slice-rc-1_, slice-route-14_, top-route-8_, top-route-9_,
 slice-route-15_, top-route-10_, clock-trials-1_, slice-route-16_, slice-route-17_, slice-route-18_, top-route-11_,
-slice-route-19_, top-route-12_, slice-route-20_, top-route-13_.
+slice-route-19_, top-route-12_, slice-route-20_, top-route-13_, make-signoff-1_.
 
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
@@ -608,3 +618,4 @@ slice-route-19_, top-route-12_, slice-route-20_, top-route-13_.
 .. _top-route-12: top-route-12.rst
 .. _slice-route-20: slice-route-20.rst
 .. _top-route-13: top-route-13.rst
+.. _make-signoff-1: make-signoff-1.rst

@@ -36,6 +36,13 @@ The slice is signed off. The top passes every check but mutants, which stand at 
 - Both levels were built again from synthesis on e0540d3 after the machine was replaced, in the
   order and at the thread counts of the first build, and every stage summary, router count and the
   picture came out the same. The sign-offs and own checks below are those of the rebuild.
+- `make signoff` alone, on 6576e8e and then 7ce1cd3 from an empty build folder (make-signoff-1),
+  built the same pair again: every stage summary and router count, the picture byte for byte, and
+  both sign-offs' figures equal those of slice-route-20 and top-route-13, with the slice SIGNOFF
+  PASS and the top SIGNOFF OPEN on the same five mutants. Its top sign-off read VDD's static drop
+  at 1.40% and VSS's at 1.49% of 1.5%, and setup at SS at +23.9 ps on `upd_data[39]` into
+  `u_dispatch.upd_ready`. Another layout of the same RTL, as the earlier `make signoff` built at
+  one thread count, is not held to these margins.
 - Flat timing on the two sign-off folders meets every target, all 23 configuration inputs of the
   PLL included, in `func` and `shift`. Insertion delay, skew, IR per rail, SLVT share and scan
   shift pass. The slice views still read some slice pins up to 2.4 ps better than flat timing
@@ -49,14 +56,14 @@ The open items stand in `signoff/pending` with their figures and causes.
 |---|---|---|---|
 | hit updates accepted per 1,000 cycles | 1,000 | 1,000 | top-route-13 (e0540d3 sign-off) |
 | hit updates per 1,000 cycles into one slice | 1,000 at every depth from 16 to 48 | 1,000 at depth 16 (the default, in CI and both sign-offs) and at depth 48 (`make bench-depth DEPTH=48`, outside CI) | slice-route-20 (e0540d3 sign-off), bench-depth on 55f5734 |
-| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16 (with status_idle and reset_apb_pll_load), on RTL and, in gate simulation, on both netlists | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| bench runs passing | all | slice 15 of 15 and its own flush bench, top 16 of 16 (with status_idle, reset_apb_pll_load and config_writes), on RTL and, in gate simulation, on both netlists | slice-route-20, top-route-13 (both e0540d3 sign-off); config_writes in make-signoff-1 (7ce1cd3 sign-off) |
 | line and branch coverage | 90% each | slice 99.8% and 98.5%; top 99.87% and 98.42% | slice-route-20, top-route-13 (both e0540d3 sign-off) |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20 (survivors 1, 9 and 11 have written arguments; 24 of 30 and 17 of 20 by the top's bench alone, which is what binds at a release); top 25 of 30 (missed, pending; the five survivors are argued to change nothing at the ports) and 17 of 20 | slice-route-20, top-route-13 (both e0540d3 sign-off) |
 | slice setup and hold, routed, sign-off | 0 | setup +14.6 ps at SS, hold +8.1 ps at FF; skew 53.4 ps and insertion 278.4 ps at SS (sign-off) | slice-route-20 (e0540d3 sign-off) |
 | slice slew, capacitance and fanout | Liberty's | no pin over (the ECO sizes drivers on the extracted wires) | slice-route-20 (e0540d3 sign-off) |
 | slice clock-pin slew at TT | at most 60 ps | 37.3 ps, no pin over (at most 16 registers a clock gate) | slice-route-20 (e0540d3 sign-off) |
 | slice detailed route violations | 0 | 0 after 8 iterations (21.7 min at 8 threads beside the top's router), 0 after both ECO rounds and the cut spacing stage; at sign-off no router marker, short or open, and no deck marker | slice-route-20 (e0540d3 sign-off) |
-| top setup WNS at SS, func, sign-off | 0 | +23.9 ps | top-route-13 (e0540d3 sign-off) |
+| top setup WNS at SS, func, sign-off | 0 | +23.9 ps | top-route-13 (e0540d3 sign-off), the same in make-signoff-1 (7ce1cd3 sign-off) |
 | top hold WNS at FF, sign-off | 0 | +10.0 ps in func; shift hold +8.1 ps at FF, and the removal of the core reset synchronizer from rst_n +122.3 ps at SS, +53.9 ps at FF | top-route-13 (e0540d3 sign-off) |
 | top global route overflow | 0 | 0 | top-route-13 (stage scripts of 507ec43, rebuilt on e0540d3) |
 | top detailed route violations | 0 | 0 after 10 iterations (39.6 min at 7 threads beside the slice's router), 0 after each of the three ECO rounds; at sign-off no router marker, short or open, and no deck marker | top-route-13 (e0540d3 sign-off) |
@@ -73,7 +80,7 @@ The open items stand in `signoff/pending` with their figures and causes.
 | slice cells after synthesis | plan 23,000 (limit file: 46,000, size bar 1.5 x, so 69,000) | 45,341 at coalescer depth 16 with the delta queue | slice-route-20 (e0540d3 sign-off) |
 | spine cells after synthesis | plan 16,000 (limit file: 32,000, size bar 1.5 x) | 21,180 | top-route-13 (e0540d3 sign-off) |
 | scan shift through every chain | all pass | slice 4 of 4; top 22 of 22 with both levels (scripts/scan_shift.sh on the sign-off netlists) | slice-route-20, top-route-13 (both e0540d3 sign-off) |
-| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (63.8 mW on the workload); top 1.49% (sign-off, with the bump feed points); across the levels VDD 1.81% from bump to slice cell and VDDPLL 0.59% of 2% (scripts/ir_rails.py) | slice-route-20, top-route-13 (both e0540d3 sign-off) |
+| static IR drop, VDD and VDDPLL | 0.5% slice, 1.5% top | slice VDD 0.41% (63.8 mW on the workload); top VDD 1.40% and VSS 1.49% (sign-off, with the bump feed points; make-signoff-1); across the levels VDD 1.81% from bump to slice cell and VDDPLL 0.59% of 2% (scripts/ir_rails.py) | slice-route-20, top-route-13 (both e0540d3 sign-off); the top's rails by rail from make-signoff-1 (7ce1cd3 sign-off) |
 
 The slice's cell count is about twice the plan, because every flop is a scan flop, the tracker
 keeps sixteen 80-bit held updates, and the delta queue holds 14 pairs. The specification's section on
@@ -89,9 +96,9 @@ Verilog (netlist and scan shift simulations); the OpenSTA `sta` command (flat ti
 |---|---|
 | `make -j 4 test` | the CI checks, side by side: bench and mutants at both levels, the four-state reset simulation, the slice through placement with its floorplan check and abstract, the top's synthesis, and `signoff --early` at both levels |
 | `make slice-place`, `make slice-check` | slice synthesis, floorplan, power grid, scan, placement; the floorplan and scan targets |
-| `make top-place`, `make top-check` | the same for the top, against the views of the routed slice, which they build first (`SLICE_ABSTRACT_STAGE=place` or `cts` takes the earlier slice) |
+| `make top-place`, `make top-check` | the same for the top, over the views of the slice with its clock tree (`build/slice/abstract_cts`), which they build first (`TOP_LAYOUT_VIEWS` names another folder) |
 | `make slice-final`, `make top-final` | clock tree, global and detailed route, fill, and GDS at each level |
-| `make signoff` | both levels from RTL to GDS, the sign-off command at each level, then the own checks (`make -k own-checks`): scan shift, flat timing, insertion delay and skew, SLVT share, IR per rail, floorplan checks on the final databases. Hours; outside CI |
+| `make signoff` | both levels from RTL to GDS, the sign-off command at each level, then the own checks (`make -k own-checks`): scan shift, flat timing, insertion delay and skew, SLVT share, IR per rail, floorplan checks on the final databases. The top is laid out to detailed route over the slice's clock-tree views while the slice routes, and each stage runs at the thread count that built the signed-off pair, whatever `THREADS` says, because the detailed router gives another layout at another count. About seven and a half hours on 15 cores, by make-signoff-1's stage times; outside CI |
 | `make coverage` | line and branch coverage at both levels alone (CI runs it with the bench and mutants since RTL freeze) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make bench-depth DEPTH=48` | the slice's bench on a copy of the RTL at another coalescer depth (outside CI) |
