@@ -31,10 +31,12 @@ beside the top to detailed route at 7 over the clock-tree views; the slice's sig
 beside the top's ECO rounds at 8, shift round at 4 and final stage at 8; the top's sign-off
 (`-j 10`); `make -k own-checks`. The top's stages up to detailed route read
 ``build/slice/abstract_cts`` (``TOP_LAYOUT_VIEWS``), and its ECO rounds, final stage and sign-off
-read ``build/slice/abstract``. The first make on 6576e8e stopped where it asked one make for the
-top's final stage and the picture (the picture's rule names a DEF that no rule makes); 7ce1cd3
-runs them as two makes, and the same command, run again, took up each level at the stage after
-the last one whose content stamp held.
+read ``build/slice/abstract``. The command ran three times on one build folder. The first, on
+6576e8e, ended with the session in the top's shift round, after the slice's sign-off. The second,
+on 6576e8e, took up each level at the stage after the last one whose content stamp held, and
+stopped where it asked one make for the top's final stage and the picture (the picture's rule
+names a DEF that no rule makes). 7ce1cd3 runs them as two makes, and the third run, on 7ce1cd3,
+went on from there to the end.
 
 Stages
 ------
@@ -66,8 +68,8 @@ round 83.0 minutes at 4 threads.
 Sign-off
 --------
 
-The slice's sign-off ran twice, because the make that stopped had already run it: both gave
-SIGNOFF PASS with the same figures. From the second, on 7ce1cd3, beside the top's final stage::
+The slice's sign-off ran in each of the three runs, since the target runs it every time, and each
+gave SIGNOFF PASS with the same figures. From the third, on 7ce1cd3, beside the top's final stage::
 
     PASS  slack        36 of 36 items passed, 1031 s
     PASS  bench        15 of 15 items passed, 1552 s
