@@ -139,3 +139,17 @@ Own checks
 * floorplan and scan checks on both final databases: all held.
 
 Every figure equals those of the own checks in top-route-13's record.
+
+Bench case for the configuration write decode
+---------------------------------------------
+
+Beside this run, `BENCH_CASES=<scratch folder> THREADS=2 tests/cases/bench_mutant_cases.sh unchanged
+wrong_config_word` on the tree of 7ce1cd3 (the bench of 6576e8e) printed::
+
+    unchanged (slice): passed, as it must
+    unchanged (top): passed, as it must
+    BENCH FAIL: STATUS read 1 after a write to the read-only ID shows 00000009, CFG_VALID fell (at 1013.6 ns)
+    wrong_config_word: refused by the bench, as it must be
+
+The case's patch makes the register file take a write to word 0x000 (the read-only ID) as a
+configuration write in place of a write to word 0x001 (CTRL).
