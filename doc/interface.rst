@@ -910,9 +910,9 @@ STATUS.PLL_LOCK is the PLL's lock output synchronized into ``pclk``.
 STATUS.CORE_IN_RESET is 1 while the core is in reset (``rst_out_n`` low),
 seen through a synchronizer. STATUS.CFG_VALID is 1 when the core is out of
 reset and holds the values of every configuration register. It falls when a
-configuration register is written and rises again when the core has taken the
-new values. STATUS.IDLE is 1 when the spine holds no update or delta and
-every slice is idle, which means no update in its pipeline or held, no
+configuration register or ERR_INJECT is written and rises again when the core
+has taken the new values. STATUS.IDLE is 1 when the spine holds no update or
+delta and every slice is idle, which means no update in its pipeline or held, no
 pending miss, an empty delta queue and coalescer, no delta at its output and
 all line buffers free. IDLE also reads 1 while the core is in reset. It is
 sampled through a synchronizer, so it should be read no earlier than three
@@ -1058,7 +1058,7 @@ write of an update in that slice stores its new entry with an error, and with
 TAG = 1 the next tag word written by a fill in that slice is stored with an
 error. SINGLE inverts word bit 0, and DOUBLE inverts bits 0 and 1 (DOUBLE wins
 when both are set). A new command replaces one that has not been used yet,
-and a write with neither SINGLE nor DOUBLE set has no effect. Entry writes of
+and a write with neither SINGLE nor DOUBLE set arms nothing. Entry writes of
 fills are never corrupted. A core reset clears a command already sent to the
 core, and a command written while the core is in reset is armed when the
 core leaves reset.
